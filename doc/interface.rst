@@ -1,0 +1,456 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst  Ports, registers and packets of the peak search unit
+.. ---------------------------------------------------------------------------
+
+=========================================
+STONECHAT-HPU Interface Specification
+=========================================
+
+1. Overview
+===========
+
+The peak search unit counts time-of-flight events from the four TDC groups of
+a 128-zone SPAD array into partial histograms, finds each zone's strongest
+peaks in every subframe and keeps each zone's four best entries over a frame.
+A frame's lists leave as one result packet on the readout clock. The unit is
+configured through in-band command packets.
+
+This document defines what is seen at the ports and in the registers. It is
+the reference for the testbench and the reference model. Internal signals
+are given in the Unit Interfaces document.
+
+2. Ports
+========
+
+The ports are listed below by interface. Group g of the TDC port uses bit g
+of tdc_valid and tdc_gate, bits 7g+6:7g of tdc_zone and bits 12g+11:12g of
+tdc_time.
+
+================  =====  =====  ========  ==========================================
+Port              Dir    Width  Clock     Function
+================  =====  =====  ========  ==========================================
+clk               in     1                event clock, 120 MHz
+rst_n             in     1                reset of the clk domain, active low
+tdc_valid         in     4      clk       event valid, one bit per group
+tdc_zone          in     28     clk       zone of the event, 7 bits per group
+tdc_time          in     48     clk       timestamp in bins, 12 bits per group
+tdc_marker        in     1      clk       subframe marker, one cycle
+tdc_gate          out    4      clk       window gate, one bit per group
+tdc_gate_start    out    12     clk       first bin of the open segment
+cmd_valid         in     1      clk       command word valid
+cmd_ready         out    1      clk       command word accepted
+cmd_data          in     32     clk       command word
+cmd_last          in     1      clk       last word of a command packet
+rd_clk            in     1                readout clock, 100 MHz
+rd_rst_n          in     1                reset of the rd_clk domain, active low
+res_valid         out    1      rd_clk    result word valid
+res_ready         in     1      rd_clk    result word accepted
+res_data          out    32     rd_clk    result word
+res_last          out    1      rd_clk    last word of a result packet
+scan_en           in     1                scan enable, 0 in functional mode
+scan_in           in     8                scan chain inputs
+scan_out          out    8                scan chain outputs
+================  =====  =====  ========  ==========================================
+
+Every input is sampled on the rising edge of its clock. A transfer on the
+command or result stream takes place at a rising edge at which both valid and
+ready are high. Once res_valid is asserted, it stays asserted with res_data
+and res_last unchanged until the word is taken, unless rd_rst_n is asserted.
+cmd_valid may be asserted or withdrawn at any edge.
+
+3. Clocks and Resets
+====================
+
+clk and rd_clk are asynchronous to each other. Each reset pin acts at once
+when it is asserted and is released through a synchronizer on its own clock.
+
+3.1 Reset Length
+----------------
+
+rst_n and rd_rst_n must each be held low for at least 8 rising edges of clk
+and 8 rising edges of rd_clk, with both clocks running. This is the minimum
+length for both reset synchronizers, the synchronizers of each reset into the
+other domain and the flush of the result FIFO.
+
+3.2 Effect of rst_n
+-------------------
+
+While rst_n is low, cmd_ready and tdc_gate are low. Every register of the clk
+domain returns to its reset value, including the configuration, the counters
+and the status flags. The result FIFO is emptied and both of its sides are
+held until both resets have ended.
+
+After rst_n is released, the unit clears all eight histogram banks, which
+takes 520 cycles of clk. STATUS.clearing is high during this pass. Commands
+are accepted during it. A START received during the pass takes effect when
+it ends.
+
+If a result packet was open on the result stream when rst_n was asserted
+(at least one word taken and the packet's last word not yet taken), the rd_clk
+side completes the word that it is offering and then sends one abort status
+word (Section 7.4) with res_last. It sends no other word of that packet. The
+next packet starts with its header.
+
+3.3 Effect of rd_rst_n
+----------------------
+
+While rd_rst_n is low, res_valid is low. The result FIFO is emptied and held
+until both resets have ended. On the clk side the readout discards the rest
+of the packet that it was writing into the FIFO. A frame packet discarded in
+this way counts as a dropped frame. A register reply that was waiting or
+being written is discarded, and the command decoder goes on. If the flush
+removed a complete packet, STATUS.flush_loss is set. The FIFO's write side
+judges this by its copy of the read pointer, which can lag the reader by up
+to three cycles of rd_clk, so a packet taken in those cycles can also set the
+flag. The first word sent after rd_rst_n ends is always a header.
+
+3.4 Both Resets
+---------------
+
+Asserting both resets together has the effect of each. Either may end first.
+No port accepts or offers a transfer while the logic behind it is in reset.
+
+4. Event Counting
+=================
+
+4.1 Lanes
+---------
+
+Lane g takes the events of group g. It counts an event when all of the
+following hold at the edge at which the event is sampled:
+
+- tdc_valid[g] is high.
+- A subframe is open and the unit is not in overrun (Section 5.3).
+- Bit g of GROUP_ENABLE is set in the frame's configuration.
+- The zone's two upper bits equal g.
+- The timestamp lies in the open segment, 0 <= time - offset <= 31, where
+  offset is the segment's first bin. The difference is taken without wrap.
+
+The local bin is time - offset. The count of the zone's local bin is
+increased by one and saturates at 65535. Every event that meets these rules
+is counted, at any rate up to one per group per cycle, including repeated
+events on one bin in consecutive cycles. Lanes never conflict, since each
+lane owns the banks of its own 32 zones.
+
+An event of another group's zone is dropped and counted in WRONG_ZONE of its
+lane. An event outside the segment is dropped and counted in OUTSIDE of its
+lane. An event during overrun is dropped and counted in OVERRUN_DROPS of its
+lane. These counts are taken only while a subframe is open and the group is
+enabled. Events at other times are ignored.
+
+4.2 Latency
+-----------
+
+An event's count is written into its bank five cycles after the edge at
+which the event is sampled. This is not visible at the ports. The subframe
+marker follows the last event of a subframe by at most six cycles, so every
+event sampled before the marker's edge is counted in the subframe that the
+marker closes.
+
+5. Frames and Subframes
+=======================
+
+5.1 Normal Operation
+--------------------
+
+A frame is a sequence of SUBFRAMES subframes. Subframe k of a frame uses the
+segment whose first bin is FIRST_OFFSET + k x STEP. After a START command the
+first marker opens subframe 0 of the first frame. Each further marker closes
+the open subframe and opens the next. The marker that closes a frame's last
+subframe opens subframe 0 of the next frame, unless the unit is stopping. An
+event sampled at the marker's own edge belongs to the subframe that the
+marker opens.
+
+The unit stops after FRAMES frames have been closed, or, when FRAMES is 0, at
+the end of the frame in which a STOP command is received. A STOP received
+while the unit waits for its first marker stops it at once.
+
+5.2 Window Gates
+----------------
+
+tdc_gate[g] is high while a subframe is open, group g is enabled and the unit
+is not in overrun. tdc_gate_start shows the first bin of the open segment.
+Both take their new values at the second rising edge after the edge that
+samples the marker. tdc_gate_start holds its value while no segment is open,
+and is 0 after reset.
+
+5.3 Overrun
+-----------
+
+After a marker closes a subframe, the unit scans the finished banks and
+merges their peaks. This work ends at most 552 cycles after that marker. A
+marker that arrives while this work is still in progress is an overrun
+marker. From that marker's edge on, every lane drops and counts its events,
+the gates close and the segment does not advance. The next marker that finds
+the work ended acts as a normal marker: it closes the subframe that was open
+at the first overrun marker and opens the next. Overrun markers in between
+only count. The frame whose subframe was affected has its overrun flag set in
+its result header, OVERRUN_MARKERS counts each overrun marker and
+STATUS.overrun is set.
+
+5.4 Ignored Markers
+-------------------
+
+A marker before a START, after the unit has stopped, or during the clearing
+pass after reset is ignored and counted in IGNORED_MARKERS.
+
+5.5 Configuration Snapshot
+--------------------------
+
+Configuration writes go to staging registers. A COMMIT command checks the
+staged set and, if it is legal, copies all of it into the active
+configuration in one cycle (Section 6.4). A frame uses the active
+configuration as it stood at its snapshot. The snapshot of the first frame
+after START is taken when the unit starts waiting for the first marker. The
+snapshot of each later frame is taken at the marker that opens the last
+subframe of the frame before it. A COMMIT therefore takes effect with the
+first snapshot that follows it.
+
+6. Peaks and Lists
+==================
+
+6.1 Local Peaks
+---------------
+
+Each scanner reads the 32 counts of every zone of the finished subframe. The
+bins outside the segment (local bins -1 and 32) count as zero. A run is a
+maximal sequence of adjacent bins with equal counts. A run from bin a to bin
+b with count c is a peak when c is above the count of bin a-1, c is above the
+count of bin b+1 and c is at least THRESHOLD. The peak's bin is a, the first
+bin of the run. A peak is flagged as an edge peak when a is 0 or b is 31,
+and as saturated when c is 65535.
+
+Of a zone's peaks in a subframe, the CANDIDATES strongest are kept (CANDIDATES
+is 2 in this design). A peak with a larger count is stronger. Between equal
+counts the one with the lower bin is stronger. Each kept peak becomes a
+candidate with range bin = offset + a, amplitude c and its flags.
+
+6.2 Best Lists
+--------------
+
+Each zone has a list of four entries, best first. At the first subframe of a
+frame the list starts empty. After each subframe the list becomes the four
+strongest of the old list and the zone's candidates, by amplitude, with the
+lower range bin first among equal amplitudes. Unused entries are invalid and
+read as zero. A zone with no peak in a subframe leaves its list as it was.
+
+6.3 Entry Format
+----------------
+
+A list entry is one 32-bit word, as follows.
+
+=======  ============  =====================================================
+Bits     Field         Meaning
+=======  ============  =====================================================
+31:20    range_bin     offset of the segment plus the peak's local bin
+19:4     amplitude     count of the peak
+3        valid         entry holds a peak
+2        edge          peak at local bin 0 or 31
+1        saturated     count is 65535
+0        corrected     amplitude is ambient-corrected (final revision only)
+=======  ============  =====================================================
+
+7. Command Stream
+=================
+
+7.1 Packets
+-----------
+
+A command packet is one or more 32-bit words on cmd_data, the last one with
+cmd_last high. The first word is the header.
+
+=======  ============  =============================================
+Bits     Field         Meaning
+=======  ============  =============================================
+31:24    opcode        command, as listed below
+23:16    address       register address, for WRITE and READ
+15:0     reserved      ignored
+=======  ============  =============================================
+
+The opcodes and their lengths are listed below.
+
+======  ========  ======  ================================================
+Code    Name      Words   Action
+======  ========  ======  ================================================
+0x01    WRITE     2       second word is written to a staging register
+0x02    READ      1       the register's value is returned in a reply
+0x03    COMMIT    1       the staged configuration is checked and made active
+0x04    START     1       the unit starts, after the clearing pass if needed
+0x05    STOP      1       the unit stops at the end of the current frame
+0x06    CLEAR     1       the counters and sticky status flags are cleared
+======  ========  ======  ================================================
+
+Commands act in the order in which they arrive. A WRITE, COMMIT, START,
+STOP or CLEAR returns no packet. A READ returns a register reply, and a
+faulty packet returns an error packet (Section 7.5).
+
+7.2 Flow Control
+----------------
+
+cmd_ready is low during reset. The decoder holds one reply until the readout
+takes it. A READ or a faulty packet that needs a reply while one is held
+waits, with cmd_ready low, until the held reply has been taken. Other
+commands do not wait for a held reply.
+
+7.3 Registers
+-------------
+
+The registers are listed below. Configuration registers read back their
+staged value. Bits beyond a field's width are ignored on writes and read as
+zero.
+
+=======  =================  ======  =========  ===================================
+Addr     Name               Access  Reset      Function
+=======  =================  ======  =========  ===================================
+0x00     ID                 R       0x53430001 unit and revision
+0x01     STATUS             R       0          state and sticky flags
+0x04     FIRST_OFFSET       RW      0          first bin of subframe 0, 12 bits
+0x05     STEP               RW      32         segment step in bins, 12 bits
+0x06     SUBFRAMES          RW      1          subframes a frame, 8 bits
+0x07     THRESHOLD          RW      1          least peak count, 16 bits
+0x08     GROUP_ENABLE       RW      0xF        enabled TDC groups, 4 bits
+0x09     FRAMES             RW      0          frames to run, 16 bits, 0 runs until STOP
+0x10+g   WRONG_ZONE_g       R       0          events of another group's zone, lane g
+0x14+g   OUTSIDE_g          R       0          events outside the segment, lane g
+0x18+g   OVERRUN_DROPS_g    R       0          events dropped in overrun, lane g
+0x1C     IGNORED_MARKERS    R       0          markers outside a running frame
+0x1D     OVERRUN_MARKERS    R       0          overrun markers
+0x1E     DROPPED_FRAMES     R       0          frames whose lists were not sent
+0x1F     SENT_FRAMES        R       0          frame packets written completely
+=======  =================  ======  =========  ===================================
+
+Counters are 16 bits wide and saturate at 65535. The final revision returns
+0x53430002 from ID.
+
+The STATUS bits are listed below. Sticky flags stay set until CLEAR or reset.
+
+=====  ============  ===================================================
+Bit    Name          Meaning
+=====  ============  ===================================================
+0      clearing      the clearing pass after reset is running
+1      running       started and not yet stopped
+2      frame_open    a subframe is open
+3      error         sticky, a command packet was faulty
+4      overrun       sticky, an overrun marker was seen
+5      dropped       sticky, a frame's lists were dropped
+6      flush_loss    sticky, a FIFO flush removed a complete packet
+=====  ============  ===================================================
+
+7.4 Configuration Check
+-----------------------
+
+A COMMIT accepts the staged set when all of these hold: STEP is at least 32,
+SUBFRAMES is between 1 and 128, and FIRST_OFFSET + (SUBFRAMES - 1) x STEP is
+at most 4064. Otherwise the active configuration is left as it was and an
+error packet with code 4 is returned.
+
+7.5 Faults
+----------
+
+A faulty packet returns an error packet and sets STATUS.error. Its codes are
+listed below. A packet with an unknown opcode or a wrong length is discarded
+up to and including its word with cmd_last.
+
+======  =================================================================
+Code    Fault
+======  =================================================================
+1       unknown opcode
+2       READ or WRITE of an unknown register
+3       cmd_last not on the word that the opcode's length gives
+4       COMMIT of an illegal configuration
+5       WRITE to a read-only register
+======  =================================================================
+
+8. Result Stream
+================
+
+8.1 Packets
+-----------
+
+Every result packet starts with a header and ends with a status word, which
+alone carries res_last. The header's bits 31:28 give the packet type. The
+packets and their lengths are listed below.
+
+=====  ===============  ======  ==========================================
+Type   Packet           Words   Content
+=====  ===============  ======  ==========================================
+1      frame            515     header, frame word, 512 entries, status
+2      register reply   3       header, value, status
+3      error            2       header, status
+=====  ===============  ======  ==========================================
+
+The headers are laid out as follows.
+
+===========  =======  ================================================
+Packet       Bits     Field
+===========  =======  ================================================
+frame        31:28    type, 1
+frame        27       overrun in this frame
+frame        26       frames dropped since the previous frame packet
+frame        25:16    zero
+frame        15:0     frame number, counted from 0 after START
+reply        31:28    type, 2
+reply        27:8     zero
+reply        7:0      register address
+error        31:28    type, 3
+error        27:16    zero
+error        15:8     error code
+error        7:0      opcode of the faulty packet
+===========  =======  ================================================
+
+The frame word holds the number of frames dropped since the previous frame
+packet in bits 31:16 (saturating), the number of subframes scanned in bits
+15:8 and the number of overrun markers in the frame in bits 7:0 (saturating).
+Entry e of zone z follows at word 2 + 4z + e. The frame number counts every
+closed frame, sent or dropped, modulo 65536.
+
+8.2 Status Word
+---------------
+
+The status word is 0xF0000000 when the packet is complete and 0xF0000001
+when it was cut by a reset (Section 3.2). The receiver can therefore
+recognize every cut packet by its last word.
+
+8.3 Frame Readout
+-----------------
+
+A frame is complete when the merge of its last subframe has ended. If no
+frame packet is then being written into the result FIFO, the frame's packet
+is started and the next frame's lists are built in the other half of the
+list memories. Otherwise the frame's lists are dropped, DROPPED_FRAMES and
+STATUS.dropped count it, and the next frame reuses the dropped frame's half.
+A frame packet is being written from the push of its header until the push
+of its status word. A frame packet takes 515 cycles of rd_clk when res_ready
+stays high.
+
+9. Requests That Meet
+=====================
+
+The cases below are where two requests meet on one address or resource, and
+their outcome.
+
+========================================  ===================================================
+Case                                      Outcome
+========================================  ===================================================
+same bin hit in consecutive cycles        each hit counted, at every distance
+same word, other half, any distance       both halves counted, whole-word writes
+hits beyond 65535                         count stays at 65535, saturated flag
+marker and event on one edge              event counted in the new subframe
+event one to six cycles before marker     counted in the closed subframe
+marker while scan or merge runs           overrun marker (Section 5.3)
+two markers in consecutive cycles         second is an overrun marker
+merge and readout on one list memory      merge first, readout takes idle cycles, no effect
+frame complete while frame packet open    frame dropped and counted (Section 8.3)
+frame complete while reply being written  frame packet follows the reply
+reply and frame packet ready together     reply first
+READ while a reply is held                READ waits, cmd_ready low
+WRITE during a frame                      staged only, active after COMMIT and snapshot
+COMMIT during a frame                     active set changes, frame keeps its snapshot
+START while running                       no effect
+START during clearing pass                unit starts when the pass ends
+STOP before the first marker              unit stops at once
+rst_n alone, packet open                  abort status word, then next header
+rd_rst_n alone, packet being written      rest discarded, frame counted as dropped
+rd_rst_n alone, reply held                reply discarded, decoder goes on
+both resets together                      each reset's effect, either may end first
+========================================  ===================================================
