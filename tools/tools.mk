@@ -1,0 +1,34 @@
+# ---------------------------------------------------------------------------
+# tools.mk  Commands that run each step of the flow
+# ---------------------------------------------------------------------------
+
+THREADS ?= 4
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# $(call synthesize,FOLDER,FILE_LIST,SDC,CANDIDATES)
+synthesize = mkdir -p $(1) && \
+    gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) > $(1)/synth.log 2>&1 || \
+    { tail -n 20 $(1)/synth.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+# $(call layout,SCRIPT,LOG)
+layout = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null || \
+    { tail -n 20 $(2); exit 1; }
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+# $(call simulate,WORDS)
+simulate = poppy sim --threads $(THREADS) $(1)
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+# $(call prove,FOLDER,FILE_LIST,CANDIDATES,NETLIST,HINTS)
+# NETLIST is a Verilog netlist or a layout database. Only an equivalent
+# result exits 0.
+prove = tclsh tools/eq_job.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS)
