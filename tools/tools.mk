@@ -35,3 +35,8 @@ prove = tclsh tools/eq_job.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS)
 
 # Four-state simulation of the top after reset, sources in XPROP_FILES
 XPROP_SIM = $(call simulate,-nospecify -f $(XPROP_FILES) --top hpu_xprop_tb --seed 1)
+
+# ---------------------------------------------------------------------------
+# Installed tools
+# ---------------------------------------------------------------------------
+TOOLS = gatesyn laypnr poppy eqcheck
