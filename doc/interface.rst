@@ -70,7 +70,9 @@ when it is asserted and is released through a synchronizer on its own clock.
 rst_n and rd_rst_n must each be held low for at least 8 rising edges of clk
 and 8 rising edges of rd_clk, with both clocks running. This is the minimum
 length for both reset synchronizers, the synchronizers of each reset into the
-other domain and the flush of the result FIFO.
+other domain and the flush of the result FIFO. Between the end of one reset
+and the start of the next reset of either domain, at least 8 rising edges of
+each clock must pass, so that the FIFO's flush handshake can finish.
 
 3.2 Effect of rst_n
 -------------------
@@ -87,9 +89,10 @@ it ends.
 
 If a result packet was open on the result stream when rst_n was asserted
 (at least one word taken and the packet's last word not yet taken), the rd_clk
-side completes the word that it is offering and then sends one abort status
-word (Section 7.4) with res_last. It sends no other word of that packet. The
-next packet starts with its header.
+side ends it with one abort status word (Section 8.2) with res_last. The
+rd_clk side learns of the reset through a synchronizer, so up to three
+further words of the packet that were already in the FIFO can be sent before
+the abort word. The next packet starts with its header.
 
 3.3 Effect of rd_rst_n
 ----------------------
@@ -221,7 +224,7 @@ bin of the run. A peak is flagged as an edge peak when a is 0 or b is 31,
 and as saturated when c is 65535.
 
 Of a zone's peaks in a subframe, the CANDIDATES strongest are kept (CANDIDATES
-is 2 in this design). A peak with a larger count is stronger. Between equal
+is 3 in this design). A peak with a larger count is stronger. Between equal
 counts the one with the lower bin is stronger. Each kept peak becomes a
 candidate with range bin = offset + a, amplitude c and its flags.
 

@@ -35,7 +35,7 @@ Scanner g serves the same pair. Merge slice s takes scanners 2s and 2s+1 and
 owns u_list_<s>. Inside hpu_bank and hpu_list_ram the macro instance is
 u_sram.
 
-The parameter CANDIDATES (default 2) is set once in stonechat_hpu and passed
+The parameter CANDIDATES (default 3) is set once in stonechat_hpu and passed
 to hpu_scanner and hpu_merge. Each lane gets its group number through the
 parameter GROUP. No other parameter is overridden at the top.
 
@@ -53,11 +53,15 @@ are cleared asynchronously by reset_in_n and release on clk, so reset_out_n
 falls at once and rises on the second edge after reset_in_n rises.
 
 hpu_sync has parameter WIDTH, ports clk, reset_n (synchronous), d and q, and
-two stages.
+two stages. The result FIFO ties the reset of its pointer synchronizers high,
+so that each side sees the other's real state during its own reset.
 
 hpu_clock_gate has ports clk, enable, test_enable and gated_clk, and
 instantiates the kit's sg13g2_slgcp_1. test_enable is tied to scan_en. The
-user forces enable high while its domain's reset is asserted.
+user forces enable high while its domain's reset is asserted, except at the
+result FIFO's storage words. Those have no reset and must keep their contents
+through a reset of the writing side until the reading side has seen the
+flush.
 
 3. Lane and Sequencer
 =====================

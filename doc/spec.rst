@@ -1,0 +1,176 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst  Design specification of the peak search unit
+.. ---------------------------------------------------------------------------
+
+=====================================
+STONECHAT-HPU Design Specification
+=====================================
+
+1. Design
+=========
+
+The peak search unit sits beside the TDC array of a 128-zone SPAD ranging
+sensor. Four increment lanes take the events of the array's four TDC groups
+and add them to partial histograms in eight two-port banks. Each lane owns a
+ping-pong pair of banks. While a lane fills one bank of its pair, a scanner
+reads and clears the other, finds each zone's strongest local peaks and
+passes them to a merge slice. The two merge slices fold the peaks into each
+zone's list of the four best entries, held in two single-port list memories.
+When a frame ends, its lists leave as one result packet on the readout
+clock. A sequencer steps the 32-bin segment across the frame's subframes and
+drives the window gates back to the array. Configuration arrives as in-band
+packets on a command stream.
+
+The block is implemented flat, as one level, in IHP SG13G2 at 120 MHz. Its
+ports, registers and packets are defined in the Interface Specification, and
+the signals between its modules in the Unit Interfaces document. Two
+revisions are built from one outline: the base revision, and the final
+revision, which adds ambient-corrected ranking in the scanners.
+
+2. Data Flow
+============
+
+2.1 Banks and Zones
+-------------------
+
+Each bank is an RM_IHPSG13_2P_512x32_c2_bm_bist macro of 512 words of 32
+bits. Lane g writes the zones 32g to 32g+31. A zone has 32 bins of 16 bits,
+two bins a word, at word address {zone[4:0], bin[4:1]}, with bin 2k in bits
+15:0 and bin 2k+1 in bits 31:16. Port A reads and port B writes.
+
+Each list memory is an RM_IHPSG13_1P_256x64_c2_bm_bist macro. It holds 64
+zones in two halves, at address {half, zone[5:0], word}, with two 32-bit
+entries a word. One half is built by the running frame while the other can
+be read out.
+
+2.2 Lane Pipeline
+-----------------
+
+The lane pipeline is listed below. Edge 0 is the clock edge at which the
+port register samples the event.
+
+=====  ==========  ==========================================================
+Edge   Stage       Work
+=====  ==========  ==========================================================
+0      port        valid, zone and timestamp registered beside the pins
+1      transport   event moved to the lane, segment state applied
+2      address     rebase and checks, word address to port A of the bank
+3      read        read data captured beside the bank's DOUT pins
+4      increment   half taken from read data or bypass, saturating +1
+5      write       whole word written through port B
+=====  ==========  ==========================================================
+
+A count is therefore written five cycles after its event is sampled, one
+cycle inside the six-cycle bound that the marker spacing sets. The read at
+edge 2 misses the writes of the three events before it. The count register
+and two history registers hold those three writes as whole words with bank
+and word address, and the increment takes the newest matching word in place
+of the read data. When port B writes a word at the edge at which port A
+would read it, the read is suppressed and the bypass supplies the word,
+because the macro has no conflict handling. The count register feeding its
+own increment is the single-cycle loop that counts repeated hits on one bin.
+
+2.3 Swap and Scan
+-----------------
+
+The sequencer registers the marker at its pin and decides at the next edge
+whether it is a normal marker or an overrun marker. It sends the lanes the
+open segment's offset, the bank to fill and the open and overrun flags,
+timed so that they apply to the event in each lane's transport register. The
+event sampled at the marker's edge is therefore the first of the new
+subframe. The context of the closed subframe (offset, threshold, first and
+last flags) is latched at the same edge, and five cycles after the marker the
+scanners start on the finished banks with that context. By then the last
+write of an event sampled before the marker has landed.
+
+A scanner reads one word a cycle through port A and clears it through port B
+a cycle later. A zone takes 16 cycles and a bank 512. The scanner tracks runs
+of equal counts across the two bins of each word, so a plateau is judged as
+one bin, and inserts at most one peak a cycle into its candidate registers.
+At the end of each zone it passes its candidates, with range bin = offset +
+local bin, to its merge slice.
+
+2.4 Merge and Readout
+---------------------
+
+Scanners 2s and 2s+1 feed merge slice s, which owns list memory s. A slice
+spends at most four accesses on a zone (two reads, skipped in a frame's first
+subframe, and two writes), eight in every sixteen cycles for its two
+scanners. The readout takes the free cycles. When the last merge of a frame
+has ended, the readout either starts the frame's packet and turns the other
+half over to the next frame, or drops the frame if a frame packet is still
+being written.
+
+3. Timing Budgets
+=================
+
+The budgets below hold at the slow corner. Each period is reduced by the
+250 ps setup uncertainty before the 5% derate.
+
+==================================  ==========================  ==============================
+Path                                Budget                      Consequence
+==================================  ==========================  ==============================
+tdc_ input to port register         8.333 - 5.4 - 0.25 = 2.68   register beside its pin
+register to tdc_ output             2.68 ns                     gate register beside its pin
+cmd_ ports                          8.333 - 3.7 - 0.25 = 4.38   one register stage at the pins
+res_ ports                          10.0 - 4.0 - 0.25 = 5.75    rd_clk register at the pins
+bank clock to DOUT capture          6.56 x 1.05 = 6.89 of 8.08  capture beside DOUT, bank early
+lane loop                           select and 16-bit +1        about 3 ns, one cycle
+list memory clock to DOUT           5.15 ns                     one capture stage
+==================================  ==========================  ==============================
+
+The bank and list inputs need 0.85 ns (address and enables) to 1.20 ns (data)
+of hold at the slow corner and 0.34 to 0.40 ns at the fast corner, while
+their setup requirement is negative. The ten macros are therefore clocked
+about 0.6 ns ahead of the registers that drive them, which also gives the
+read data capture 0.6 ns more, and delay cells make up the rest in the
+channels.
+
+4. Clocks, Resets and Test
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below with their modes.
+
+========  ========  ==========  ===========  ==================================
+Clock     Mode      Period ns   Frequency    Registers
+========  ========  ==========  ===========  ==================================
+clk       func      8.333       120 MHz      all but the result FIFO's read side
+rd_clk    func      10.0        100 MHz      FIFO read side and result port
+clk       shift     40.0        25 MHz       chains 0 to 6
+rd_clk    shift     40.0        25 MHz       chain 7
+========  ========  ==========  ===========  ==================================
+
+clk and rd_clk are asynchronous. Only the result FIFO's Gray pointers and the
+reset and status synchronizers cross between them, each through a
+two-stage synchronizer. The crossings are bounded in the constraints by a
+maximum delay, never cut.
+
+Clock gates (sg13g2_slgcp_1 behind hpu_clock_gate) take scan_en as their test
+enable, and their enable is forced high while their domain is in reset. The
+result FIFO's storage gates are the exception. The storage has no reset, and
+a word written before a reset of clk must stay until the rd_clk side has
+seen the flush.
+
+4.2 Resets
+----------
+
+Each reset pin clears its domain's reset synchronizer at once and is released
+on the second edge of its clock. Every other register uses a synchronous
+reset from that output. cmd_ready, res_valid and tdc_gate are forced
+inactive from it, so no port accepts a transfer while the logic behind it is
+in reset. The result FIFO synchronizes each reset into the other domain and
+holds both of its sides until both have ended. The minimum reset length of
+eight edges of each clock covers both synchronizers and that handshake.
+
+4.3 Scan
+--------
+
+The design has full scan with muxed scan flip-flops. The flip-flops are
+swapped for their scan versions after the floorplan and stitched by location
+after global placement into eight chains. Chains 0 to 6 hold clk registers
+and chain 7 holds rd_clk registers, so no chain mixes clocks and no lockup
+latch is needed. No chain ends on a synchronizer's first stage. scan_en is
+buffered as a tree.
