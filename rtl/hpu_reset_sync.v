@@ -1,0 +1,28 @@
+// ---------------------------------------------------------------------------
+// hpu_reset_sync.v  Reset synchronizer, asynchronous assert
+// ---------------------------------------------------------------------------
+`default_nettype none
+
+module hpu_reset_sync (
+  input  wire clk,
+  input  wire reset_in_n,   // reset pin, active low
+  output reg  reset_out_n   // synchronized reset, active low
+);
+
+  reg first_stage;
+
+  // The only asynchronous clear in the design, so that the output falls
+  // with the pin and no port takes a transfer after the pin is asserted.
+  always @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      first_stage <= 1'b0;
+      reset_out_n <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      reset_out_n <= first_stage;
+    end
+  end
+
+endmodule
+
+`default_nettype wire
