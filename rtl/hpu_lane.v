@@ -40,6 +40,8 @@ module hpu_lane #(
   input  wire [31:0] bank1_read_data      // bank 1 of the pair
 );
 
+  localparam [1:0] ZONE_GROUP = GROUP[1:0];
+
   function [15:0] saturating_increment;
     input [15:0] value;
     begin
@@ -84,17 +86,17 @@ module hpu_lane #(
 
   wire [12:0] difference  = {1'b0, transport_time} - {1'b0, seg_offset};
   wire        in_segment  = (difference[12:5] == 8'd0);
-  wire        zone_match  = (transport_zone[6:5] == GROUP);
+  wire        zone_match  = (transport_zone[6:5] == ZONE_GROUP);
   wire        event_seen  = transport_valid & seg_open & group_enable[GROUP];
   wire        counted     = event_seen & ~seg_overrun & zone_match & in_segment;
   wire [8:0]  read_word   = {transport_zone[4:0], difference[4:1]};
 
   // drop causes
-  wire drops_overrun    = event_seen & seg_overrun;
-  wire drops_wrong_zone = event_seen & ~seg_overrun & ~zone_match;
-  wire drops_outside    = event_seen & ~seg_overrun & zone_match & ~in_segment;
+  wire overrun_event    = event_seen & seg_overrun;
+  wire wrong_zone_event = event_seen & ~seg_overrun & ~zone_match;
+  wire outside_event    = event_seen & ~seg_overrun & zone_match & ~in_segment;
 
-  // Pipeline state declared here for the collision guard
+  // count register, also read by the guard
   reg        count_valid;
   reg        count_bank;
   reg [8:0]  count_word;
@@ -126,9 +128,9 @@ module hpu_lane #(
       outside_drop    <= 1'b0;
     end else begin
       address_valid   <= counted;
-      overrun_drop    <= drops_overrun;
-      wrong_zone_drop <= drops_wrong_zone;
-      outside_drop    <= drops_outside;
+      overrun_drop    <= overrun_event;
+      wrong_zone_drop <= wrong_zone_event;
+      outside_drop    <= outside_event;
     end
   end
 

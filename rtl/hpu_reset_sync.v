@@ -11,8 +11,8 @@ module hpu_reset_sync (
 
   reg first_stage;
 
-  // The only asynchronous clear in the design, so that the output falls
-  // with the pin and no port takes a transfer after the pin is asserted.
+  // Cleared asynchronously so that the output falls with the pin and every
+  // port closes at once. These are the only asynchronous resets in the design.
   always @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       first_stage <= 1'b0;
