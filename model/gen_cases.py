@@ -538,7 +538,18 @@ def case_resets():
     scenario.read(base + 1700, REG_STATUS)
     scenario.read(base + 1712, REG_DROPPED)
     scenario.read(base + 3200, REG_STATUS)
-    scenario.end = base + 3300
+
+    # rd_rst_n alone over a complete reply, in four consecutive cycles
+    base += 3400
+    for step in range(4):
+        cycle = base + 300 * step
+        scenario.simple(cycle, OP_CLEAR)
+        scenario.set_ready(cycle, READY_LOW)
+        scenario.read(cycle + 10, REG_ID)
+        scenario.reset(cycle + 100 + step, rst=False, rd=True, phase=13000)
+        scenario.set_ready(cycle + 140, READY_HIGH)
+        scenario.read(cycle + 200, REG_STATUS)
+    scenario.end = base + 1300
     return scenario
 
 
@@ -737,6 +748,9 @@ def case_peaks():
         placer.hits(2, zone, 32, counts, second + 1, third - 1)
     placer.hits(1, 40, 32, {12: 44}, second + 1, third - 1)
 
+    # Second candidate above 8191 in slice 1
+    placer.hits(2, 80, 0, {3: 8200, 10: 8300}, first + 1, second - 1)
+
     # Next frame near the top of the time range, threshold 1
     scenario.write(first + 1000, CONFIG_BY_NAME["first_offset"], 4000)
     scenario.write(first + 1010, CONFIG_BY_NAME["step"], 64)
@@ -767,6 +781,7 @@ def check_peaks_case(scenario, expected):
     assert [w >> 20 for w in zone(64)] == [5, 37, 57, 20]
     assert [w >> 20 for w in zone(39) if w & 8] == [0] and zone(39)[0] & 0x4
     assert zone(37)[0] & 0x4
+    assert [(w >> 20, (w >> 4) & 0xFFFF) for w in zone(80) if w & 8] == [(10, 8300), (3, 8200)]
     words = packets[1]["words"]
     assert [w >> 20 for w in words[2 + 4 * 5: 6 + 4 * 5] if w & 8] == [4095, 4010, 4031]
 

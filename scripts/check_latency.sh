@@ -23,7 +23,6 @@ elif [ $# -eq 1 ]; then
   log=$1
   [ -r "$log" ] || fail "cannot read $log"
 else
-  sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
   log=$build/hpu_lane_tb.log
   mkdir -p "$build"
   rm -f "$log"
@@ -32,8 +31,7 @@ else
       --top-module hpu_lane_tb -Mdir "$build/obj" \
       +define+FUNCTIONAL -y rtl \
       tb/hpu_lane_tb.sv rtl/hpu_lane.v rtl/hpu_bank.v \
-      "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-      "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+      tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
       > "$build/build.log" 2>&1 || { tail -n 20 "$build/build.log"; fail "bench did not build"; }
 
   "$build/obj/Vhpu_lane_tb" > "$log" 2>&1

@@ -12,8 +12,12 @@ gds   = "build/hpu_base/final.gds"
 # ---------------------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------------------
+# The kit's model returns the old word when one port reads a word that the
+# other writes at the same edge. This model reports it, as the macro has no
+# conflict handling.
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
