@@ -96,9 +96,12 @@ The lane holds the window gate register of its group:
 tdc_gate[g] = seg_open and not seg_overrun and group_enable[g], registered at
 edge 2 and forced low while rst_sync_n is low.
 
-The lane's counters WRONG_ZONE, OUTSIDE and OVERRUN_DROPS (16 bits,
-saturating) are outputs to hpu_command, which clears them with the pulse
-clear_counters.
+The lane sends hpu_command one pulse per dropped event on wrong_zone_drop,
+outside_drop or overrun_drop, registered at edge 2. An event gives at most one
+pulse, with overrun first, then wrong zone, then outside the segment.
+hpu_command holds the counters WRONG_ZONE, OUTSIDE and OVERRUN_DROPS (16
+bits, saturating) and clears them on CLEAR. Only these twelve pulse nets,
+rather than the counts, cross the bank row.
 
 4. Bank
 =======

@@ -34,10 +34,12 @@ module hpu_command (
   input  wire        frame_dropped,         // dropped frame pulse
   input  wire        flush_loss,            // flush loss pulse
 
+  // Drop pulses of the lanes, lane g in bit g
+  input  wire [3:0]  wrong_zone_drops,      // event of another group's zone
+  input  wire [3:0]  outside_drops,         // event outside the segment
+  input  wire [3:0]  overrun_drops,         // event dropped in overrun
+
   // Counters
-  input  wire [63:0] wrong_zone_counts,     // WRONG_ZONE, lane g in 16g+15:16g
-  input  wire [63:0] outside_counts,        // OUTSIDE, lane g in 16g+15:16g
-  input  wire [63:0] overrun_drop_counts,   // OVERRUN_DROPS, lane g in 16g+15:16g
   input  wire [15:0] ignored_markers,       // IGNORED_MARKERS
   input  wire [15:0] overrun_markers,       // OVERRUN_MARKERS
   input  wire [15:0] dropped_frames,        // DROPPED_FRAMES
@@ -332,6 +334,35 @@ module hpu_command (
 
   wire [31:0] status_word = {25'd0, flush_loss_flag, dropped_flag, overrun_flag,
                              error_flag, frame_open, running, clearing};
+
+  // ---------------------------------------------------------------------------
+  // Drop counters
+  // ---------------------------------------------------------------------------
+
+  // The counters sit here rather than in the lanes, so that twelve pulse
+  // nets cross the bank row instead of 192 count bits.
+  reg [63:0] wrong_zone_counts;
+  reg [63:0] outside_counts;
+  reg [63:0] overrun_drop_counts;
+
+  integer lane;
+
+  always @(posedge clk) begin
+    if (!rst_sync_n || clear_counters) begin
+      wrong_zone_counts   <= 64'd0;
+      outside_counts      <= 64'd0;
+      overrun_drop_counts <= 64'd0;
+    end else begin
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        if (wrong_zone_drops[lane] & ~&wrong_zone_counts[16*lane +: 16])
+          wrong_zone_counts[16*lane +: 16] <= wrong_zone_counts[16*lane +: 16] + 16'd1;
+        if (outside_drops[lane] & ~&outside_counts[16*lane +: 16])
+          outside_counts[16*lane +: 16] <= outside_counts[16*lane +: 16] + 16'd1;
+        if (overrun_drops[lane] & ~&overrun_drop_counts[16*lane +: 16])
+          overrun_drop_counts[16*lane +: 16] <= overrun_drop_counts[16*lane +: 16] + 16'd1;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Register read

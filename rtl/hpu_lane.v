@@ -22,11 +22,10 @@ module hpu_lane #(
   input  wire [11:0] seg_offset,          // first bin of segment
   input  wire [3:0]  group_enable,        // enabled groups
 
-  // Counters to command decoder
-  input  wire        clear_counters,      // counter clear pulse
-  output reg  [15:0] wrong_zone_count,    // WRONG_ZONE counter
-  output reg  [15:0] outside_count,       // OUTSIDE counter
-  output reg  [15:0] overrun_drops_count, // OVERRUN_DROPS counter
+  // Drop pulses to command decoder
+  output reg         wrong_zone_drop,     // event of another group's zone
+  output reg         outside_drop,        // event outside the segment
+  output reg         overrun_drop,        // event dropped in overrun
 
   // Bank requests, one enable per bank
   output wire [1:0]  lane_a_en,           // port A read enable
@@ -116,9 +115,6 @@ module hpu_lane #(
   reg       address_bank;
   reg [8:0] address_word;
   reg       address_half;
-  reg       overrun_drop;
-  reg       wrong_zone_drop;
-  reg       outside_drop;
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -227,25 +223,6 @@ module hpu_lane #(
   assign lane_b_en[1] = count_valid & count_bank;
   assign lane_b_addr  = count_word;
   assign lane_b_data  = count_data;
-
-  // ---------------------------------------------------------------------------
-  // Drop counters
-  // ---------------------------------------------------------------------------
-
-  always @(posedge clk) begin
-    if (!rst_sync_n || clear_counters) begin
-      wrong_zone_count    <= 16'd0;
-      outside_count       <= 16'd0;
-      overrun_drops_count <= 16'd0;
-    end else begin
-      if (wrong_zone_drop)
-        wrong_zone_count <= saturating_increment(wrong_zone_count);
-      if (outside_drop)
-        outside_count <= saturating_increment(outside_count);
-      if (overrun_drop)
-        overrun_drops_count <= saturating_increment(overrun_drops_count);
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Window gate

@@ -146,9 +146,9 @@ module stonechat_hpu #(
   wire        overrun_marker;
   wire        frame_dropped;
   wire        flush_loss;
-  wire [63:0] wrong_zone_counts;
-  wire [63:0] outside_counts;
-  wire [63:0] overrun_drop_counts;
+  wire [3:0]  wrong_zone_drops;
+  wire [3:0]  outside_drops;
+  wire [3:0]  overrun_drops;
   wire [15:0] ignored_markers;
   wire [15:0] overrun_markers;
   wire [15:0] dropped_frames;
@@ -186,10 +186,9 @@ module stonechat_hpu #(
     .seg_bank            (seg_bank),
     .seg_offset          (seg_offset),
     .group_enable        (group_enable),
-    .clear_counters      (clear_counters),
-    .wrong_zone_count    (wrong_zone_counts[15:0]),
-    .outside_count       (outside_counts[15:0]),
-    .overrun_drops_count (overrun_drop_counts[15:0]),
+    .wrong_zone_drop     (wrong_zone_drops[0]),
+    .outside_drop        (outside_drops[0]),
+    .overrun_drop        (overrun_drops[0]),
     .lane_a_en           (lane_a_en[1:0]),
     .lane_a_addr         (lane_a_addr[8:0]),
     .lane_b_en           (lane_b_en[1:0]),
@@ -212,10 +211,9 @@ module stonechat_hpu #(
     .seg_bank            (seg_bank),
     .seg_offset          (seg_offset),
     .group_enable        (group_enable),
-    .clear_counters      (clear_counters),
-    .wrong_zone_count    (wrong_zone_counts[31:16]),
-    .outside_count       (outside_counts[31:16]),
-    .overrun_drops_count (overrun_drop_counts[31:16]),
+    .wrong_zone_drop     (wrong_zone_drops[1]),
+    .outside_drop        (outside_drops[1]),
+    .overrun_drop        (overrun_drops[1]),
     .lane_a_en           (lane_a_en[3:2]),
     .lane_a_addr         (lane_a_addr[17:9]),
     .lane_b_en           (lane_b_en[3:2]),
@@ -238,10 +236,9 @@ module stonechat_hpu #(
     .seg_bank            (seg_bank),
     .seg_offset          (seg_offset),
     .group_enable        (group_enable),
-    .clear_counters      (clear_counters),
-    .wrong_zone_count    (wrong_zone_counts[47:32]),
-    .outside_count       (outside_counts[47:32]),
-    .overrun_drops_count (overrun_drop_counts[47:32]),
+    .wrong_zone_drop     (wrong_zone_drops[2]),
+    .outside_drop        (outside_drops[2]),
+    .overrun_drop        (overrun_drops[2]),
     .lane_a_en           (lane_a_en[5:4]),
     .lane_a_addr         (lane_a_addr[26:18]),
     .lane_b_en           (lane_b_en[5:4]),
@@ -264,10 +261,9 @@ module stonechat_hpu #(
     .seg_bank            (seg_bank),
     .seg_offset          (seg_offset),
     .group_enable        (group_enable),
-    .clear_counters      (clear_counters),
-    .wrong_zone_count    (wrong_zone_counts[63:48]),
-    .outside_count       (outside_counts[63:48]),
-    .overrun_drops_count (overrun_drop_counts[63:48]),
+    .wrong_zone_drop     (wrong_zone_drops[3]),
+    .outside_drop        (outside_drops[3]),
+    .overrun_drop        (overrun_drops[3]),
     .lane_a_en           (lane_a_en[7:6]),
     .lane_a_addr         (lane_a_addr[35:27]),
     .lane_b_en           (lane_b_en[7:6]),
@@ -646,9 +642,9 @@ module stonechat_hpu #(
     .overrun_marker      (overrun_marker),
     .frame_dropped       (frame_dropped),
     .flush_loss          (flush_loss),
-    .wrong_zone_counts   (wrong_zone_counts),
-    .outside_counts      (outside_counts),
-    .overrun_drop_counts (overrun_drop_counts),
+    .wrong_zone_drops    (wrong_zone_drops),
+    .outside_drops       (outside_drops),
+    .overrun_drops       (overrun_drops),
     .ignored_markers     (ignored_markers),
     .overrun_markers     (overrun_markers),
     .dropped_frames      (dropped_frames),

@@ -9,6 +9,7 @@ module hpu_lane_tb;
   localparam int  GROUP        = 1;
   localparam real PERIOD_NS    = 8.333;
   localparam int  LATENCY      = 5;
+  localparam int  DROP_PULSE   = 3;
   localparam int  LATE_LIMIT   = 8;
   localparam int  WORDS        = 512;
   localparam int  HISTORY      = 8;
@@ -42,7 +43,6 @@ module hpu_lane_tb;
   logic        seg_bank       = 1'b0;
   logic [11:0] seg_offset     = '0;
   logic [3:0]  group_enable   = 4'hF;
-  logic        clear_counters = 1'b0;
 
   logic [1:0]       scan_a_en = '0;
   logic [1:0][8:0]  scan_a_addr = '0;
@@ -50,9 +50,9 @@ module hpu_lane_tb;
   logic [1:0][8:0]  scan_b_addr = '0;
 
   wire              tdc_gate;
-  wire [15:0]       wrong_zone_count;
-  wire [15:0]       outside_count;
-  wire [15:0]       overrun_drops_count;
+  wire              wrong_zone_drop;
+  wire              outside_drop;
+  wire              overrun_drop;
   wire [1:0]        lane_a_en;
   wire [8:0]        lane_a_addr;
   wire [1:0]        lane_b_en;
@@ -78,10 +78,9 @@ module hpu_lane_tb;
     .seg_bank            (seg_bank),
     .seg_offset          (seg_offset),
     .group_enable        (group_enable),
-    .clear_counters      (clear_counters),
-    .wrong_zone_count    (wrong_zone_count),
-    .outside_count       (outside_count),
-    .overrun_drops_count (overrun_drops_count),
+    .wrong_zone_drop     (wrong_zone_drop),
+    .outside_drop        (outside_drop),
+    .overrun_drop        (overrun_drop),
     .lane_a_en           (lane_a_en),
     .lane_a_addr         (lane_a_addr),
     .lane_b_en           (lane_b_en),
@@ -133,6 +132,12 @@ module hpu_lane_tb;
     logic [31:0] sampled;
   } write_t;
 
+  typedef struct packed {
+    logic [2:0]  causes;
+    logic [31:0] due;
+    logic [31:0] sampled;
+  } pulse_t;
+
   int unsigned edge_number  = 0;
   int          error_count  = 0;
   logic        reset_before = 1'b1;
@@ -144,13 +149,13 @@ module hpu_lane_tb;
   port_event_t transport_stage;
   slot_t       recent [1:HISTORY];
   write_t      expected_writes [$];
+  pulse_t      expected_pulses [$];
   logic [31:0] shadow [2][WORDS];
   logic        shadow_unsettled = 1'b1;
 
-  // counter reference
-  int drop_exact [3];
-  int drop_shared [3];
-  int drop_shared_total;
+  // drop reference and pulse counts since reset
+  int drop_expected [3];
+  int pulse_count [3];
 
   // requests from the stimulus
   logic check_request    = 1'b0;
@@ -177,6 +182,8 @@ module hpu_lane_tb;
   int scan_words_compared  = 0;
   int scan_passes          = 0;
   int drops_seen [3];
+  int pulses_seen [3];
+  int reason_sets [8];
   int distance_hits [1:HISTORY][2];
 
   function automatic void report(input string message);
@@ -258,54 +265,44 @@ module hpu_lane_tb;
       first_cycle_events++;
   endfunction
 
-  // dropped event
-  function automatic void count_drop(input logic [2:0] reasons);
-    int index;
-    if ($countones(reasons) == 1) begin
-      index = reasons[WRONG_ZONE] ? WRONG_ZONE : reasons[OUTSIDE] ? OUTSIDE : OVERRUN;
-      if (drop_exact[index] < COUNT_MAX)
-        drop_exact[index]++;
-      drops_seen[index]++;
-    end else begin
-      drop_shared_total++;
-      for (int i = 0; i < 3; i++)
-        if (reasons[i])
-          drop_shared[i]++;
-    end
+  function automatic string cause_name(input int cause);
+    case (cause)
+      WRONG_ZONE: return "wrong zone";
+      OUTSIDE:    return "outside";
+      default:    return "overrun";
+    endcase
+  endfunction
+
+  // dropped event, one pulse for the first reason of overrun, wrong zone, outside
+  function automatic void count_drop(input logic [2:0] reasons, input logic [31:0] sampled);
+    int     cause;
+    pulse_t pulse;
+    cause = reasons[OVERRUN] ? OVERRUN : reasons[WRONG_ZONE] ? WRONG_ZONE : OUTSIDE;
+    drop_expected[cause]++;
+    reason_sets[reasons]++;
+    if ($countones(reasons) == 1)
+      drops_seen[cause]++;
+
+    pulse.causes        = '0;
+    pulse.causes[cause] = 1'b1;
+    pulse.due           = sampled + DROP_PULSE;
+    pulse.sampled       = sampled;
+    expected_pulses.push_back(pulse);
   endfunction
 
   function automatic void clear_drop_reference();
     for (int i = 0; i < 3; i++) begin
-      drop_exact[i]  = 0;
-      drop_shared[i] = 0;
+      drop_expected[i] = 0;
+      pulse_count[i]   = 0;
     end
-    drop_shared_total = 0;
   endfunction
 
-  // counters against the reference
-  function automatic void check_counters_now();
-    int counts [3];
-    int total;
-    int expected_total;
-    counts[WRONG_ZONE] = int'(wrong_zone_count);
-    counts[OUTSIDE]    = int'(outside_count);
-    counts[OVERRUN]    = int'(overrun_drops_count);
-    total              = counts[0] + counts[1] + counts[2];
-    expected_total     = drop_exact[0] + drop_exact[1] + drop_exact[2] + drop_shared_total;
-    if (drop_shared_total == 0) begin
-      if (counts[WRONG_ZONE] != drop_exact[WRONG_ZONE] || counts[OUTSIDE] != drop_exact[OUTSIDE] ||
-          counts[OVERRUN] != drop_exact[OVERRUN])
-        report($sformatf("counters wrong zone %0d outside %0d overrun %0d, expected %0d %0d %0d",
-                         counts[0], counts[1], counts[2], drop_exact[0], drop_exact[1], drop_exact[2]));
-    end else begin
-      // An event with several reasons to drop counts once, in one of its counters.
-      for (int i = 0; i < 3; i++)
-        if (counts[i] < drop_exact[i] || counts[i] > drop_exact[i] + drop_shared[i])
-          report($sformatf("counter %0d is %0d, expected %0d to %0d", i, counts[i],
-                           drop_exact[i], drop_exact[i] + drop_shared[i]));
-      if (total != expected_total)
-        report($sformatf("counters sum to %0d, expected %0d", total, expected_total));
-    end
+  // pulse counts against the reference
+  function automatic void check_drop_counts_now();
+    for (int i = 0; i < 3; i++)
+      if (pulse_count[i] != drop_expected[i])
+        report($sformatf("%0d %s pulses since reset, expected %0d", pulse_count[i], cause_name(i),
+                         drop_expected[i]));
   endfunction
 
   // event in the transport register, judged with this cycle's segment state
@@ -326,7 +323,7 @@ module hpu_lane_tb;
         slot.half    = difference[0];
         count_event(slot, entry.sampled);
       end else begin
-        count_drop(reasons);
+        count_drop(reasons, entry.sampled);
       end
     end
     for (int back = HISTORY; back > 1; back--)
@@ -341,6 +338,8 @@ module hpu_lane_tb;
     logic b_active;
     logic [8:0] a_word;
     logic [8:0] b_word;
+    logic [2:0] pulses;
+    pulse_t     due_pulse;
     int   step;
 
     edge_number++;
@@ -353,11 +352,32 @@ module hpu_lane_tb;
     gate_before = !reset_now && seg_open && !seg_overrun && group_enable[GROUP];
 
     // nothing moves while reset is held
+    pulses = {overrun_drop, outside_drop, wrong_zone_drop};
     if (checking && reset_before) begin
       if (lane_a_en != 2'b00 || lane_b_en != 2'b00)
         report("bank request while the lane is held in reset");
-      if (wrong_zone_count != 0 || outside_count != 0 || overrun_drops_count != 0)
-        report("counters not cleared by reset");
+      if (pulses != 3'b000)
+        report("drop pulse while the lane is held in reset");
+    end
+
+    // drop pulses, registered at edge 2 and so seen here at edge 3
+    if (checking && !reset_before) begin
+      due_pulse = '0;
+      if (expected_pulses.size() != 0 && expected_pulses[0].due == edge_number)
+        due_pulse = expected_pulses.pop_front();
+      if (pulses != due_pulse.causes) begin
+        if (due_pulse.causes != 3'b000)
+          report($sformatf("event sampled at edge %0d dropped as %s, pulses wrong zone %0b outside %0b overrun %0b",
+                           due_pulse.sampled, cause_name($clog2(due_pulse.causes)),
+                           pulses[WRONG_ZONE], pulses[OUTSIDE], pulses[OVERRUN]));
+        else
+          report($sformatf("pulses wrong zone %0b outside %0b overrun %0b with no dropped event due",
+                           pulses[WRONG_ZONE], pulses[OUTSIDE], pulses[OVERRUN]));
+      end
+      for (int i = 0; i < 3; i++) begin
+        pulse_count[i] += int'(pulses[i]);
+        pulses_seen[i] += int'(pulses[i]);
+      end
     end
 
     // port B writes and port A reads of the lane
@@ -413,11 +433,9 @@ module hpu_lane_tb;
       if (scan_b_en[bank])
         shadow[bank][scan_b_addr[bank]] = 32'd0;
 
-    // counter clear and checkpoints
-    if (clear_counters)
-      clear_drop_reference();
+    // checkpoints
     if (check_request)
-      check_counters_now();
+      check_drop_counts_now();
 
     // pipeline of the reference
     if (reset_now) begin
@@ -426,6 +444,7 @@ module hpu_lane_tb;
       for (int back = 1; back <= HISTORY; back++)
         recent[back] = '0;
       clear_drop_reference();
+      expected_pulses.delete();
       if (!reset_before) begin
         // Writes still in flight may or may not land, so the banks are
         // unsettled until the next clearing pass.
@@ -544,20 +563,12 @@ module hpu_lane_tb;
     seg_bank = !seg_bank;
   endtask
 
-  task automatic check_counters();
+  task automatic check_drop_counts();
     idle(10);
     check_request = 1'b1;
     @(negedge clk);
     check_request = 1'b0;
     @(negedge clk);
-  endtask
-
-  task automatic pulse_clear_counters();
-    idle(10);
-    clear_counters = 1'b1;
-    @(negedge clk);
-    clear_counters = 1'b0;
-    idle(10);
   endtask
 
   task automatic run_scan(input int mode);
@@ -644,7 +655,7 @@ module hpu_lane_tb;
     end
     while (scan_busy)
       @(negedge clk);
-    check_counters();
+    check_drop_counts();
 
     // ------------------------------------------------------------------------
     // Bypass distances, same half and other half, idle and busy gaps
@@ -707,7 +718,6 @@ module hpu_lane_tb;
     // ------------------------------------------------------------------------
     // Drops between hits on one word, and segment boundaries
     // ------------------------------------------------------------------------
-    pulse_clear_counters();
     for (int kind = 0; kind < 3; kind++) begin
       for (int distance = 1; distance <= 4; distance++) begin
         send_bin(20, 6);
@@ -744,7 +754,7 @@ module hpu_lane_tb;
     send(own_zone(22), 12'd132);
     for (int other = 0; other < 4; other++)
       send({2'(other), 5'd23}, 12'd110);
-    check_counters();
+    check_drop_counts();
 
     // overrun, closed subframe and disabled group around counted hits
     seg_overrun = 1'b1;
@@ -762,9 +772,7 @@ module hpu_lane_tb;
     group_enable = 4'hF;
     send_bin(24, 1);
     idle(4);
-    check_counters();
-    pulse_clear_counters();
-    check_counters();
+    check_drop_counts();
 
     // ------------------------------------------------------------------------
     // Random traffic with swaps, drops and segment changes
@@ -783,7 +791,7 @@ module hpu_lane_tb;
       random_cycle(90, 15);
     end
     open_segment(12'd640);
-    check_counters();
+    check_drop_counts();
 
     // ------------------------------------------------------------------------
     // Subframes with a scan and clear of each finished bank
@@ -800,7 +808,7 @@ module hpu_lane_tb;
     end
     idle(WORDS + 10);
     scan_on_swap = 1'b0;
-    check_counters();
+    check_drop_counts();
 
     // ------------------------------------------------------------------------
     // Saturation of a bin count
@@ -814,19 +822,6 @@ module hpu_lane_tb;
         send_bin(25, 10);
     end
     idle(6);
-
-    // ------------------------------------------------------------------------
-    // Saturation of the drop counters
-    // ------------------------------------------------------------------------
-    pulse_clear_counters();
-    seg_overrun = 1'b1;
-    repeat (COUNT_MAX + 10) send_bin(27, 3);
-    seg_overrun = 1'b0;
-    repeat (COUNT_MAX + 10) send(other_zone(27), seg_offset + 12'd3);
-    repeat (COUNT_MAX + 10) send(own_zone(27), seg_offset + 12'd40);
-    check_counters();
-    pulse_clear_counters();
-    check_counters();
 
     // ------------------------------------------------------------------------
     // Reset in mid-traffic, and an event in the first cycle after it
@@ -855,7 +850,7 @@ module hpu_lane_tb;
     idle(1);
     send_bin(28, 13);
     idle(10);
-    check_counters();
+    check_drop_counts();
     seg_open = 1'b0;
     run_scan(SCAN_CLEAR);
 
@@ -869,7 +864,7 @@ module hpu_lane_tb;
       random_cycle(90, 10);
     end
     idle(12);
-    check_counters();
+    check_drop_counts();
     run_scan(SCAN_READ);
     idle(4);
 
@@ -894,6 +889,9 @@ module hpu_lane_tb;
     for (int i = 0; i < 3; i++)
       if (drops_seen[i] == 0)
         report($sformatf("no drop of kind %0d", i));
+    for (int reasons = 3; reasons < 8; reasons++)
+      if ($countones(3'(reasons)) > 1 && reason_sets[reasons] == 0)
+        report($sformatf("no event dropped for reasons %03b", 3'(reasons)));
     if (expected_writes.size() != 0)
       report($sformatf("%0d counted events never written", expected_writes.size()));
 
@@ -901,6 +899,9 @@ module hpu_lane_tb;
              counted_events, written_events, collisions_guarded, cross_bank_in_flight);
     $display("lane bench: %0d saturated increments, %0d words compared in %0d scans and the read-back",
              saturated_increments, scan_words_compared, scan_passes);
+    $display("lane bench: drop pulses %0d wrong zone, %0d outside, %0d overrun, %0d events with several reasons",
+             pulses_seen[WRONG_ZONE], pulses_seen[OUTSIDE], pulses_seen[OVERRUN],
+             reason_sets[3] + reason_sets[5] + reason_sets[6] + reason_sets[7]);
     for (int back = 1; back <= HISTORY; back++)
       $display("lane bench: distance %0d, %0d same half, %0d other half",
                back, distance_hits[back][0], distance_hits[back][1]);
