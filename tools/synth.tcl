@@ -24,8 +24,9 @@ foreach macro $macros {
     read_liberty $pdk/sg13g2_sram/lib/${macro}_$corner.lib
 }
 
-# Wires from the process rather than a wire load model
-read_lef -tech $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+# Wires from the process rather than a wire load model, with the same
+# technology view that the layout and sign-off read
+read_lef -tech $env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef -library $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef -library $pdk/sg13g2_sram/lef/$macro.lef
