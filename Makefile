@@ -1,0 +1,146 @@
+# ---------------------------------------------------------------------------
+# Makefile  Build of the peak search unit
+# ---------------------------------------------------------------------------
+
+LEVEL      ?= hpu_base
+REV        := $(LEVEL:hpu_%=%)
+CANDIDATES ?= 3
+BUILD      ?= build/$(LEVEL)
+FILE_LIST  ?= rtl/files.f
+SDC        ?= constraints/func.sdc
+OPENROAD   ?= openroad
+
+include tools/tools.mk
+
+export LEVEL REV
+export BUILD_DIR := $(abspath $(BUILD))
+export SDC_FILE  := $(abspath $(SDC))
+
+RTL_FILES := $(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null)
+SETTINGS  := flow/settings.tcl
+SUMS      := $(BUILD)/sums
+
+.PHONY: synth floorplan place groute picture utilization check early model prove test lane-test xprop tools-present ci clean FORCE
+.DELETE_ON_ERROR:
+
+synth:       $(BUILD)/synth.v
+floorplan:   $(BUILD)/1_floorplan.odb
+place:       $(BUILD)/6_place.def
+groute:      $(BUILD)/groute_overflow.rpt
+picture:     $(BUILD)/layout.png
+utilization: $(BUILD)/utilization.rpt
+
+# ---------------------------------------------------------------------------
+# Input checksums
+# ---------------------------------------------------------------------------
+# A stage depends on the checksum file of its inputs, which is rewritten only
+# when a checksum or a setting changes. A stage is therefore redone when the
+# content of its inputs changes, not their dates.
+# $(call inputs,NAME,FILES,SETTINGS)
+define inputs
+$(SUMS)/$(1): $(2) FORCE
+	@mkdir -p $(SUMS)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call inputs,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC),CANDIDATES=$(CANDIDATES)))
+$(eval $(call inputs,floorplan,$(BUILD)/synth.v $(SETTINGS) flow/floorplan.tcl flow/pins.tcl))
+$(eval $(call inputs,scan,$(BUILD)/1_floorplan.odb $(SETTINGS) flow/scan_swap.tcl))
+$(eval $(call inputs,pdn,$(BUILD)/2_scan.odb $(SETTINGS) flow/pdn.tcl))
+$(eval $(call inputs,gpl,$(BUILD)/3_pdn.odb $(SETTINGS) flow/place.tcl $(SDC)))
+$(eval $(call inputs,stitch,$(BUILD)/4_gpl.odb $(SETTINGS) flow/scan_stitch.tcl))
+$(eval $(call inputs,place,$(BUILD)/5_stitch.odb $(SETTINGS) flow/place.tcl $(SDC)))
+$(eval $(call inputs,groute,$(BUILD)/6_place.odb $(SETTINGS) flow/groute.tcl))
+$(eval $(call inputs,picture,$(BUILD)/6_place.def $(SETTINGS) scripts/picture.tcl))
+$(eval $(call inputs,utilization,$(BUILD)/5_stitch.odb $(SETTINGS) scripts/utilization.tcl))
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+$(BUILD)/synth.v: $(SUMS)/synth
+	$(call synthesize,$(BUILD),$(FILE_LIST),$(SDC),$(CANDIDATES))
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+$(BUILD)/1_floorplan.odb: $(SUMS)/floorplan
+	$(call layout,flow/floorplan.tcl,$(BUILD)/1_floorplan.log)
+
+$(BUILD)/2_scan.odb: $(SUMS)/scan
+	$(call layout,flow/scan_swap.tcl,$(BUILD)/2_scan.log)
+
+$(BUILD)/3_pdn.odb: $(SUMS)/pdn
+	$(call layout,flow/pdn.tcl,$(BUILD)/3_pdn.log)
+
+$(BUILD)/4_gpl.odb: export PLACE_STEP := global
+$(BUILD)/4_gpl.odb: $(SUMS)/gpl
+	$(call layout,flow/place.tcl,$(BUILD)/4_gpl.log)
+
+$(BUILD)/5_stitch.odb: $(SUMS)/stitch
+	$(call layout,flow/scan_stitch.tcl,$(BUILD)/5_stitch.log)
+
+$(BUILD)/6_place.odb $(BUILD)/6_place.def: export PLACE_STEP := detail
+$(BUILD)/6_place.odb $(BUILD)/6_place.def &: $(SUMS)/place
+	$(call layout,flow/place.tcl,$(BUILD)/6_place.log)
+
+$(BUILD)/groute_overflow.rpt: $(SUMS)/groute
+	$(call layout,flow/groute.tcl,$(BUILD)/groute.log)
+
+# ---------------------------------------------------------------------------
+# Pictures and checks
+# ---------------------------------------------------------------------------
+$(BUILD)/layout.png: $(SUMS)/picture
+	DEF_FILE=$(BUILD)/6_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/picture.log; exit 1; }
+
+# Starting utilization is measured after the scan stitch, before any repair.
+$(BUILD)/utilization.rpt: export UTIL_DB := $(abspath $(BUILD))/5_stitch.odb
+$(BUILD)/utilization.rpt: $(SUMS)/utilization
+	$(call layout,scripts/utilization.tcl,$(BUILD)/utilization.log)
+	grep '^utilization:' $(BUILD)/utilization.log > $@
+
+# The check reads the DEF in OpenROAD, apart from the tool that made it.
+check: $(BUILD)/6_place.def
+	CHECK_DEF=$(BUILD)/6_place.def $(OPENROAD) -exit -no_splash \
+	    scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
+	    status=$$?; grep '^check_floorplan:' $(BUILD)/check_floorplan.log; \
+	    [ $$status -eq 0 ] && grep -q ' 0 failed$$' $(BUILD)/check_floorplan.log
+
+early: $(BUILD)/6_place.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/6_place.def
+
+# ---------------------------------------------------------------------------
+# Models, equivalence and CI
+# ---------------------------------------------------------------------------
+model:
+	command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
+	protocol/run_models.sh
+
+prove: $(BUILD)/6_place.odb
+	$(call prove,$(BUILD)/eq,$(FILE_LIST),$(CANDIDATES),$(BUILD)/6_place.odb,$(BUILD)/synth_hints)
+
+# ---------------------------------------------------------------------------
+# Tests
+# ---------------------------------------------------------------------------
+lane-test:
+	scripts/check_latency.sh
+
+xprop:
+	scripts/xprop_sim.sh
+
+test: lane-test xprop
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
+
+tools-present:
+	@for tool in $(TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+
+ci: test place check early prove
+
+clean:
+	rm -rf $(BUILD)

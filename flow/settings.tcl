@@ -1,0 +1,176 @@
+# ---------------------------------------------------------------------------
+# settings.tcl  Paths and settings shared by the layout stages
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Design and paths
+# ---------------------------------------------------------------------------
+set design      stonechat_hpu
+set root        [file dirname [file dirname [file normalize [info script]]]]
+set level       [expr {[info exists env(LEVEL)] ? $env(LEVEL) : "hpu_base"}]
+set build_dir   [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "$root/build/$level"}]
+set netlist     $build_dir/synth.v
+set sdc_file    [expr {[info exists env(SDC_FILE)] ? $env(SDC_FILE) : "$root/constraints/func.sdc"}]
+set threads     4
+
+set_thread_count $threads
+
+# ---------------------------------------------------------------------------
+# Process kit
+# ---------------------------------------------------------------------------
+set pdk         $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform    $env(FLOW_HOME)/platforms/ihp-sg13g2
+set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set list_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set site        CoreSite
+
+# Sign-off reads the platform's technology LEF, so the layout uses it too. Its
+# TopMetal1 via rules differ from the kit's copy (viagen56 for viaTop1Array).
+set tech_lef    $platform/lef/sg13g2_tech.lef
+set lef_files   [list $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                      $pdk/sg13g2_sram/lef/$bank_master.lef \
+                      $pdk/sg13g2_sram/lef/$list_master.lef]
+
+# The SRAM views have no -40 C corner, so the fast corner takes their -55 C one.
+set corner_names {slow typ fast}
+array set cell_corner {
+    slow  slow_1p08V_125C
+    typ   typ_1p20V_25C
+    fast  fast_1p32V_m40C
+}
+array set sram_corner {
+    slow  slow_1p08V_125C
+    typ   typ_1p20V_25C
+    fast  fast_1p32V_m55C
+}
+foreach corner $corner_names {
+    set lib_files($corner) [list \
+        $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib \
+        $pdk/sg13g2_sram/lib/${bank_master}_$sram_corner($corner).lib \
+        $pdk/sg13g2_sram/lib/${list_master}_$sram_corner($corner).lib]
+}
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_low         sg13g2_tielo/L_LO
+set tie_high        sg13g2_tiehi/L_HI
+
+set power_net   VDD
+set ground_net  VSS
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The outline is derived from the area that synthesis reports with scan flops
+# (synth_area.txt), less its buffers, which the floorplan drops:
+#
+#   rows       = cell area / 0.50
+#   core area  = rows + macros + halos
+#   core width = sqrt(1.6 x core area), core height = width / 1.6
+#
+# The bank row with 50 um channels (8 x 219.77 + 4 x 50 + 3 x 5 = 1,973 um)
+# sets a floor on the width. At 1.6:1 that core of 2.432 mm2 leaves 0.971 mm2
+# of rows once 1.392 mm2 of macros and 0.069 mm2 of halos and gaps are taken
+# off, so a netlist under 0.486 mm2 of cells starts below 50%. Synthesis at
+# CANDIDATES = 2 gives 0.42 to 0.46 mm2, so the floor sets the outline, which
+# is 1,973.28 x 1,232.28 um with 50.03 um channels. Width is rounded to sites
+# and height to rows, and the width left after eight banks and three gaps is
+# shared by the four channels. The margins keep the core on the site and row
+# grid counted from the die origin.
+set core_width      1973.28
+set core_height     1232.28
+set core_margin_x   10.08
+set core_margin_y   11.34
+set south_strip     151.20
+set bank_gap        5.00
+set channel_min     50.00
+set macro_halo      4.00
+
+# ---------------------------------------------------------------------------
+# Tracks and pins
+# ---------------------------------------------------------------------------
+# Tracks on the cell grid (0.48 um sites, 0.42 um in y) rather than the
+# layer pitches, which miss the cells' pins.
+set track_x_pitch   0.48
+set track_y_pitch   0.42
+set signal_layers   {Metal2 Metal3 Metal4 Metal5}
+set pin_layer_ns    Metal2
+set pin_layer_ew    Metal3
+set pin_pitch_ns    1.92
+set pin_pitch_ew    1.68
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set rail_width      0.44
+set strap_width_m5  2.00
+set strap_gap_m5    2.00
+set strap_width_tm1 2.20
+set strap_gap_tm1   2.00
+set list_strap_pitch 20.00
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+# Timing-driven global placement stays off. With the mirrored bank row and
+# repair after placement it raised the channel overflow two to four times
+# and left no better slack than repair alone. At a density of 0.60 two of
+# twelve placements (six seeds on each of two netlists) split the scanners
+# across the bank row and left about 1,200 tracks over, and 0.55 kept every
+# one of them under 15.
+set place_density   0.55
+set place_timing    0
+
+# Tied macro pins of one value share a tie cell within this span along the
+# pin edge. A bank edge carries one bit every 17.7 um, with five pins tied low
+# and two tied high among its ten, so a bit's tied pins mostly share one cell
+# of each value.
+set tie_span        12.0
+set tie_fanout      8
+
+# ---------------------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------------------
+# All overflow is vertical, in the bank channels and the gaps, which are the
+# only vertical passages through the 685 um bank row. Trial detailed routes
+# of the placed design ended without a violation in under 10 s both from a
+# global route at 0.65 on Metal2 (some 3,000 tracks over) and at these
+# values, so the vertical layers keep a smaller reserve. Metal2 takes 0.3,
+# which is known to route well on IHP with these tracks. The horizontal
+# layers, which have room everywhere, keep theirs.
+array set route_adjustment {
+    Metal2  0.30
+    Metal3  0.50
+    Metal4  0.10
+    Metal5  0.15
+}
+
+# ---------------------------------------------------------------------------
+# Stage helpers
+# ---------------------------------------------------------------------------
+proc read_libraries {corner} {
+    foreach lib $::lib_files($corner) {
+        read_liberty $lib
+    }
+}
+
+proc open_stage {name} {
+    read_db $::build_dir/$name.odb
+    read_libraries slow
+}
+
+# Bank or list number of a macro from its instance path, 5 for u_bank_5/u_sram,
+# u_bank_5.u_sram or u_lane_2/u_bank_1/u_sram, and -1 if none is found
+proc macro_number {name kind} {
+    if {[regexp "u_lane_(\\d+).*u_${kind}_(\\d+)" $name -> lane index]} {
+        return [expr {2 * $lane + $index % 2}]
+    }
+    if {[regexp "u_${kind}_(\\d+)" $name -> index]} {
+        return $index
+    }
+    return -1
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb.tmp
+    file rename -force $::build_dir/$name.odb.tmp $::build_dir/$name.odb
+}
