@@ -1,0 +1,36 @@
+.. ---------------------------------------------------------------------------
+.. README.rst  Table of layout and synthesis runs
+.. ---------------------------------------------------------------------------
+
+==================
+STONECHAT-HPU Runs
+==================
+
+1. Table
+========
+
+Each run that decided something is listed below, with the stage it reached.
+Slacks are for clk at the slow corner (1.08 V, 125 C) with 5% derates and
+250 ps setup uncertainty, with ideal clocks until a clock tree exists.
+Overflow is tracks over capacity in global routing at the routing reserves
+of the run. Cells and area are standard cells only, after the stage named.
+A short record of each run follows in the file named in the first column.
+
+=========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
+Run                        Commit     Stage        WNS ns   TNS ns    Hold ns  Overflow   DRC    Area um2   Cells
+=========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
+r01_trial_synthesis        none       synthesis    +0.040   0         n/a      n/a        n/a    473,338    21,916
+r02_first_placement        none       placement    -2.182   -176.5    -0.466   12,027     n/a    416,000    n/a
+r03_channel_congestion     none       placement    +0.640   0         n/a      7          n/a    483,821    25,158
+r04_ci_placement           4078e08    placement    +0.684   0         -0.429   7          n/a    483,394    25,128
+=========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
+
+Runs r01 to r03 were made on RTL before it was committed, so their figures
+cannot be rebuilt exactly. They are kept because they decided the sizing, the
+bank orientation and the routing reserves. Area in r01 is the synthesis
+estimate with scan flops, and in r02 the netlist area that the utilization
+script counts. Run r03 is the last of a series described in its record.
+
+The placed layout of r04 is shown below.
+
+.. image:: hpu_base_place.png
