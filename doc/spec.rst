@@ -174,3 +174,122 @@ after global placement into eight chains. Chains 0 to 6 hold clk registers
 and chain 7 holds rd_clk registers, so no chain mixes clocks and no lockup
 latch is needed. No chain ends on a synchronizer's first stage. scan_en is
 buffered as a tree.
+
+5. Floorplan
+============
+
+5.1 Outline
+-----------
+
+The outline is set by the bank row. The eight banks are turned on their side
+(219.77 um wide, 685.49 um tall) and stand in one row. The two banks of pair g
+face each other across the channel of lane g, and back-to-back banks of
+neighbouring pairs stand 5 um apart, since those edges carry no pins. With
+the channel width c as the free parameter, the row is 8 x 219.77 + 3 x 5 +
+4c um wide. The channel must be at least 50 um, which gives a core width of
+1,973.28 um on the site grid and, at 1.6:1, a core height of 1,232.28 um.
+
+The main sizes are listed below.
+
+=================================  ===============================
+Item                               Value
+=================================  ===============================
+core                               1,973.28 x 1,232.28 um, 2.432 mm2
+die                                1,993.44 x 1,254.96 um, 2.502 mm2
+channel width                      50.025 um
+gap between pairs                  5 um
+macro halo                         4 um
+south strip                        151.2 um
+bank row                           685.49 um tall, from y = 151.2 um
+list memories                      784.48 x 118.78 um, north corners
+rows for standard cells            0.971 mm2
+=================================  ===============================
+
+The rows are the core less the macros (1.392 mm2) and their halos and gaps
+(0.069 mm2). At 50% the rows would take 0.486 mm2 of cells. The base netlist
+has 0.452 mm2 with scan flops, which gives a starting utilization of 46.6%.
+This is the case in which the plan comes back for review, since the 1.6:1
+outline and 50% cannot both hold with this row. A channel wider than 50 um
+lowers the utilization further.
+
+5.2 Placement of the Units
+--------------------------
+
+Each lane sits in the south strip at the mouth of its channel, right above
+its group's TDC pins, so that its port registers are within reach of the
+2.68 ns input budget and its read-modify-write loop stays compact. The
+channels hold the bank wrappers: port selects, read capture registers and
+tie cells. Each scanner sits above the bank row over its channel, and each
+merge slice along the pin edge of its list memory. The sequencer, command
+decoder, readout and result FIFO fill the north region between the list
+memories, near the cmd_ and res_ pins.
+
+Both banks of a pair must show the same pin order along the channel. The
+west bank is turned R90 and the east bank MXR90 (mirrored), so bit k of both
+banks lies at one height. With the east bank turned R270 instead, every net
+that a pair shares ran the channel's full 685 um, and global routing
+overflowed by 11,170 tracks.
+
+The macros block Metal1 to Metal4, so traffic between the south strip and
+the north region climbs through the channels and the gaps. The lanes send
+the command decoder one pulse per dropped event rather than their counts, so
+only twelve drop nets cross the row.
+
+5.3 Pins
+--------
+
+Group g's tdc_ pins lie on the south edge below lane g, on Metal2. tdc_marker,
+tdc_gate_start, clk and rst_n lie at the south edge's centre. The cmd_ and
+res_ pins, rd_clk and rd_rst_n lie on the north edge between the list
+memories. scan_en and scan_in lie on the west edge and scan_out on the east,
+on Metal3. The full order is listed in the Pin Order document.
+
+6. Power Grid
+=============
+
+The grid is drawn on Metal1 rails and TopMetal1 straps running north-south,
+which carry the block's VDD and VSS pins. TopMetal2 is left to the chip. Each
+bank's supply stripes run east-west on Metal4 once the bank is turned, so a
+pair of TopMetal1 straps crosses each bank 24, 110 and 180 um in from its pin
+edge, and a pair runs over the middle of each channel to feed the rows that
+the banks cut off. The list memories' Metal4 stripes run north-south and are
+crossed by Metal5 straps, which TopMetal1 then joins.
+
+Metal5 straps are drawn only over the list memories. Over the rows they
+would run beside the Metal1 rails and feed nothing, so the core grid joins
+the rails straight to TopMetal1.
+
+A rough estimate gives a static drop far below the 3% limit (36 mV). The
+straps of each net stand at most 86 um apart, so a Metal1 rail at a local
+50 mW/mm2 drops about 0.05 mV and its via stack about 0.3 mV, and each bank
+draws 4.8 mA through about 60 stacks. The sign-off command measures the drop
+on the layout.
+
+7. Verification
+===============
+
+The reference model (model/hpu_model.py) is written from the Interface
+Specification. Its case generator writes the stimulus and expected packets of
+the top-level testbench's runs into tests/cases/. The testbench runs are
+listed below.
+
+==================  ==============================================================
+Run                 Content
+==================  ==============================================================
+workload            four events a cycle with same-bin repeats, FIGURE increments_per_cycle
+marker_timing       events at every distance before the marker, early markers
+snapshot            offset and threshold changed mid-frame, staging and COMMIT
+reset_cut           rst_n alone at several points of a packet under backpressure
+resets              each reset alone and both together, at minimum length
+commands            every opcode, every register, every error code
+peaks               plateau rule, ties, thresholds, edge peaks, saturation
+drops               dropped frames under a stalled packet, rd_rst_n mid-packet
+random              mixed traffic against the model, two seeds
+==================  ==============================================================
+
+The lane bench drives one lane and its two banks through every bypass
+distance and measures the event-to-write latency at port B. The four-state
+simulation holds every control output to a known value after both resets.
+The protocol models check bank ownership across the swap and the lane
+pipeline before the RTL. The bank's simulation model reports a read and a
+write of one word at one edge, which the macro leaves undefined.
