@@ -20,12 +20,16 @@ RTL_FILES := $(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/nul
 SETTINGS  := flow/settings.tcl
 SUMS      := $(BUILD)/sums
 
-.PHONY: synth floorplan place groute picture utilization check early model prove test lane-test xprop tools-present ci clean FORCE
+.PHONY: synth floorplan place cts route eco layout groute picture utilization check early model prove test lane-test xprop tools-present ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
 floorplan:   $(BUILD)/1_floorplan.odb
 place:       $(BUILD)/6_place.def
+cts:         $(BUILD)/7_cts.odb
+route:       $(BUILD)/9_route.odb
+eco:         $(BUILD)/10_eco.odb
+layout:      $(BUILD)/final.gds
 groute:      $(BUILD)/groute_overflow.rpt
 picture:     $(BUILD)/layout.png
 utilization: $(BUILD)/utilization.rpt
@@ -51,6 +55,11 @@ $(eval $(call inputs,pdn,$(BUILD)/2_scan.odb $(SETTINGS) flow/pdn.tcl))
 $(eval $(call inputs,gpl,$(BUILD)/3_pdn.odb $(SETTINGS) flow/place.tcl $(SDC)))
 $(eval $(call inputs,stitch,$(BUILD)/4_gpl.odb $(SETTINGS) flow/scan_stitch.tcl))
 $(eval $(call inputs,place,$(BUILD)/5_stitch.odb $(SETTINGS) flow/place.tcl $(SDC)))
+$(eval $(call inputs,cts,$(BUILD)/6_place.odb $(SETTINGS) flow/cts.tcl $(SDC) constraints/shift.sdc))
+$(eval $(call inputs,global_route,$(BUILD)/7_cts.odb $(SETTINGS) flow/route.tcl $(SDC) constraints/shift.sdc))
+$(eval $(call inputs,detail_route,$(BUILD)/8_groute.odb $(SETTINGS) flow/route.tcl $(SDC) constraints/shift.sdc))
+$(eval $(call inputs,eco,$(BUILD)/9_route.odb $(BUILD)/9_route_slow.spef $(BUILD)/9_route_fast.spef $(SETTINGS) flow/eco.tcl $(SDC) constraints/shift.sdc))
+$(eval $(call inputs,finish,$(BUILD)/10_eco.odb $(SETTINGS) flow/finish.tcl))
 $(eval $(call inputs,groute,$(BUILD)/6_place.odb $(SETTINGS) flow/groute.tcl))
 $(eval $(call inputs,picture,$(BUILD)/6_place.def $(SETTINGS) scripts/picture.tcl))
 $(eval $(call inputs,utilization,$(BUILD)/5_stitch.odb $(SETTINGS) scripts/utilization.tcl))
@@ -85,6 +94,24 @@ $(BUILD)/5_stitch.odb: $(SUMS)/stitch
 $(BUILD)/6_place.odb $(BUILD)/6_place.def: export PLACE_STEP := detail
 $(BUILD)/6_place.odb $(BUILD)/6_place.def &: $(SUMS)/place
 	$(call layout,flow/place.tcl,$(BUILD)/6_place.log)
+
+$(BUILD)/7_cts.odb: $(SUMS)/cts
+	$(call layout,flow/cts.tcl,$(BUILD)/7_cts.log)
+
+$(BUILD)/8_groute.odb: export ROUTE_STEP := global
+$(BUILD)/8_groute.odb: $(SUMS)/global_route
+	$(call layout,flow/route.tcl,$(BUILD)/8_groute.log)
+
+# The detailed route also writes the extracted parasitics of each corner.
+$(BUILD)/9_route.odb $(BUILD)/9_route_slow.spef $(BUILD)/9_route_fast.spef: export ROUTE_STEP := detail
+$(BUILD)/9_route.odb $(BUILD)/9_route_slow.spef $(BUILD)/9_route_fast.spef &: $(SUMS)/detail_route
+	$(call layout,flow/route.tcl,$(BUILD)/9_route.log)
+
+$(BUILD)/10_eco.odb: $(SUMS)/eco
+	$(call layout,flow/eco.tcl,$(BUILD)/10_eco.log)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(SUMS)/finish
+	$(call layout,flow/finish.tcl,$(BUILD)/final.log)
 
 $(BUILD)/groute_overflow.rpt: $(SUMS)/groute
 	$(call layout,flow/groute.tcl,$(BUILD)/groute.log)

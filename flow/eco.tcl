@@ -1,0 +1,182 @@
+# ---------------------------------------------------------------------------
+# eco.tcl  Repair round on the routed design
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set diode_cell   sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extracted hold slack under 30 ps is mended here too, since the sign-off
+# extraction is a separate run and may read a few picoseconds worse.
+set setup_margin 0.0
+set hold_margin  0.03
+
+# ---------------------------------------------------------------------------
+# Modes, corners and parasitics
+# ---------------------------------------------------------------------------
+# Both modes are timed at the slow and fast corners on the extracted
+# parasitics of the detailed route, as at sign-off. Scenes are named
+# MODE_CORNER.
+set mode_sdc(func)  $sdc_file
+set mode_sdc(shift) [file join $root constraints shift.sdc]
+set scenes {func_slow func_fast shift_slow shift_fast}
+
+read_db $build_dir/9_route.odb
+foreach corner {slow fast} {
+    foreach lib $lib_files($corner) {
+        read_liberty $lib
+    }
+}
+set ::clock_tree_built 1
+foreach mode {func shift} {
+    read_sdc -mode $mode $mode_sdc($mode)
+    foreach corner {slow fast} {
+        define_scene ${mode}_$corner -mode $mode -liberty $lib_files($corner)
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
+foreach layer $signal_layers {
+    set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+foreach scene $scenes {
+    read_spef -corner $scene $build_dir/9_route_[lindex [split $scene _] 1].spef
+}
+
+set block [ord::get_db_block]
+
+proc drc_count {file_name} {
+    drt::check_drc -output_file $file_name
+    set report [open $file_name]
+    set count [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    return $count
+}
+
+proc net_shape {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+proc worst_slack {delay scenes} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $scenes -sort_by_slack] 0]
+    return [get_property $path slack]
+}
+
+# ---------------------------------------------------------------------------
+# What is left
+# ---------------------------------------------------------------------------
+set late  [worst_slack max $scenes]
+set early [worst_slack min $scenes]
+
+with_output_to_variable limits {report_check_types -violators -max_slew -max_capacitance -max_fanout}
+set limit_faults [regexp -all -line {VIOLATED} $limits]
+
+set antenna_faults [check_antennas -report_file $build_dir/10_eco_antennas_before.rpt]
+set drc_faults [drc_count $build_dir/10_eco_drc_before.rpt]
+
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d limit, %d antenna and %d DRC faults" \
+    $late $early $limit_faults $antenna_faults $drc_faults]
+
+# ---------------------------------------------------------------------------
+# Repair round
+# ---------------------------------------------------------------------------
+if {$late < $setup_margin || $early < $hold_margin || $limit_faults || $antenna_faults || $drc_faults} {
+
+    # Pins and places of every signal net, to find those that the round touches
+    set before [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set before [$net getName] [net_shape $net]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+
+    if {$limit_faults} {
+        repair_design
+    }
+    if {$late < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    if {$early < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    detailed_placement
+
+    # Wires of nets whose pins were added, removed or moved are routed anew.
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_shape $net]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "eco: $touched nets routed anew"
+    global_route -end_incremental
+
+    repair_antennas $diode_cell -ratio_margin 10
+    detailed_route -verbose 1
+
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose -report_file_name $build_dir/10_eco_check.rpt
+
+    set antenna_faults [check_antennas -report_file $build_dir/10_eco_antennas.rpt]
+    set drc_faults [drc_count $build_dir/10_eco_drc.rpt]
+    puts "eco: after the round, $antenna_faults antenna and $drc_faults DRC faults"
+} else {
+    puts "eco: nothing to repair"
+}
+
+save_stage 10_eco
+
+# ---------------------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------------------
+# Extraction drops the router's patches, so it follows the saved stage.
+set rc_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/10_eco.spef
+set spef [open $build_dir/10_eco.spef]
+set text [read $spef]
+close $spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set copy [open $build_dir/10_eco_$corner.spef w]
+    puts -nonewline $copy [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $copy
+}
+file delete $build_dir/10_eco.spef
+foreach scene $scenes {
+    read_spef -corner $scene $build_dir/10_eco_[lindex [split $scene _] 1].spef
+}
+
+set report [open $build_dir/10_eco_timing.rpt w]
+foreach scene $scenes {
+    foreach delay {max min} {
+        set line [format "%-10s %-4s worst slack %8.3f ns" $scene $delay [worst_slack $delay $scene]]
+        puts $report $line
+        puts "eco: after, $line"
+    }
+}
+close $report
+report_tns -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    > $build_dir/10_eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    > $build_dir/10_eco_hold.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout \
+    > $build_dir/10_eco_limits.rpt
