@@ -9,6 +9,7 @@ BUILD      ?= build/$(LEVEL)
 FILE_LIST  ?= rtl/files.f
 SDC        ?= constraints/func.sdc
 OPENROAD   ?= openroad
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
@@ -20,7 +21,7 @@ RTL_FILES := $(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/nul
 SETTINGS  := flow/settings.tcl
 SUMS      := $(BUILD)/sums
 
-.PHONY: synth floorplan place cts route eco layout groute picture utilization check early model prove test lane-test xprop tools-present ci clean FORCE
+.PHONY: synth floorplan place cts route eco layout groute picture utilization check early model prove test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff tools-present ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -161,6 +162,28 @@ xprop:
 
 test: lane-test xprop
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
+
+# Scan shift through every chain of the last layout
+scan-shift: $(BUILD)/final.def
+	scripts/scan_shift.sh $(BUILD)
+
+# Clock arrival at the port registers, after the clock tree
+port-skew: $(BUILD)/final.def
+	scripts/port_skew.tcl $(BUILD)
+
+# TopMetal2 wide-line spacing of the streamed layout
+tm2-check: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/check_tm2.py $(BUILD)/final.gds
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Run as make -k signoff, so that the project's own checks run and report
+# even where the sign-off command fails.
+sign-off-run: $(BUILD)/final.gds
+	signoff run signoff/$(LEVEL).toml -j 8
+
+signoff: sign-off-run scan-shift port-skew tm2-check check lane-test xprop
 
 tools-present:
 	@for tool in $(TOOLS); do \
