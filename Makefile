@@ -10,6 +10,7 @@ FILE_LIST  ?= rtl/files.f
 SDC        ?= constraints/func.sdc
 OPENROAD   ?= openroad
 PYTHON_EXE ?= python3
+STA        ?= sta
 
 include tools/tools.mk
 
@@ -21,7 +22,7 @@ RTL_FILES := $(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/nul
 SETTINGS  := flow/settings.tcl
 SUMS      := $(BUILD)/sums
 
-.PHONY: synth floorplan place cts route eco layout groute picture utilization check early model prove test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff tools-present ci clean FORCE
+.PHONY: synth floorplan place cts route eco layout groute picture utilization check early model prove test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff handoff tools-present ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -34,6 +35,7 @@ layout:      $(BUILD)/final.gds
 groute:      $(BUILD)/groute_overflow.rpt
 picture:     $(BUILD)/layout.png
 utilization: $(BUILD)/utilization.rpt
+handoff:     $(BUILD)/handoff_work/check.rpt
 
 # ---------------------------------------------------------------------------
 # Input checksums
@@ -64,6 +66,7 @@ $(eval $(call inputs,finish,$(BUILD)/10_eco.odb $(SETTINGS) flow/finish.tcl))
 $(eval $(call inputs,groute,$(BUILD)/6_place.odb $(SETTINGS) flow/groute.tcl))
 $(eval $(call inputs,picture,$(BUILD)/6_place.def $(SETTINGS) scripts/picture.tcl))
 $(eval $(call inputs,utilization,$(BUILD)/5_stitch.odb $(SETTINGS) scripts/utilization.tcl))
+$(eval $(call inputs,handoff,$(BUILD)/final.odb $(BUILD)/final.gds $(FILE_LIST) $(RTL_FILES) $(SETTINGS) flow/handoff.tcl $(SDC) constraints/shift.sdc))
 
 FORCE:
 
@@ -116,6 +119,25 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(SUMS)/finish
 
 $(BUILD)/groute_overflow.rpt: $(SUMS)/groute
 	$(call layout,flow/groute.tcl,$(BUILD)/groute.log)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Each timing view is written in a session of its own, since with several
+# corners loaded every view takes the slow corner's clock-to-output. The
+# check reads the views back in OpenSTA, apart from the tool that wrote them.
+$(BUILD)/handoff_work/check.rpt: $(SUMS)/handoff
+	rm -rf $(BUILD)/handoff $(BUILD)/handoff_work
+	mkdir -p $(BUILD)/handoff_work
+	HANDOFF_VIEW=physical $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/physical.log)
+	HANDOFF_VIEW=constraints $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/constraints.log)
+	HANDOFF_VIEW=timing HANDOFF_CORNER=slow $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/timing_slow.log)
+	HANDOFF_VIEW=timing HANDOFF_CORNER=typ $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/timing_typ.log)
+	HANDOFF_VIEW=timing HANDOFF_CORNER=fast $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/timing_fast.log)
+	HANDOFF_VIEW=check FILE_LIST=$(FILE_LIST) $(STA) -no_splash -exit flow/handoff.tcl \
+	    > $(BUILD)/handoff_work/check.log 2>&1 || \
+	    { grep '^handoff:\|^  ' $(BUILD)/handoff_work/check.log | tail -n 40; exit 1; }
+	grep '^handoff:' $(BUILD)/handoff_work/check.log > $@
 
 # ---------------------------------------------------------------------------
 # Pictures and checks
@@ -183,7 +205,7 @@ tm2-check: $(BUILD)/final.gds
 sign-off-run: $(BUILD)/final.gds
 	signoff run signoff/$(LEVEL).toml -j 8
 
-signoff: sign-off-run scan-shift port-skew tm2-check check lane-test xprop
+signoff: sign-off-run scan-shift port-skew tm2-check check lane-test xprop handoff
 
 tools-present:
 	@for tool in $(TOOLS); do \
