@@ -189,9 +189,14 @@ test: lane-test xprop
 scan-shift: $(BUILD)/final.def
 	scripts/scan_shift.sh $(BUILD)
 
-# Clock arrival at the port registers, after the clock tree
+# Clock arrival at the port registers, after the clock tree. The final
+# layout's parasitics are the ECO stage's, since filling adds no wire.
 port-skew: $(BUILD)/final.def
-	scripts/port_skew.tcl $(BUILD)
+	mkdir -p $(BUILD)/port_skew
+	cp $(BUILD)/final.def $(BUILD)/port_skew/final.def
+	cp $(BUILD)/10_eco_slow.spef $(BUILD)/port_skew/final_slow.spef
+	cp $(BUILD)/10_eco_fast.spef $(BUILD)/port_skew/final_fast.spef
+	scripts/port_skew.tcl $(BUILD)/port_skew/final.def
 
 # TopMetal2 wide-line spacing of the streamed layout
 tm2-check: $(BUILD)/final.gds
