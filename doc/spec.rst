@@ -293,3 +293,14 @@ simulation holds every control output to a known value after both resets.
 The protocol models check bank ownership across the swap and the lane
 pipeline before the RTL. The bank's simulation model reports a read and a
 write of one word at one edge, which the macro leaves undefined.
+
+8. RTL Freeze
+=============
+
+The base RTL is frozen at commit 35af67d, after the first whole sign-off run
+of the routed layout found nothing that asked for an RTL change. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and the testbench's coverage of lines and branches is held to 90% on
+every landing. The outline is frozen with it: a die of 1,993.44 x 1,254.96 um
+(2,501,700 um2) and a core of 1,973.28 x 1,232.28 um, with the pin order and
+the macro placement of the Pin Order document and Section 5.
