@@ -302,5 +302,5 @@ of the routed layout found nothing that asked for an RTL change. From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
 test, and the testbench's coverage of lines and branches is held to 90% on
 every landing. The outline is frozen with it: a die of 1,993.44 x 1,254.96 um
-(2,501,700 um2) and a core of 1,973.28 x 1,232.28 um, with the pin order and
+(2,501,687 um2) and a core of 1,973.28 x 1,232.28 um, with the pin order and
 the macro placement of the Pin Order document and Section 5.
