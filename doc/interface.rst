@@ -139,7 +139,9 @@ An event of another group's zone is dropped and counted in WRONG_ZONE of its
 lane. An event outside the segment is dropped and counted in OUTSIDE of its
 lane. An event during overrun is dropped and counted in OVERRUN_DROPS of its
 lane. These counts are taken only while a subframe is open and the group is
-enabled. Events at other times are ignored.
+enabled. Events at other times are ignored. An event that is dropped for
+several reasons is counted once, in OVERRUN_DROPS during overrun, else in
+WRONG_ZONE, else in OUTSIDE.
 
 4.2 Latency
 -----------
@@ -164,9 +166,13 @@ subframe opens subframe 0 of the next frame, unless the unit is stopping. An
 event sampled at the marker's own edge belongs to the subframe that the
 marker opens.
 
-The unit stops after FRAMES frames have been closed, or, when FRAMES is 0, at
-the end of the frame in which a STOP command is received. A STOP received
-while the unit waits for its first marker stops it at once.
+The unit stops after FRAMES frames have been closed, or at the end of the
+frame in which a STOP command is received, whichever comes first. FRAMES is
+read when START takes effect, and 0 runs until STOP. A STOP received while
+the unit waits for its first marker stops it at once, and a STOP during the
+clearing pass cancels a START that waits for it. The first marker after a
+START always opens subframe 0, even while the scan of a previous run's last
+subframe is still in progress, since it closes no subframe.
 
 5.2 Window Gates
 ----------------
@@ -302,30 +308,32 @@ The registers are listed below. Configuration registers read back their
 staged value. Bits beyond a field's width are ignored on writes and read as
 zero.
 
-=======  =================  ======  =========  ===================================
-Addr     Name               Access  Reset      Function
-=======  =================  ======  =========  ===================================
-0x00     ID                 R       0x53430001 unit and revision
-0x01     STATUS             R       0          state and sticky flags
-0x04     FIRST_OFFSET       RW      0          first bin of subframe 0, 12 bits
-0x05     STEP               RW      32         segment step in bins, 12 bits
-0x06     SUBFRAMES          RW      1          subframes a frame, 8 bits
-0x07     THRESHOLD          RW      1          least peak count, 16 bits
-0x08     GROUP_ENABLE       RW      0xF        enabled TDC groups, 4 bits
-0x09     FRAMES             RW      0          frames to run, 16 bits, 0 runs until STOP
-0x10+g   WRONG_ZONE_g       R       0          events of another group's zone, lane g
-0x14+g   OUTSIDE_g          R       0          events outside the segment, lane g
-0x18+g   OVERRUN_DROPS_g    R       0          events dropped in overrun, lane g
-0x1C     IGNORED_MARKERS    R       0          markers outside a running frame
-0x1D     OVERRUN_MARKERS    R       0          overrun markers
-0x1E     DROPPED_FRAMES     R       0          frames whose lists were not sent
-0x1F     SENT_FRAMES        R       0          frame packets written completely
-=======  =================  ======  =========  ===================================
+=======  =================  ======  ==========  ===========================================
+Addr     Name               Access  Reset       Function
+=======  =================  ======  ==========  ===========================================
+0x00     ID                 R       0x53430001  unit and revision
+0x01     STATUS             R       0           state and sticky flags
+0x04     FIRST_OFFSET       RW      0           first bin of subframe 0, 12 bits
+0x05     STEP               RW      32          segment step in bins, 12 bits
+0x06     SUBFRAMES          RW      1           subframes a frame, 8 bits
+0x07     THRESHOLD          RW      1           least peak count, 16 bits
+0x08     GROUP_ENABLE       RW      0xF         enabled TDC groups, 4 bits
+0x09     FRAMES             RW      0           frames to run, 16 bits, 0 runs until STOP
+0x10+g   WRONG_ZONE_g       R       0           events of another group's zone, lane g
+0x14+g   OUTSIDE_g          R       0           events outside the segment, lane g
+0x18+g   OVERRUN_DROPS_g    R       0           events dropped in overrun, lane g
+0x1C     IGNORED_MARKERS    R       0           markers outside a running frame
+0x1D     OVERRUN_MARKERS    R       0           overrun markers
+0x1E     DROPPED_FRAMES     R       0           frames whose lists were not sent
+0x1F     SENT_FRAMES        R       0           frame packets written completely
+=======  =================  ======  ==========  ===========================================
 
 Counters are 16 bits wide and saturate at 65535. The final revision returns
 0x53430002 from ID.
 
 The STATUS bits are listed below. Sticky flags stay set until CLEAR or reset.
+A flag that is set in the same cycle as a CLEAR stays set, while a counter
+increment in the cycle of a CLEAR is lost.
 
 =====  ============  ===================================================
 Bit    Name          Meaning
@@ -350,9 +358,11 @@ error packet with code 4 is returned.
 7.5 Faults
 ----------
 
-A faulty packet returns an error packet and sets STATUS.error. Its codes are
-listed below. A packet with an unknown opcode or a wrong length is discarded
-up to and including its word with cmd_last.
+A faulty packet returns an error packet and sets STATUS.error, and its action
+is not carried out. Its codes are listed below. A packet with an unknown
+opcode or a wrong length is discarded up to and including its word with
+cmd_last. Where a packet has several faults, the code reported is the first
+of 1, 3, 2 and 5 that applies.
 
 ======  =================================================================
 Code    Fault
@@ -450,6 +460,10 @@ READ while a reply is held                READ waits, cmd_ready low
 WRITE during a frame                      staged only, active after COMMIT and snapshot
 COMMIT during a frame                     active set changes, frame keeps its snapshot
 START while running                       no effect
+STOP while FRAMES is not 0                run ends with the current frame
+CLEAR and a counted event in one cycle    counter cleared, the event not counted
+CLEAR and a sticky flag event in one      flag stays set
+event with several drop reasons           counted once: overrun, wrong zone, outside
 START during clearing pass                unit starts when the pass ends
 STOP before the first marker              unit stops at once
 rst_n alone, packet open                  abort status word, then next header

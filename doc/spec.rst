@@ -110,10 +110,10 @@ The budgets below hold at the slow corner. Each period is reduced by the
 ==================================  ==========================  ==============================
 Path                                Budget                      Consequence
 ==================================  ==========================  ==============================
-tdc_ input to port register         8.333 - 5.4 - 0.25 = 2.68   register beside its pin
-register to tdc_ output             2.68 ns                     gate register beside its pin
-cmd_ ports                          8.333 - 3.7 - 0.25 = 4.38   one register stage at the pins
-res_ ports                          10.0 - 4.0 - 0.25 = 5.75    rd_clk register at the pins
+tdc\_ input to port register         8.333 - 5.4 - 0.25 = 2.68   register beside its pin
+register to tdc\_ output             2.68 ns                     gate register beside its pin
+cmd\_ ports                          8.333 - 3.7 - 0.25 = 4.38   one register stage at the pins
+res\_ ports                          10.0 - 4.0 - 0.25 = 5.75    rd_clk register at the pins
 bank clock to DOUT capture          6.56 x 1.05 = 6.89 of 8.08  capture beside DOUT, bank early
 lane loop                           select and 16-bit +1        about 3 ns, one cycle
 list memory clock to DOUT           5.15 ns                     one capture stage
@@ -222,7 +222,7 @@ channels hold the bank wrappers: port selects, read capture registers and
 tie cells. Each scanner sits above the bank row over its channel, and each
 merge slice along the pin edge of its list memory. The sequencer, command
 decoder, readout and result FIFO fill the north region between the list
-memories, near the cmd_ and res_ pins.
+memories, near the cmd\_ and res\_ pins.
 
 Both banks of a pair must show the same pin order along the channel. The
 west bank is turned R90 and the east bank MXR90 (mirrored), so bit k of both
@@ -238,9 +238,9 @@ only twelve drop nets cross the row.
 5.3 Pins
 --------
 
-Group g's tdc_ pins lie on the south edge below lane g, on Metal2. tdc_marker,
-tdc_gate_start, clk and rst_n lie at the south edge's centre. The cmd_ and
-res_ pins, rd_clk and rd_rst_n lie on the north edge between the list
+Group g's tdc\_ pins lie on the south edge below lane g, on Metal2. tdc_marker,
+tdc_gate_start, clk and rst_n lie at the south edge's centre. The cmd\_ and
+res\_ pins, rd_clk and rd_rst_n lie on the north edge between the list
 memories. scan_en and scan_in lie on the west edge and scan_out on the east,
 on Metal3. The full order is listed in the Pin Order document.
 

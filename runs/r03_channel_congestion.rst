@@ -10,16 +10,16 @@ A series of placements and global routes on one RTL snapshot at CANDIDATES =
 3 looked for the causes of the channel overflow of run r02. Each step kept
 the change before it. Overflow is in tracks.
 
-=====  ==============================================  =======  =====  ======  ========
-Step   Change                                          Channels Gaps   Total   WNS ns
-=====  ==============================================  =======  =====  ======  ========
-R1     platform technology view only                   9,664    1,431  11,170  -3.469
-R3     east bank of each pair MXR90 in place of R270   3,924    786    4,778   -3.692
-R4     macro tie pins share tie cells                  4,020    861    4,948   -3.694
-R5     setup repair at placement                       2,474    456    2,968   +0.782
-R6     reserves 0.30, 0.50, 0.10, 0.15                 5        0      5       +0.782
-R7     placement density 0.55                          7        0      7       +0.640
-=====  ==============================================  =======  =====  ======  ========
+=====  ==============================================  ========  =====  ======  ========
+Step   Change                                          Channels  Gaps   Total   WNS ns
+=====  ==============================================  ========  =====  ======  ========
+R1     platform technology view only                   9,664     1,431  11,170  -3.469
+R3     east bank of each pair MXR90 in place of R270   3,924     786    4,778   -3.692
+R4     macro tie pins share tie cells                  4,020     861    4,948   -3.694
+R5     setup repair at placement                       2,474     456    2,968   +0.782
+R6     reserves 0.30, 0.50, 0.10, 0.15                 5         0      5       +0.782
+R7     placement density 0.55                          7         0      7       +0.640
+=====  ==============================================  ========  =====  ======  ========
 
 R3 was the main cause. Turned R270, the east bank of a pair reverses its pin
 order along the edge, so bit k of one bank sat at the bottom of the channel
