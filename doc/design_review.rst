@@ -39,22 +39,23 @@ of the top-level testbench (test=NAME) unless another bench is named.
      - serious
      - Scan starts five cycles after the marker, port B stays with the lane
        until then, subframe of at least 552 cycles.
-     - marker, bank swap model
+     - marker_timing, bank swap model
    * - R3
      - Scanner and merge read the sequencer's current state one subframe
        late, so range bins, first and last flags and late writes went wrong.
      - serious
      - Context latched at the swap and carried with each zone result,
        configuration snapshot per frame, readout after the last merge.
-     - config
+     - snapshot
    * - R4
      - rst_n alone withdrew res_valid mid-packet, and the consumer took the
        next header as packet data.
      - serious
      - Packet-open flag on rd_clk and an abort status word with res_last.
-     - rst_packet
+     - reset_cut
    * - R5
-     - The lane and both bank wrappers did not fit a 60 um channel.
+     - The lane and both bank wrappers did not fit a 60 um channel (the
+       channels are now 50 um).
      - serious
      - Channel holds the wrappers only, lanes sit at the channel's south
        mouth.
@@ -63,8 +64,10 @@ of the top-level testbench (test=NAME) unless another bench is named.
      - The outline check would have frozen an outline at 45% utilization.
      - serious
      - Outline derived from the first synthesis with scan flops, channel
-       width as the free parameter.
-     - first synthesis record (runs record)
+       width as the free parameter. Not met: the base netlist has 0.452 mm2
+       of cells, so the 1.6:1 outline that the bank row sets starts at
+       46.6%, and the miss is listed as open.
+     - runs r01 and r04, floorplan check
    * - R7
      - Macro input hold of 0.85 to 1.20 ns at the slow corner was read as
        setup, so about 930 macro pins missed hold.
@@ -104,7 +107,7 @@ of the top-level testbench (test=NAME) unless another bench is named.
      - serious
      - Overrun is defined by busy scan and merge work, the next marker that
        finds them idle swaps, markers in between only count.
-     - marker, bank swap model
+     - marker_timing, bank swap model
    * - C4
      - The local peak rule took a shoulder on a rising edge (equal
        neighbours) for a peak and lost a real target.
@@ -117,14 +120,52 @@ of the top-level testbench (test=NAME) unless another bench is named.
        of a new set, with segments beyond bin 4095.
      - serious
      - Staging registers and a COMMIT command that checks the whole set.
-     - config
+     - snapshot
    * - C6
      - The abort word could be taken as a register value or list entry,
        since any 32-bit value is legal data.
      - serious
      - Every packet ends with a status word carrying res_last, complete or
        aborted.
-     - rst_packet, resets
+     - reset_cut, resets
+   * - C7
+     - A READ taken in the first cycles after a reset ended was answered
+       while the FIFO flush was still in progress, so its reply was dropped
+       with no flag and the host waited for ever.
+     - serious
+     - Only a reply held when the flush begins is dropped; one that arrives
+       during the flush waits for its end.
+     - resets
+   * - C8
+     - The specification judged the abort word when rst_n fell, so a header
+       offered but not yet taken got no abort, and a status word offered got
+       one too many.
+     - serious
+     - The rd_clk side judges the packet once the offered word is taken.
+       The RTL already did so; the text was corrected.
+     - reset_cut
+   * - C9
+     - A frame waiting for FIFO room counted as not being written, so two
+       frames could be accepted and the second overwrite the first's half.
+     - serious
+     - A frame packet is pending from its acceptance. The RTL already did so;
+       the text was corrected.
+     - drops
+   * - C10
+     - Peaks at bins 29 and 31 of one zone (counts 5, 9, 2, 7 at bins 28 to
+       31) looked as if they were decided on one scan cycle.
+     - minor
+     - None needed: a peak ending on a word's upper bin is decided with the
+       next word, so the two fall on consecutive cycles.
+     - peaks
+   * - C11
+     - The starting utilization of 46.6% misses the 50% target. A core of
+       1,973.28 x 1,198.26 um (1.65:1) would start at 50.0% for the base and
+       about 54% for the final revision.
+     - serious
+     - Open, for the plan's own review of the outline (Implementation Plan,
+       Section 8).
+     - floorplan check
 
 2. Not Reached
 ==============

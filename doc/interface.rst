@@ -87,12 +87,16 @@ takes 520 cycles of clk. STATUS.clearing is high during this pass. Commands
 are accepted during it. A START received during the pass takes effect when
 it ends.
 
-If a result packet was open on the result stream when rst_n was asserted
-(at least one word taken and the packet's last word not yet taken), the rd_clk
-side ends it with one abort status word (Section 8.2) with res_last. The
-rd_clk side learns of the reset through a synchronizer, so up to three
-further words of the packet that were already in the FIFO can be sent before
-the abort word. The next packet starts with its header.
+When rst_n is asserted, the rd_clk side lets the word that it offers be
+taken as usual. If the packet is then still open (a word of it taken and its
+status word not yet taken), the rd_clk side ends it with one abort status
+word (Section 8.2) with res_last. A header that was offered and not yet taken
+thus gets its abort word after it, while a status word that was offered
+closes its packet and needs none. The rd_clk side learns of the reset
+through a synchronizer, so up to four further words of the packet that were
+already in the FIFO can be sent before the abort word. An abort word that is
+still due when rd_rst_n is asserted is not sent. The next packet starts with
+its header.
 
 3.3 Effect of rd_rst_n
 ----------------------
@@ -100,8 +104,12 @@ the abort word. The next packet starts with its header.
 While rd_rst_n is low, res_valid is low. The result FIFO is emptied and held
 until both resets have ended. On the clk side the readout discards the rest
 of the packet that it was writing into the FIFO. A frame packet discarded in
-this way counts as a dropped frame. A register reply that was waiting or
-being written is discarded, and the command decoder goes on. If the flush
+this way counts as a dropped frame. A register reply that was held or being
+written when the flush began is discarded, and the command decoder goes on.
+The flush lasts until both sides have seen both resets end, a few cycles
+after the later reset. A READ accepted during it, for example in the first
+cycle after a reset ends, keeps its reply until the flush has ended and then
+receives it. If the flush
 removed a complete packet, STATUS.flush_loss is set. The FIFO's write side
 judges this by its copy of the read pointer, which can lag the reader by up
 to three cycles of rd_clk, so a packet taken in those cycles can also set the
@@ -254,7 +262,7 @@ Bits     Field         Meaning
 31:20    range_bin     offset of the segment plus the peak's local bin
 19:4     amplitude     count of the peak
 3        valid         entry holds a peak
-2        edge          peak at local bin 0 or 31
+2        edge          peak's run touches local bin 0 or 31
 1        saturated     count is 65535
 0        corrected     amplitude is ambient-corrected (final revision only)
 =======  ============  =====================================================
@@ -428,12 +436,12 @@ recognize every cut packet by its last word.
 -----------------
 
 A frame is complete when the merge of its last subframe has ended. If no
-frame packet is then being written into the result FIFO, the frame's packet
-is started and the next frame's lists are built in the other half of the
+frame packet is then pending, the frame's packet is started and the next frame's lists are built in the other half of the
 list memories. Otherwise the frame's lists are dropped, DROPPED_FRAMES and
 STATUS.dropped count it, and the next frame reuses the dropped frame's half.
-A frame packet is being written from the push of its header until the push
-of its status word. A frame packet takes 515 cycles of rd_clk when res_ready
+A frame packet is pending from the cycle in which its frame is accepted
+until the push of its status word, including any time that its header waits
+for room in the FIFO or for a reply to finish. A frame packet takes 515 cycles of rd_clk when res_ready
 stays high.
 
 9. Requests That Meet
@@ -451,9 +459,9 @@ hits beyond 65535                         count stays at 65535, saturated flag
 marker and event on one edge              event counted in the new subframe
 event one to six cycles before marker     counted in the closed subframe
 marker while scan or merge runs           overrun marker (Section 5.3)
-two markers in consecutive cycles         second is an overrun marker
+two markers in consecutive cycles         overrun marker, unless the first opened the first subframe
 merge and readout on one list memory      merge first, readout takes idle cycles, no effect
-frame complete while frame packet open    frame dropped and counted (Section 8.3)
+frame complete while packet pending      frame dropped and counted (Section 8.3)
 frame complete while reply being written  frame packet follows the reply
 reply and frame packet ready together     reply first
 READ while a reply is held                READ waits, cmd_ready low
@@ -462,12 +470,13 @@ COMMIT during a frame                     active set changes, frame keeps its sn
 START while running                       no effect
 STOP while FRAMES is not 0                run ends with the current frame
 CLEAR and a counted event in one cycle    counter cleared, the event not counted
-CLEAR and a sticky flag event in one      flag stays set
+CLEAR and a flag event in one cycle      flag stays set
 event with several drop reasons           counted once: overrun, wrong zone, outside
 START during clearing pass                unit starts when the pass ends
 STOP before the first marker              unit stops at once
 rst_n alone, packet open                  abort status word, then next header
 rd_rst_n alone, packet being written      rest discarded, frame counted as dropped
 rd_rst_n alone, reply held                reply discarded, decoder goes on
+READ in the first cycle after a reset     reply sent once the FIFO flush has ended
 both resets together                      each reset's effect, either may end first
 ========================================  ===================================================

@@ -158,8 +158,11 @@ seen the flush.
 ----------
 
 Each reset pin clears its domain's reset synchronizer at once and is released
-on the second edge of its clock. Every other register uses a synchronous
-reset from that output. cmd_ready, res_valid and tdc_gate are forced
+on the second edge of its clock. Every other register that needs a reset uses
+a synchronous reset from that output, while data registers that are always
+written before they are read have none. The result FIFO's pointers are
+cleared by its flush handshake rather than by either reset, once both sides
+are in flush, so that neither side ever sees a pointer jump in mid-flight. cmd_ready, res_valid and tdc_gate are forced
 inactive from it, so no port accepts a transfer while the logic behind it is
 in reset. The result FIFO synchronizes each reset into the other domain and
 holds both of its sides until both have ended. The minimum reset length of
@@ -259,7 +262,8 @@ Metal5 straps are drawn only over the list memories. Over the rows they
 would run beside the Metal1 rails and feed nothing, so the core grid joins
 the rails straight to TopMetal1.
 
-A rough estimate gives a static drop far below the 3% limit (36 mV). The
+A rough estimate gives a static drop far below the 3% limit (32.4 mV at the
+slow corner's 1.08 V). The
 straps of each net stand at most 86 um apart, so a Metal1 rail at a local
 50 mW/mm2 drops about 0.05 mV and its via stack about 0.3 mV, and each bank
 draws 4.8 mA through about 60 stacks. The sign-off command measures the drop

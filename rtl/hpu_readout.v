@@ -213,8 +213,20 @@ module hpu_readout (
 
   wire status_push = fifo_write & (state == STATUS);
 
-  // a held reply is taken after its status word, or dropped by a flush
-  assign reply_ready = (status_push & ~sending_frame) | (fifo_flush & reply_valid);
+  // A reply held when a flush begins is dropped, so that a read waiting for
+  // it ends. One that arrives during the flush waits for its end, because
+  // it answers a command taken after the reset.
+  reg  flush_last;
+  wire flush_start = fifo_flush & ~flush_last;
+
+  always @(posedge clk) begin
+    if (!rst_sync_n)
+      flush_last <= 1'b1;
+    else
+      flush_last <= fifo_flush;
+  end
+
+  assign reply_ready = (status_push & ~sending_frame) | (flush_start & reply_valid);
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
