@@ -461,7 +461,7 @@ event one to six cycles before marker     counted in the closed subframe
 marker while scan or merge runs           overrun marker (Section 5.3)
 two markers in consecutive cycles         overrun marker, unless the first opened the first subframe
 merge and readout on one list memory      merge first, readout takes idle cycles, no effect
-frame complete while packet pending      frame dropped and counted (Section 8.3)
+frame complete while packet pending       frame dropped and counted (Section 8.3)
 frame complete while reply being written  frame packet follows the reply
 reply and frame packet ready together     reply first
 READ while a reply is held                READ waits, cmd_ready low
@@ -470,7 +470,7 @@ COMMIT during a frame                     active set changes, frame keeps its sn
 START while running                       no effect
 STOP while FRAMES is not 0                run ends with the current frame
 CLEAR and a counted event in one cycle    counter cleared, the event not counted
-CLEAR and a flag event in one cycle      flag stays set
+CLEAR and a flag event in one cycle       flag stays set
 event with several drop reasons           counted once: overrun, wrong zone, outside
 START during clearing pass                unit starts when the pass ends
 STOP before the first marker              unit stops at once
