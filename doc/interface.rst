@@ -109,7 +109,9 @@ written when the flush began is discarded, and the command decoder goes on.
 The flush lasts until both sides have seen both resets end, a few cycles
 after the later reset. A READ accepted during it, for example in the first
 cycle after a reset ends, keeps its reply until the flush has ended and then
-receives it. If the flush
+receives it. A READ accepted in the few cycles before the flush begins may be
+answered or dropped, and a READ whose reply is not yet held when rst_n is
+asserted is lost with the decoder's state. If the flush
 removed a complete packet, STATUS.flush_loss is set. The FIFO's write side
 judges this by its copy of the read pointer, which can lag the reader by up
 to three cycles of rd_clk, so a packet taken in those cycles can also set the

@@ -14,8 +14,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from hpu_model import (  # noqa: E402
     BINS, CONFIG_BY_NAME, FLAG_FIRST, FLAG_LOST, OP_CLEAR, OP_COMMIT, OP_READ,
     OP_START, OP_STOP, OP_WRITE, READY_HIGH, READY_LOW, READY_PATTERN, REG_ID,
-    REG_STATUS, STATUS_FLUSH_LOSS, Ambiguous, Scenario, command_word, evaluate,
-    find_peaks)
+    REG_STATUS, STATUS_FLUSH_LOSS, Ambiguous, Scenario, clk_cycle_at, command_word,
+    evaluate, find_peaks, reset_times)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
@@ -549,7 +549,17 @@ def case_resets():
         scenario.reset(cycle + 100 + step, rst=False, rd=True, phase=13000)
         scenario.set_ready(cycle + 140, READY_HIGH)
         scenario.read(cycle + 200, REG_STATUS)
-    scenario.end = base + 1300
+
+    # READ in the first cycle after each reset ends, while the FIFO is flushed
+    base += 1400
+    for rst, rd, extra_rd in ((False, True, 0), (True, False, 0), (True, True, 0),
+                              (True, True, 5)):
+        scenario.reset(base, rst=rst, rd=rd, phase=7000, extra_rd=extra_rd)
+        _, release = reset_times(base, 7000, extra_rd)
+        scenario.read(clk_cycle_at(release) + 1, REG_ID)
+        scenario.read(base + 200, REG_STATUS)
+        base += 400
+    scenario.end = base
     return scenario
 
 
@@ -765,6 +775,10 @@ def case_peaks():
     placer.hits(2, 70, 4000, {0: 1}, fourth + 1, fifth - 1)
     placer.hits(2, 71, 4064, {1: 1, 2: 1, 3: 1}, fourth + 1, fifth - 1)
 
+    # Peaks at a zone's last bins and the next zone's first bin, on consecutive words
+    placer.hits(0, 20, 4000, {28: 5, 29: 9, 30: 2, 31: 7}, third + 1, fourth - 1)
+    placer.hits(0, 21, 4000, {0: 8, 1: 3}, third + 1, fourth - 1)
+
     reads = [REG_STATUS] + COUNTERS
     read_registers(scenario, fifth + 1400, reads)
     scenario.end = fifth + 1400 + 12 * len(reads)
@@ -783,7 +797,10 @@ def check_peaks_case(scenario, expected):
     assert zone(37)[0] & 0x4
     assert [(w >> 20, (w >> 4) & 0xFFFF) for w in zone(80) if w & 8] == [(10, 8300), (3, 8200)]
     words = packets[1]["words"]
-    assert [w >> 20 for w in words[2 + 4 * 5: 6 + 4 * 5] if w & 8] == [4095, 4010, 4031]
+    zone = lambda z: words[2 + 4 * z: 6 + 4 * z]
+    assert [w >> 20 for w in zone(5) if w & 8] == [4095, 4010, 4031]
+    assert zone(20) == [(4029 << 20) | (9 << 4) | 0x8, (4031 << 20) | (7 << 4) | 0xC, 0, 0]
+    assert zone(21) == [(4000 << 20) | (8 << 4) | 0xC, 0, 0, 0]
 
 
 # ---------------------------------------------------------------------------

@@ -344,12 +344,15 @@ class Model:
         rd_count = int(clk_edge(count) // RD_PERIOD) + 4
         self.core_reset = bytearray(count)
         self.clk_sees_rd = bytearray(count)
+        self.write_hold = bytearray(count)
         self.rd_reset = bytearray(rd_count)
         self.rd_sees_clk = bytearray(rd_count)
         self.rd_assertions = []
         self.rst_assertions = []
         first_rst = None
         first_rd = None
+        # The FIFO takes no word until the clk side has seen the rd_clk side
+        # leave its own reset and its view of rst_n.
         for cycle, lines, phase, extra_rst, extra_rd in sorted(self.scenario.resets):
             if phase >= CLK_PERIOD - DRIVE_DELAY - 30000:
                 raise ValueError("reset phase too late in the cycle")
@@ -359,16 +362,21 @@ class Model:
                 self.rst_assertions.append(start)
                 self._mark(self.core_reset, first_clk_edge_after(start),
                            first_clk_edge_after(end) + corner.own_release)
+                held_until = first_rd_edge_after(end) + corner.cross_release
                 self._mark(self.rd_sees_clk, first_rd_edge_after(start) + corner.cross_assert - 1,
-                           first_rd_edge_after(end) + corner.cross_release)
+                           held_until)
+                self._mark(self.write_hold, first_clk_edge_after(start),
+                           first_clk_edge_after(rd_edge(held_until)) + corner.cross_release)
             if lines & 2:
                 start, end = reset_times(cycle, phase, extra_rd)
                 first_rd = start if first_rd is None else first_rd
                 self.rd_assertions.append(start)
-                self._mark(self.rd_reset, first_rd_edge_after(start),
-                           first_rd_edge_after(end) + corner.own_release)
+                held_until = first_rd_edge_after(end) + corner.own_release
+                self._mark(self.rd_reset, first_rd_edge_after(start), held_until)
                 self._mark(self.clk_sees_rd, first_clk_edge_after(start) + corner.cross_assert - 1,
                            first_clk_edge_after(end) + corner.cross_release)
+                self._mark(self.write_hold, first_clk_edge_after(start) + corner.cross_assert - 1,
+                           first_clk_edge_after(rd_edge(held_until)) + corner.cross_release)
         if first_rst is None or first_rd is None:
             raise ValueError("scenario never resets both domains")
         self._mark(self.core_reset, 0, first_clk_edge_after(first_rst))
@@ -432,6 +440,7 @@ class Model:
         self.head_ready = None
         self.held_reply = None
         self.parked_reply = None
+        self.unsettled = set()
         self.pending_frame = None
         self.readout = None
         self.gate = (0, 0)
@@ -566,8 +575,8 @@ class Model:
                 self.start_pending = False
                 self._begin_wait()
 
-        # Flush of the writing side
-        flush = self.clk_sees_rd[k] != 0
+        # Flush of the writing side, held until the read side has left its reset
+        flush = self.clk_sees_rd[k] != 0 or self.write_hold[k] != 0
         if flush and not self.flush_active:
             self._flush_readout(k)
         if not flush and self.flush_active:
@@ -841,10 +850,13 @@ class Model:
 
     def _reply_ready(self, k, command, words, unknown):
         self.outcome.candidates[("cmd", command.index)] = Packet(("cmd", command.index), words)
-        if self.flush_active:
+        if command.index in self.unsettled:
+            self.unsettled.discard(command.index)
             self.outcome.fates[("cmd", command.index)] = "flushed"
             self.replies_open = max(self.replies_open - 1, 0)
             return
+
+        # A reply that arrives during a flush waits for its end
         masks = [0xFFFFFFFF] * len(words)
         if len(words) == 3:
             masks[1] = command.mask
@@ -949,12 +961,19 @@ class Model:
         if self.held_reply is not None:
             self.outcome.fates[self.held_reply[0].ident] = "flushed"
             self.held_reply = None
+            self.replies_open = max(self.replies_open - 1, 0)
         if self.parked_reply is not None:
             self.outcome.fates[self.parked_reply.ident] = "flushed"
             self.parked_reply = None
+
+        # A reply still on its way to the decoder's output when the flush
+        # starts may be sent or dropped. The model drops it, so that the
+        # expected results mark it optional.
+        for _, _, action, arguments in self.scheduled:
+            if action in (self._execute, self._reply_ready):
+                self.unsettled.add(arguments[0].index)
         if self.pending_frame is not None:
             raise Ambiguous("frame waiting for the readout at a rd_clk reset")
-        self.replies_open = 0
         self.fifo.clear()
 
     # -----------------------------------------------------------------------
