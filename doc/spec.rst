@@ -301,10 +301,12 @@ write of one word at one edge, which the macro leaves undefined.
 8. RTL Freeze
 =============
 
-The base RTL is frozen at commit 35af67d, after the first whole sign-off run
+The base RTL was frozen at commit 35af67d, after the first whole sign-off run
 of the routed layout found nothing that asked for an RTL change. From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
 test, and the testbench's coverage of lines and branches is held to 90% on
-every landing. The outline is frozen with it: a die of 1,993.44 x 1,254.96 um
+every landing. One change has been made since, at commit 5e28e4e, for review
+case C7 (a READ in the first cycles after a reset lost its reply), and the
+RTL of that commit is the frozen base. The outline is frozen with it: a die of 1,993.44 x 1,254.96 um
 (2,501,687 um2) and a core of 1,973.28 x 1,232.28 um, with the pin order and
 the macro placement of the Pin Order document and Section 5.

@@ -23,6 +23,7 @@ r01_trial_synthesis        none       synthesis    +0.040   0         n/a      n
 r02_first_placement        none       placement    -2.182   -176.5    -0.466   12,027     n/a    416,000    n/a
 r03_channel_congestion     none       placement    +0.640   0         n/a      7          n/a    483,821    25,158
 r04_ci_placement           4078e08    placement    +0.684   0         -0.429   7          n/a    483,394    25,128
+r05_first_signoff          1c0ad03    sign-off     +1.035   0         +0.076   6          0      513,312    27,864
 =========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures
@@ -31,6 +32,5 @@ bank orientation and the routing reserves. Area in r01 is the synthesis
 estimate with scan flops, and in r02 the netlist area that the utilization
 script counts. Run r03 is the last of a series described in its record.
 
-The placed layout of r04 is shown below.
-
-.. image:: hpu_base_place.png
+The placed layout of r04 and the routed layout of r05 are shown in their
+records.

@@ -30,3 +30,5 @@ The placement check reports 33 items passed. Utilization is the one open
 item: the netlist's 452,285 um2 of cells fill 46.57% of the 971,109 um2 of
 rows that the bank-row outline leaves (signoff/pending). Hold is left to the
 clock tree stage, where the macros will be clocked ahead of their registers.
+
+.. image:: hpu_base_place.png
