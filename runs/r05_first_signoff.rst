@@ -7,7 +7,7 @@ r05 First Routed Layout, Sign-off
 ==================================
 
 ``make -k signoff`` in a fresh clone at commit 1c0ad03 (RTL of commit
-35af67d) built hpu_base from synthesis to GDS in about 2 minutes and ran the
+35af67d) built hpu_base from synthesis to GDS and ran the
 whole sign-off command in both modes at the slow, typical and fast corners.
 Every check passed except record, which had no runs/signoff.csv to compare
 with. A second whole run with ``--record`` wrote that file and ended with
