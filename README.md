@@ -9,47 +9,50 @@ list memories, which leave as result packets on a 100 MHz readout clock. The
 block is flat, with ten SRAM macros. The base revision is being built; the
 final revision, with ambient-corrected ranking, follows in the same outline.
 
-![Placed layout of hpu_base](runs/hpu_base_place.png)
+![Routed layout of hpu_base](runs/hpu_base_route.png)
 
 ## Targets and results
 
-The figures come from commit 4078e08 (run r04 in runs/) unless the table says
-otherwise. Nothing is signed off yet: no whole sign-off run has been made.
+The figures come from the whole sign-off run r05 (commit 1c0ad03, RTL of
+commit 35af67d), which ended in SIGNOFF PASS, unless the table says
+otherwise. Run records are in runs/.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Increments per cycle | 4, same-bin repeats included | 4.000 | bench run test=workload, sign-off bench check, commit 35af67d |
-| Event-to-write latency | at most 6 cycles | 5 cycles | lane bench (make lane-test), commit 35af67d |
-| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +0.684 ns after placement, ideal clocks | run r04 |
-| Hold, slow and fast corners, 50 ps | slack >= 0 | -0.429 ns at the slow corner, ideal clocks, before the tree | run r04 |
-| TDC port 5.4 ns, command 3.7 ns, result 4.0 ns | met | constrained, early sign-off check passes; slack not yet signed off | run r04 |
-| Starting utilization | 50% | 46.57% (open) | run r04 |
-| Outline | about 1.6:1, long edge south | 1,973.28 x 1,232.28 um core, 1.60:1 | run r04 |
-| Static IR drop | within 3% per rail | not yet measured | |
-| Cells | about 28,000 | 22,184 after synthesis, 25,128 placed | commit 35af67d, run r04 |
+| Increments per cycle | 4, same-bin repeats included | 4.000 | bench run test=workload, r05 |
+| Event-to-write latency | at most 6 cycles | 5 cycles | lane bench, r05 |
+| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +1.035 ns | r05 |
+| Hold, every corner and mode, 50 ps | slack >= 0 | +0.076 ns (fast corner) | r05 |
+| TDC port 5.4 ns, command 3.7 ns, result 4.0 ns | met at the mean clock arrival | met, port skew 0.029 ns | r05 |
+| Scan shift, 25 MHz | both clocks | timed in shift mode, all 8 chains shift | r05 |
+| Static IR drop | within 3% per rail | 0.34% (4.0 mV) | r05 |
+| DRC and LVS | no error, no waiver | pass, pass | r05 |
+| Starting utilization | 50% | 46.57% (open) | r04 |
+| Outline | about 1.6:1, long edge south | core 1,973.28 x 1,232.28 um, 1.60:1 | r04 |
+| Cells | about 28,000 | 22,184 after synthesis, 27,864 routed | r05 |
 
 ## Status
 
+The base RTL is frozen (doc/spec.rst, Section 8). Its outline is a die of
+1,993.44 x 1,254.96 um (2,501,687 um2).
+
 Closed:
 
-- Specification, unit interfaces and review record (doc/), with the plan
-  review's findings R1 to R9 and six later cases.
+- Specification, unit interfaces, pin order and review record (doc/), with
+  the plan review's findings R1 to R9 and the later cases C1 to C11.
 - Protocol models of bank ownership and of the lane pipeline (`make model`).
-- The full base RTL, the reference model, the top-level testbench (ten runs)
-  and the lane bench. Design, bench, coverage and mutant checks of the sign-off
-  command pass.
-- Constraints for the functional and scan shift modes, synthesis, scan
-  insertion and stitching, floorplan, power grid and placement. The placed
-  netlist is proved equal to the RTL.
+- The full base RTL, the reference model, the top-level testbench (ten runs),
+  the lane bench, the four-state reset check and the scan shift simulation.
+- The layout flow from synthesis to GDS with scan, clock tree, routing, ECO
+  and hand-off views, and a whole sign-off run that passed (r05).
 
 Open:
 
 - Starting utilization is 46.57% against 50%. The netlist has 0.452 mm2 of
   cells with scan flops, and the bank row with 50 um channels fixes the core
   width, which at 1.6:1 needs 0.486 mm2 for 50%. The outline is back for
-  review, as the plan foresees for this case (signoff/pending).
-- Clock tree, routing, GDS, the whole sign-off run, hand-off views and the
-  RTL freeze.
+  review, as the plan foresees for this case (signoff/pending, review case
+  C11).
 - The final revision.
 
 ## Use
@@ -66,6 +69,9 @@ check, the early sign-off check on the placed DEF and the equivalence proof.
 | `make groute` | a trial global route with an overflow table by region |
 | `make check`, `early`, `prove` | floorplan check, early sign-off check, equivalence |
 | `make test` | benches and the sign-off command's function checks |
+| `make layout` | the flow on to the routed, filled layout and its GDS |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, constraints, pin order |
+| `make -k signoff` | the layout, the whole sign-off command and the project's own checks |
 | `make model` | the protocol models (needs Debian's rumur, installs it) |
 
 The sign-off command `signoff` is a tool the project needs; its checks are
