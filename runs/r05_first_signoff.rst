@@ -56,4 +56,5 @@ parasitics), no TopMetal2, the floorplan check with utilization open, the
 lane latency of 5 cycles and the four-state reset check. The hand-off views
 were written and read back with every check passing.
 
-.. image:: hpu_base_route.png
+The picture of the routed layout is shown in run r06, whose layout differs
+from this one only in detail.

@@ -6,30 +6,31 @@ Four increment lanes count the events of the sensor's four TDC groups into
 eight two-port SRAM banks, four scanners find each zone's strongest peaks in
 every subframe, and two merge slices keep each zone's four best entries in two
 list memories, which leave as result packets on a 100 MHz readout clock. The
-block is flat, with ten SRAM macros. The base revision is being built; the
-final revision, with ambient-corrected ranking, follows in the same outline.
+block is flat, with ten SRAM macros. The base revision passes the whole
+sign-off run, with its starting utilization open; the final revision, with
+ambient-corrected ranking, follows in the same outline.
 
 ![Routed layout of hpu_base](runs/hpu_base_route.png)
 
 ## Targets and results
 
-The figures come from the whole sign-off run r05 (commit 1c0ad03, RTL of
-commit 35af67d), which ended in SIGNOFF PASS, unless the table says
+The figures come from the whole sign-off run r06 (commit 9cb94e5, frozen RTL
+of commit 5e28e4e), which ended in SIGNOFF PASS, unless the table says
 otherwise. Run records are in runs/.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Increments per cycle | 4, same-bin repeats included | 4.000 | bench run test=workload, r05 |
-| Event-to-write latency | at most 6 cycles | 5 cycles | lane bench, r05 |
-| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +1.035 ns | r05 |
-| Hold, every corner and mode, 50 ps | slack >= 0 | +0.076 ns (fast corner) | r05 |
-| TDC port 5.4 ns, command 3.7 ns, result 4.0 ns | met at the mean clock arrival | met, port skew 0.029 ns | r05 |
-| Scan shift, 25 MHz | both clocks | timed in shift mode, all 8 chains shift | r05 |
-| Static IR drop | within 3% per rail | 0.34% (4.0 mV) | r05 |
-| DRC and LVS | no error, no waiver | pass, pass | r05 |
+| Increments per cycle | 4, same-bin repeats included | 4.000 | bench run test=workload, r06 |
+| Event-to-write latency | at most 6 cycles | 5 cycles | lane bench, r06 |
+| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +0.747 ns | r06 |
+| Hold, every corner and mode, 50 ps | slack >= 0 | +0.086 ns | r06 |
+| TDC port 5.4 ns, command 3.7 ns, result 4.0 ns | met at the mean clock arrival | met, port skew 0.046 ns | r06 |
+| Scan shift, 25 MHz | both clocks | timed in shift mode, all 8 chains shift | r06 |
+| Static IR drop | within 3% per rail | 0.32% (3.9 mV) | r06 |
+| DRC and LVS | no error, no waiver | pass, pass | r06 |
 | Starting utilization | 50% | 46.57% (open) | r04 |
 | Outline | about 1.6:1, long edge south | core 1,973.28 x 1,232.28 um, 1.60:1 | r04 |
-| Cells | about 28,000 | 22,184 after synthesis, 27,864 routed | r05 |
+| Cells | about 28,000 | 21,717 after synthesis, 27,576 routed | r06 |
 
 ## Status
 
@@ -40,11 +41,15 @@ Closed:
 
 - Specification, unit interfaces, pin order and review record (doc/), with
   the plan review's findings R1 to R9 and the later cases C1 to C11.
+- The locked limits' planned cell count (56,000) reads as twice the
+  requirements' estimate; it is listed in signoff/pending for the
+  specification's owner.
 - Protocol models of bank ownership and of the lane pipeline (`make model`).
 - The full base RTL, the reference model, the top-level testbench (ten runs),
   the lane bench, the four-state reset check and the scan shift simulation.
 - The layout flow from synthesis to GDS with scan, clock tree, routing, ECO
-  and hand-off views, and a whole sign-off run that passed (r05).
+  and hand-off views, and whole sign-off runs that passed (r05, and r06 on
+  the frozen RTL).
 
 Open:
 
