@@ -41,9 +41,6 @@ Closed:
 
 - Specification, unit interfaces, pin order and review record (doc/), with
   the plan review's findings R1 to R9 and the later cases C1 to C11.
-- The locked limits' planned cell count (56,000) reads as twice the
-  requirements' estimate; it is listed in signoff/pending for the
-  specification's owner.
 - Protocol models of bank ownership and of the lane pipeline (`make model`).
 - The full base RTL, the reference model, the top-level testbench (ten runs),
   the lane bench, the four-state reset check and the scan shift simulation.
@@ -57,7 +54,10 @@ Open:
   cells with scan flops, and the bank row with 50 um channels fixes the core
   width, which at 1.6:1 needs 0.486 mm2 for 50%. The outline is back for
   review, as the plan foresees for this case (signoff/pending, review case
-  C11).
+  C11). A trial at 1.65:1 started at 49.74% and routed clean (run r07).
+- The locked limits' planned cell count (56,000) reads as twice the
+  requirements' estimate of about 28,000; it is listed in signoff/pending for
+  the specification's owner.
 - The final revision.
 
 ## Use
