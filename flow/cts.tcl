@@ -10,26 +10,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # Both modes are timed at the slow and fast corners in one session, as at
 # sign-off, so that hold is also repaired on the paths that only scan shift
 # times. Scenes are named MODE_CORNER.
-set mode_sdc(func)  $sdc_file
-set mode_sdc(shift) [file join $root constraints shift.sdc]
-set scenes {func_slow func_fast shift_slow shift_fast}
-
-read_db $build_dir/6_place.odb
-foreach corner {slow fast} {
-    foreach lib $lib_files($corner) {
-        read_liberty $lib
-    }
-}
-foreach mode {func shift} {
-    read_sdc -mode $mode $mode_sdc($mode)
-    foreach corner {slow fast} {
-        define_scene ${mode}_$corner -mode $mode -liberty $lib_files($corner)
-    }
-}
-set_mode func
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
+open_timed_stage 6_place 0
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

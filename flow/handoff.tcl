@@ -20,8 +20,6 @@ set work_dir    $build_dir/handoff_work
 file mkdir $handoff_dir $work_dir
 
 set supply_layer    TopMetal1
-set mode_sdc(func)  $sdc_file
-set mode_sdc(shift) [file join $root constraints shift.sdc]
 
 # The rules hold one nominal model. The kit's other rule sets lie about 12%
 # either side of it in capacitance, so the slow and fast corners take the

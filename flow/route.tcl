@@ -21,30 +21,8 @@ set rc_rules     $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_p
 # ---------------------------------------------------------------------------
 # Both modes are timed at the slow and fast corners, as at sign-off. Scenes
 # are named MODE_CORNER.
-set mode_sdc(func)  $sdc_file
-set mode_sdc(shift) [file join $root constraints shift.sdc]
-set scenes {func_slow func_fast shift_slow shift_fast}
-
 proc open_routing_stage {name} {
-    read_db $::build_dir/$name.odb
-    foreach corner {slow fast} {
-        foreach lib $::lib_files($corner) {
-            read_liberty $lib
-        }
-    }
-    set ::clock_tree_built 1
-    foreach mode {func shift} {
-        read_sdc -mode $mode $::mode_sdc($mode)
-        foreach corner {slow fast} {
-            define_scene ${mode}_$corner -mode $mode -liberty $::lib_files($corner)
-        }
-        set_mode $mode
-        set_propagated_clock [all_clocks]
-    }
-    set_mode func
-    source $::platform/setRC.tcl
-    set_dont_use $::dont_use_cells
-    set_routing_layers -signal [lindex $::signal_layers 0]-[lindex $::signal_layers end]
+    open_timed_stage $name 1
     foreach layer $::signal_layers {
         set_global_routing_layer_adjustment $layer $::route_adjustment($layer)
     }

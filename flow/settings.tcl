@@ -11,6 +11,11 @@ set level       [expr {[info exists env(LEVEL)] ? $env(LEVEL) : "hpu_base"}]
 set build_dir   [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "$root/build/$level"}]
 set netlist     $build_dir/synth.v
 set sdc_file    [expr {[info exists env(SDC_FILE)] ? $env(SDC_FILE) : "$root/constraints/func.sdc"}]
+
+# Modes, and the scenes in which both are timed, named MODE_CORNER
+set mode_sdc(func)  $sdc_file
+set mode_sdc(shift) [file join $root constraints shift.sdc]
+set scenes {func_slow func_fast shift_slow shift_fast}
 set threads     4
 
 set_thread_count $threads
@@ -156,6 +161,30 @@ proc read_libraries {corner} {
 proc open_stage {name} {
     read_db $::build_dir/$name.odb
     read_libraries slow
+}
+
+# Both modes at the slow and fast corners, as at sign-off. Once the tree is
+# built its clocks are propagated, and the port budgets count from the mean
+# arrival.
+proc open_timed_stage {name tree_built} {
+    read_db $::build_dir/$name.odb
+    read_libraries slow
+    read_libraries fast
+    set ::clock_tree_built $tree_built
+    foreach mode {func shift} {
+        read_sdc -mode $mode $::mode_sdc($mode)
+        foreach corner {slow fast} {
+            define_scene ${mode}_$corner -mode $mode -liberty $::lib_files($corner)
+        }
+        if {$tree_built} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use_cells
+    set_routing_layers -signal [lindex $::signal_layers 0]-[lindex $::signal_layers end]
 }
 
 # Bank or list number of a macro from its instance path, 5 for u_bank_5/u_sram,
