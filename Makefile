@@ -22,7 +22,7 @@ RTL_FILES := $(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/nul
 SETTINGS  := flow/settings.tcl
 SUMS      := $(BUILD)/sums
 
-.PHONY: synth floorplan place cts route eco layout groute picture utilization check early model prove test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff handoff tools-present ci clean FORCE
+.PHONY: synth floorplan place cts route eco layout groute picture utilization check early model prove test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff handoff pin-table tools-present ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -197,6 +197,10 @@ port-skew: $(BUILD)/final.def
 	cp $(BUILD)/10_eco_slow.spef $(BUILD)/port_skew/final_slow.spef
 	cp $(BUILD)/10_eco_fast.spef $(BUILD)/port_skew/final_fast.spef
 	scripts/port_skew.tcl $(BUILD)/port_skew/final.def
+
+# Pin order table of the documents, from the floorplan's pin list
+pin-table: $(BUILD)/1_floorplan.odb
+	python3 scripts/pin_table.py $(BUILD)/pin_order.csv doc/pin_order.rst
 
 # TopMetal2 wide-line spacing of the streamed layout
 tm2-check: $(BUILD)/final.gds
