@@ -76,6 +76,7 @@ check, the early sign-off check on the placed DEF and the equivalence proof.
 | `make test` | benches and the sign-off command's function checks |
 | `make layout` | the flow on to the routed, filled layout and its GDS |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, constraints, pin order |
+| `make pin-table` | doc/pin_order.rst from the floorplan's pin list |
 | `make -k signoff` | the layout, the whole sign-off command and the project's own checks |
 | `make model` | the protocol models (needs Debian's rumur, installs it) |
 
