@@ -93,8 +93,10 @@ status word not yet taken), the rd_clk side ends it with one abort status
 word (Section 8.2) with res_last. A header that was offered and not yet taken
 thus gets its abort word after it, while a status word that was offered
 closes its packet and needs none. The rd_clk side learns of the reset
-through a synchronizer, so up to four further words of the packet that were
-already in the FIFO can be sent before the abort word. An abort word that is
+through a synchronizer, so up to four further words that were already in
+the FIFO can be sent before the abort word. They may complete the open
+packet, or form whole packets that were complete in the FIFO, which then
+need no abort word. An abort word that is
 still due when rd_rst_n is asserted is not sent. The next packet starts with
 its header.
 

@@ -32,8 +32,8 @@ module hpu_tb;
   localparam logic [31:0] STATUS_WORD = 32'hF000_0000;
   localparam logic [31:0] ABORT_WORD = 32'hF000_0001;
 
-  // Words that may still leave a packet after rst_n, before its abort word
-  localparam int CUT_ALLOWANCE = 6;
+  // Words that may leave after rst_n, beyond the one offered then, before the abort word
+  localparam int CUT_ALLOWANCE = 4;
 
   localparam real RD_FIRST_NS = 2.9005;
   localparam real RD_HALF_NS = 5.0;
@@ -231,7 +231,12 @@ module hpu_tb;
   int rd_clk_edges;
   int rd_rd_edges;
   int rd_extra;
-  int cut_budget = -1;
+
+  // Words taken since rst_n was asserted, up to the abort word
+  bit cut_open = 1'b0;
+  bit cut_offered;
+  int cut_words;
+  int cut_cycle;
 
   task automatic assert_reset(input logic [1:0] lines, input real phase_ns,
                               input int extra_rst, input int extra_rd);
@@ -263,6 +268,7 @@ module hpu_tb;
     if (rst_low && rst_clk_edges >= 8 + rst_extra && rst_rd_edges >= 8) begin
       rst_n = 1'b1;
       rst_low = 1'b0;
+      consumer_release_rst();
     end
     if (rd_low && rd_clk_edges >= 8 + rd_extra && rd_rd_edges >= 8) begin
       rd_rst_n = 1'b1;
@@ -470,6 +476,7 @@ module hpu_tb;
   logic [31:0] prev_data;
   logic prev_last;
   bit rd_reset_since = 1'b0;
+  bit taken_before_edge = 1'b0;
 
   function automatic logic [31:0] expect_word(input int packet, input int position);
     return expect_mem[packet_start[packet] + position][31:0];
@@ -556,8 +563,37 @@ module hpu_tb;
     return -1;
   endfunction
 
+  // The word offered when rst_n falls is taken as usual and is not one of
+  // the allowance. A word passed to take_word just before the rd_clk edge
+  // that takes it is already counted.
   task automatic consumer_reset_rst();
-    cut_budget = in_packet ? CUT_ALLOWANCE : -1;
+    cut_open = rd_rst_n && !rd_low;
+    cut_offered = res_valid && !taken_before_edge;
+    cut_words = 0;
+    cut_cycle = cycle;
+  endtask
+
+  // With no packet open and no offered word left, nothing more can be cut
+  task automatic consumer_release_rst();
+    if (cut_open && !in_packet && !(cut_offered && cut_words == 0)) cut_open = 1'b0;
+  endtask
+
+  task automatic count_cut_word(input logic [31:0] word, input logic last);
+    int further;
+    string packet;
+    if (last && word == ABORT_WORD) begin
+      packet = in_packet ? $sformatf("packet %h", buffer[0]) : "no open packet";
+      $display("hpu_tb: rst_n at cycle %0d cut %s, offered word %0d, further words %0d",
+               cut_cycle, packet, cut_offered, cut_words - int'(cut_offered));
+      cut_open = 1'b0;
+      return;
+    end
+    cut_words++;
+    further = cut_words - int'(cut_offered);
+    if (further == CUT_ALLOWANCE + 1)
+      fail($sformatf("%0d words after rst_n at cycle %0d besides the offered one, %h the last",
+                     further, cut_cycle, word));
+    if (last && rst_n) cut_open = 1'b0;
   endtask
 
   task automatic consumer_reset_rd();
@@ -566,7 +602,7 @@ module hpu_tb;
     in_packet = 1'b0;
     skipping = 1'b0;
     consumer_words = 0;
-    cut_budget = -1;
+    cut_open = 1'b0;
   endtask
 
   task automatic take_word(input logic [31:0] word, input logic last);
@@ -602,10 +638,6 @@ module hpu_tb;
         return;
       end
     end else begin
-      if (cut_budget == 0 && word != ABORT_WORD)
-        fail($sformatf("packet %h goes on after rst_n with %h", buffer[0], word));
-      if (cut_budget >= 0) cut_budget--;
-
       // A header where the status word is due ends the packet there
       strict = strict_packet();
       if (strict >= 0 && buffer_count < packet_length[strict] && buffer[0] == expect_word(strict, 0)
@@ -615,7 +647,6 @@ module hpu_tb;
                        strict, buffer[0], expect_word(strict, buffer_count), word));
         expect_packet = strict + 1;
         in_packet = 1'b0;
-        cut_budget = -1;
         take_word(word, last);
         return;
       end
@@ -627,7 +658,6 @@ module hpu_tb;
     if (last) begin
       in_packet = 1'b0;
       consumer_words = 0;
-      cut_budget = -1;
       if (buffer_count > BUFFER_DEPTH) fail($sformatf("packet %h too long", buffer[0]));
       else match_packet(1'b0);
     end
@@ -645,6 +675,7 @@ module hpu_tb;
     bit ready;
     forever begin
       @(posedge rd_clk);
+      taken_before_edge = 1'b0;
       rd_cycle++;
       if (rst_low) rst_rd_edges++;
       if (rd_low) rd_rd_edges++;
@@ -683,9 +714,13 @@ module hpu_tb;
     rd_reset_since = 1'b0;
     prev_valid = res_valid && rd_rst_n;
     prev_taken = res_valid && res_ready && rd_rst_n;
+    taken_before_edge = prev_taken;
     prev_data = res_data;
     prev_last = res_last;
-    if (res_valid && res_ready && rd_rst_n) take_word(res_data, res_last);
+    if (res_valid && res_ready && rd_rst_n) begin
+      if (cut_open) count_cut_word(res_data, res_last);
+      take_word(res_data, res_last);
+    end
   endtask
 
   // -------------------------------------------------------------------------
