@@ -25,6 +25,7 @@ r03_channel_congestion     none       placement    +0.640   0         n/a      7
 r04_ci_placement           4078e08    placement    +0.684   0         -0.429   7          n/a    483,394    25,128
 r05_first_signoff          1c0ad03    sign-off     +1.035   0         +0.076   6          0      513,312    27,864
 r06_signoff_after_review   9cb94e5    sign-off     +0.747   0         +0.086   15         0      511,307    27,576
+r08_release_signoff        c9f7186    sign-off     +0.747   0         +0.086   15         0      511,307    27,576
 r07_trial_outline          none       routed       +0.844   0         +0.055   105        0      n/a        n/a
 =========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 

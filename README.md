@@ -14,23 +14,24 @@ ambient-corrected ranking, follows in the same outline.
 
 ## Targets and results
 
-The figures come from the whole sign-off run r06 (commit 9cb94e5, frozen RTL
-of commit 5e28e4e), which ended in SIGNOFF PASS, unless the table says
-otherwise. Run records are in runs/.
+The figures come from `make -k signoff` in a clean checkout at commit
+c9f7186 (run r08, frozen RTL of commit 5e28e4e), which ended in SIGNOFF PASS
+with every project check passing, unless the table says otherwise. Run r06
+gave the same figures. Run records are in runs/.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Increments per cycle | 4, same-bin repeats included | 4.000 | bench run test=workload, r06 |
-| Event-to-write latency | at most 6 cycles | 5 cycles | lane bench, r06 |
-| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +0.747 ns | r06 |
-| Hold, every corner and mode, 50 ps | slack >= 0 | +0.086 ns | r06 |
-| TDC port 5.4 ns, command 3.7 ns, result 4.0 ns | met at the mean clock arrival | met, port skew 0.046 ns | r06 |
-| Scan shift, 25 MHz | both clocks | timed in shift mode, all 8 chains shift | r06 |
-| Static IR drop | within 3% per rail | 0.32% (3.9 mV) | r06 |
-| DRC and LVS | no error, no waiver | pass, pass | r06 |
+| Increments per cycle | 4, same-bin repeats included | 4.000 | bench run test=workload, r08 |
+| Event-to-write latency | at most 6 cycles | 5 cycles | lane bench, r08 |
+| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +0.747 ns | r08 |
+| Hold, every corner and mode, 50 ps | slack >= 0 | +0.086 ns | r08 |
+| TDC port 5.4 ns, command 3.7 ns, result 4.0 ns | met at the mean clock arrival | met, port skew 0.046 ns | r08 |
+| Scan shift, 25 MHz | both clocks | timed in shift mode, all 8 chains shift | r08 |
+| Static IR drop | within 3% per rail | 0.32% (3.9 mV) | r08 |
+| DRC and LVS | no error, no waiver | pass, pass | r08 |
 | Starting utilization | 50% | 46.57% (open) | r04 |
 | Outline | about 1.6:1, long edge south | core 1,973.28 x 1,232.28 um, 1.60:1 | r04 |
-| Cells | about 28,000 | 21,717 after synthesis, 27,576 routed | r06 |
+| Cells | about 28,000 | 21,717 after synthesis, 27,576 routed | r08 |
 
 ## Status
 
@@ -45,8 +46,8 @@ Closed:
 - The full base RTL, the reference model, the top-level testbench (ten runs),
   the lane bench, the four-state reset check and the scan shift simulation.
 - The layout flow from synthesis to GDS with scan, clock tree, routing, ECO
-  and hand-off views, and whole sign-off runs that passed (r05, and r06 on
-  the frozen RTL).
+  and hand-off views, and whole sign-off runs that passed (r05, and r06 and
+  r08 on the frozen RTL).
 
 Open:
 
@@ -83,7 +84,7 @@ check, the early sign-off check on the placed DEF and the equivalence proof.
 The sign-off command `signoff` is a tool the project needs; its checks are
 configured in signoff/. The design tools and their versions, and which one runs
 each step, are listed in tools/README.rst. The flow needs the IHP SG13G2 kit in
-$PDK_ROOT and OpenROAD's platform files in $FLOW_HOME. Make build/ a link to a
-folder outside the checkout before the first run.
+$PDK_ROOT and OpenROAD's platform files in $FLOW_HOME. build/ may be a link
+to a folder outside the checkout.
 
 The design is flat, so there is no timing across a hierarchy to check.
