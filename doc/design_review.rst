@@ -64,9 +64,9 @@ of the top-level testbench (test=NAME) unless another bench is named.
      - The outline check would have frozen an outline at 45% utilization.
      - serious
      - Outline derived from the first synthesis with scan flops, channel
-       width as the free parameter. Not met: the base netlist has 0.452 mm2
+       width as the free parameter. Not met: the base netlist has 0.450 mm2
        of cells, so the 1.6:1 outline that the bank row sets starts at
-       46.6%, and the miss is listed as open.
+       46.3%, and the miss is listed as open.
      - runs r01 and r04, floorplan check
    * - R7
      - Macro input hold of 0.85 to 1.20 ns at the slow corner was read as
@@ -159,7 +159,7 @@ of the top-level testbench (test=NAME) unless another bench is named.
        next word, so the two fall on consecutive cycles.
      - peaks
    * - C11
-     - The starting utilization of 46.6% misses the 50% target. A core of
+     - The starting utilization of 46.3% misses the 50% target. A core of
        1,973.28 x 1,198.26 um (1.65:1) would start at 50.0% for the base and
        about 54% for the final revision.
      - serious

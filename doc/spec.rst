@@ -210,7 +210,7 @@ rows for standard cells            0.971 mm2
 
 The rows are the core less the macros (1.392 mm2) and their halos and gaps
 (0.069 mm2). At 50% the rows would take 0.486 mm2 of cells. The base netlist
-has 0.452 mm2 with scan flops, which gives a starting utilization of 46.6%.
+has 0.450 mm2 with scan flops, which gives a starting utilization of 46.3%.
 This is the case in which the plan comes back for review, since the 1.6:1
 outline and 50% cannot both hold with this row. A channel wider than 50 um
 lowers the utilization further.

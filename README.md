@@ -29,7 +29,7 @@ gave the same figures. Run records are in runs/.
 | Scan shift, 25 MHz | both clocks | timed in shift mode, all 8 chains shift | r08 |
 | Static IR drop | within 3% per rail | 0.32% (3.9 mV) | r08 |
 | DRC and LVS | no error, no waiver | pass, pass | r08 |
-| Starting utilization | 50% | 46.57% (open) | r04 |
+| Starting utilization | 50% | 46.31% (open) | r08, scripts/utilization.tcl |
 | Outline | about 1.6:1, long edge south | core 1,973.28 x 1,232.28 um, 1.60:1 | r04 |
 | Cells | about 28,000 | 21,717 after synthesis, 27,576 routed | r08 |
 
@@ -51,7 +51,7 @@ Closed:
 
 Open:
 
-- Starting utilization is 46.57% against 50%. The netlist has 0.452 mm2 of
+- Starting utilization is 46.31% against 50%. The netlist has 0.450 mm2 of
   cells with scan flops, and the bank row with 50 um channels fixes the core
   width, which at 1.6:1 needs 0.486 mm2 for 50%. The outline is back for
   review, as the plan foresees for this case (signoff/pending, review case
