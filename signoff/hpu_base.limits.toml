@@ -78,3 +78,10 @@ load_ff = 10
 figure = "bench_increments_per_cycle"
 min = 4.0
 
+
+# Outline frozen with the base RTL: die 1,993.44 x 1,217.16 um (1.64:1),
+# which starts the base netlist at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2426300
+max = 2426400
