@@ -220,7 +220,7 @@ pass after reset is ignored and counted in IGNORED_MARKERS.
 
 Configuration writes go to staging registers. A COMMIT command checks the
 staged set and, if it is legal, copies all of it into the active
-configuration in one cycle (Section 6.4). A frame uses the active
+configuration in one cycle (Section 7.4). A frame uses the active
 configuration as it stood at its snapshot. The snapshot of the first frame
 after START is taken when the unit starts waiting for the first marker. The
 snapshot of each later frame is taken at the marker that opens the last
@@ -255,7 +255,46 @@ strongest of the old list and the zone's candidates, by amplitude, with the
 lower range bin first among equal amplitudes. Unused entries are invalid and
 read as zero. A zone with no peak in a subframe leaves its list as it was.
 
-6.3 Entry Format
+6.3 Ambient Correction
+----------------------
+
+The final revision ranks peaks above the ambient level of their zone. The
+base revision has no ambient correction, and its entries are those of Section
+6.1 and 6.2 with the corrected flag at 0.
+
+For each zone in each subframe, the scanner takes the four smallest of the
+zone's 32 counts (local bins 0 to 31), repeated values included. Their sum S
+(0 to 262,140) gives the ambient level S/4. The multiple M is the register
+AMBIENT_SCALE, in sixteenths (0 to 255, that is 0 to 15.9375 times the
+level). The correction and the corrected amplitude of a peak with count c
+are
+
+=====================  ===================================================
+Quantity               Value
+=====================  ===================================================
+correction C           floor(M x S / 64), 0 to 1,044,464
+corrected amplitude    c - C when c is above C, else 0
+=====================  ===================================================
+
+The correction is the same for every peak of a zone in one subframe, so it
+keeps their order by count. The scanner therefore chooses its candidates by
+count, as in Section 6.1, and then replaces each candidate's amplitude by its
+corrected amplitude. THRESHOLD, the plateau rule and the saturated flag use
+the count. A candidate whose corrected amplitude is 0 stays a valid entry.
+
+Every candidate carries the corrected flag when M is not 0. With M = 0 every
+entry equals the base revision's. The multiple is part of the staged
+configuration and takes effect with a frame's snapshot (Section 5.5), so one
+frame uses one multiple in all its subframes. Every value of M is legal.
+
+The best lists of Section 6.2 then order entries by corrected amplitude.
+Entries from different subframes of a frame are compared by their corrected
+amplitudes as they stand, each corrected by the ambient level of its own
+subframe. A valid entry is stronger than an unused one, also when its
+amplitude is 0. Among valid entries of equal amplitude the lower range bin
+is stronger.
+
+6.4 Entry Format
 ----------------
 
 A list entry is one 32-bit word, as follows.
@@ -264,11 +303,11 @@ A list entry is one 32-bit word, as follows.
 Bits     Field         Meaning
 =======  ============  =====================================================
 31:20    range_bin     offset of the segment plus the peak's local bin
-19:4     amplitude     count of the peak
+19:4     amplitude     count of the peak, corrected in the final revision
 3        valid         entry holds a peak
 2        edge          peak's run touches local bin 0 or 31
 1        saturated     count is 65535
-0        corrected     amplitude is ambient-corrected (final revision only)
+0        corrected     amplitude is ambient-corrected (final revision, M not 0)
 =======  ============  =====================================================
 
 7. Command Stream
@@ -331,6 +370,7 @@ Addr     Name               Access  Reset       Function
 0x07     THRESHOLD          RW      1           least peak count, 16 bits
 0x08     GROUP_ENABLE       RW      0xF         enabled TDC groups, 4 bits
 0x09     FRAMES             RW      0           frames to run, 16 bits, 0 runs until STOP
+0x0A     AMBIENT_SCALE      RW      0x10        ambient multiple M in sixteenths, 8 bits, final revision only
 0x10+g   WRONG_ZONE_g       R       0           events of another group's zone, lane g
 0x14+g   OUTSIDE_g          R       0           events outside the segment, lane g
 0x18+g   OVERRUN_DROPS_g    R       0           events dropped in overrun, lane g
@@ -341,7 +381,8 @@ Addr     Name               Access  Reset       Function
 =======  =================  ======  ==========  ===========================================
 
 Counters are 16 bits wide and saturate at 65535. The final revision returns
-0x53430002 from ID.
+0x53430002 from ID. In the base revision 0x0A is an unknown register, like
+every address not listed.
 
 The STATUS bits are listed below. Sticky flags stay set until CLEAR or reset.
 A flag that is set in the same cycle as a CLEAR stays set, while a counter
@@ -471,6 +512,7 @@ reply and frame packet ready together     reply first
 READ while a reply is held                READ waits, cmd_ready low
 WRITE during a frame                      staged only, active after COMMIT and snapshot
 COMMIT during a frame                     active set changes, frame keeps its snapshot
+AMBIENT_SCALE changed mid-frame           frame keeps its snapshot's multiple in every subframe
 START while running                       no effect
 STOP while FRAMES is not 0                run ends with the current frame
 CLEAR and a counted event in one cycle    counter cleared, the event not counted

@@ -101,6 +101,25 @@ has ended, the readout either starts the frame's packet and turns the other
 half over to the next frame, or drops the frame if a frame packet is still
 being written.
 
+2.5 Ambient Correction
+----------------------
+
+The final revision adds ambient-corrected ranking to the scanners (Interface
+Specification, Section 6.3). While a zone is read, each scanner keeps the
+four smallest counts seen so far, taking the word's two bins in each cycle,
+in parallel with the peak search. At the end of the zone it adds them, forms
+the correction from the multiple in the subframe's context and subtracts it
+from each candidate with a clamp at zero. These steps are registered, so the
+candidate compare path keeps its single compare a cycle and the correction
+delays only the zone's hand-off to the merge. The work after a marker still
+ends within the 552 cycles of the Interface Specification, Section 5.3.
+
+The multiple travels with the offset and threshold in the subframe context,
+which the sequencer latches from the frame's snapshot. The merge orders
+entries by their valid flag and amplitude. The base revision's RTL is not
+changed, and the final revision's modules stand in files of their own with
+the same module names and top-level ports.
+
 3. Timing Budgets
 =================
 
