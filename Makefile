@@ -32,7 +32,7 @@ cts:         $(BUILD)/7_cts.odb
 route:       $(BUILD)/9_route.odb
 eco:         $(BUILD)/10_eco.odb
 layout:      $(BUILD)/final.gds
-groute:      $(BUILD)/groute_overflow.rpt
+groute:      $(BUILD)/groute_reserves.rpt $(BUILD)/groute_real.rpt
 picture:     $(BUILD)/layout.png
 utilization: $(BUILD)/utilization.rpt
 handoff:     $(BUILD)/handoff_work/check.rpt
@@ -117,8 +117,14 @@ $(BUILD)/10_eco.odb: $(SUMS)/eco
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(SUMS)/finish
 	$(call layout,flow/finish.tcl,$(BUILD)/final.log)
 
-$(BUILD)/groute_overflow.rpt: $(SUMS)/groute
-	$(call layout,flow/groute.tcl,$(BUILD)/groute.log)
+# Usage and overflow by region, at the routing reserves and at the layers'
+# real capacity
+$(BUILD)/groute_reserves.rpt: $(SUMS)/groute
+	$(call layout,flow/groute.tcl,$(BUILD)/groute_reserves.log)
+
+$(BUILD)/groute_real.rpt: export GROUTE_CAPACITY := real
+$(BUILD)/groute_real.rpt: $(SUMS)/groute
+	$(call layout,flow/groute.tcl,$(BUILD)/groute_real.log)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -154,8 +160,8 @@ $(BUILD)/utilization.rpt: $(SUMS)/utilization
 	grep '^utilization:' $(BUILD)/utilization.log > $@
 
 # The check reads the DEF in OpenROAD, apart from the tool that made it.
-check: $(BUILD)/6_place.def
-	CHECK_DEF=$(BUILD)/6_place.def $(OPENROAD) -exit -no_splash \
+check: $(BUILD)/6_place.def $(BUILD)/utilization.rpt
+	CHECK_DEF=$(BUILD)/6_place.def UTIL_REPORT=$(BUILD)/utilization.rpt $(OPENROAD) -exit -no_splash \
 	    scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
 	    status=$$?; grep '^check_floorplan:' $(BUILD)/check_floorplan.log; \
 	    [ $$status -eq 0 ] && grep -q ' 0 failed$$' $(BUILD)/check_floorplan.log
