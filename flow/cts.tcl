@@ -139,6 +139,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+share_macro_ties cts
 
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/7_cts_check.rpt

@@ -89,6 +89,7 @@ if {$late < $setup_margin || $early < $hold_margin || $limit_faults || $antenna_
     if {$early < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin
     }
+    share_macro_ties eco
     detailed_placement
 
     # Wires of nets whose pins were added, removed or moved are routed anew.

@@ -96,78 +96,8 @@ if {$step eq "global"} {
     repair_timing -setup
 
     # Tie cells of the macros
-    # Pins of one value within tie_span along a macro's pin edge, up to
-    # tie_fanout of them, keep the tie cell nearest their middle. This runs
-    # after repair, which would part them again.
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set tie_masters [list [lindex [split $tie_high /] 0] [lindex [split $tie_low /] 0]]
-    set shared  0
-    set removed 0
-    set spare   {}
-    foreach macro [$block getInsts] {
-        if {![[$macro getMaster] isBlock]} continue
-        set box [$macro getBBox]
-        set along_y [expr {[$box dy] > [$box dx]}]
-        set ties {}
-        foreach iterm [$macro getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            foreach driver [$net getITerms] {
-                set master [[$driver getInst] getMaster]
-                if {[$driver isOutputSignal] && [$master getName] in $tie_masters} {
-                    set pin [$iterm getBBox]
-                    set along [expr {$along_y ? [$pin yMin] : [$pin xMin]}]
-                    lappend ties [list [$master getName] $along [$driver getInst] $iterm]
-                }
-            }
-        }
-        set runs {}
-        foreach kind $tie_masters {
-            set run {}
-            foreach tie [lsort -integer -index 1 [lsearch -all -inline -index 0 $ties $kind]] {
-                if {[llength $run] && ([llength $run] == $tie_fanout ||
-                        [lindex $tie 1] - [lindex $run 0 1] > $tie_span * $dbu)} {
-                    lappend runs $run
-                    set run {}
-                }
-                lappend run $tie
-            }
-            if {[llength $run]} {
-                lappend runs $run
-            }
-        }
-        foreach run $runs {
-            set net [[lindex $run [expr {[llength $run] / 2}] 3] getNet]
-            foreach tie $run {
-                lassign $tie kind along inst iterm
-                if {[$iterm getNet] ne $net} {
-                    $iterm disconnect
-                    $iterm connect $net
-                    lappend spare $inst
-                }
-            }
-            incr shared
-        }
-    }
-
-    # Tie cells left without a load
-    foreach inst [lsort -unique $spare] {
-        set net NULL
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set net [$iterm getNet]
-            }
-        }
-        if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL"} {
-                odb::dbNet_destroy $net
-            }
-            incr removed
-        }
-    }
-    puts "place: macro tie pins share $shared tie cells, $removed removed"
+    # This runs after repair, which would part them again.
+    share_macro_ties place
 
     # Detailed placement
     detailed_placement

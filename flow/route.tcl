@@ -79,6 +79,7 @@ if {$step eq "global"} {
     repair_design
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
+    share_macro_ties route
     detailed_placement
     global_route -end_incremental
 

@@ -70,22 +70,21 @@ set ground_net  VSS
 #
 #   rows       = cell area / 0.50
 #   core area  = rows + macros + halos
-#   core width = sqrt(1.6 x core area), core height = width / 1.6
 #
 # The bank row with 50 um channels (8 x 219.77 + 4 x 50 + 3 x 5 = 1,973 um)
-# sets a floor on the width. At 1.6:1 that core of 2.432 mm2 leaves 0.971 mm2
-# of rows once 1.392 mm2 of macros and 0.069 mm2 of halos and gaps are taken
-# off, so a netlist under 0.486 mm2 of cells starts below 50%. Synthesis at
-# CANDIDATES = 2 gives 0.42 to 0.46 mm2, so the floor sets the outline, which
-# is 1,973.28 x 1,232.28 um with 50.03 um channels. Width is rounded to sites
+# fixes the core width. The frozen base netlist has 0.450 mm2 of cells, which
+# at 50% needs 0.8965 mm2 of rows, so the core is 316 rows tall (1,194.48 um,
+# 1.65:1, die 1.64:1). The ten rows below a 1.6:1 core were taken from the
+# south strip, which keeps the north region for the scanners, merges and
+# control, where the final revision adds its logic. Width is rounded to sites
 # and height to rows, and the width left after eight banks and three gaps is
 # shared by the four channels. The margins keep the core on the site and row
 # grid counted from the die origin.
 set core_width      1973.28
-set core_height     1232.28
+set core_height     1194.48
 set core_margin_x   10.08
 set core_margin_y   11.34
-set south_strip     151.20
+set south_strip     113.40
 set bank_gap        5.00
 set channel_min     50.00
 set macro_halo      4.00
@@ -197,6 +196,90 @@ proc macro_number {name kind} {
         return $index
     }
     return -1
+}
+
+# Tied macro pins of one value within tie_span along a macro's pin edge, up
+# to tie_fanout of them, share the tie cell nearest their middle. Repair
+# gives each tied pin a cell of its own again, so this follows every repair.
+proc share_macro_ties {stage} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set tie_masters [list [lindex [split $::tie_high /] 0] [lindex [split $::tie_low /] 0]]
+    set before  [tie_count $block $tie_masters]
+    set shared  0
+    set spare   {}
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        set along_y [expr {[$box dy] > [$box dx]}]
+        set ties {}
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach driver [$net getITerms] {
+                set master [[$driver getInst] getMaster]
+                if {[$driver isOutputSignal] && [$master getName] in $tie_masters} {
+                    set pin [$iterm getBBox]
+                    set along [expr {$along_y ? [$pin yMin] : [$pin xMin]}]
+                    lappend ties [list [$master getName] $along [$driver getInst] $iterm]
+                }
+            }
+        }
+        set runs {}
+        foreach kind $tie_masters {
+            set run {}
+            foreach tie [lsort -integer -index 1 [lsearch -all -inline -index 0 $ties $kind]] {
+                if {[llength $run] && ([llength $run] == $::tie_fanout ||
+                        [lindex $tie 1] - [lindex $run 0 1] > $::tie_span * $dbu)} {
+                    lappend runs $run
+                    set run {}
+                }
+                lappend run $tie
+            }
+            if {[llength $run]} {
+                lappend runs $run
+            }
+        }
+        foreach run $runs {
+            set net [[lindex $run [expr {[llength $run] / 2}] 3] getNet]
+            foreach tie $run {
+                lassign $tie kind along inst iterm
+                if {[$iterm getNet] ne $net} {
+                    $iterm disconnect
+                    $iterm connect $net
+                    lappend spare $inst
+                }
+            }
+            incr shared
+        }
+    }
+
+    # Tie cells left without a load
+    foreach inst [lsort -unique $spare] {
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    puts "$stage: tie cells $before before sharing, [tie_count $block $tie_masters] after, $shared shared by macro pins"
+}
+
+proc tie_count {block masters} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $masters} {
+            incr count
+        }
+    }
+    return $count
 }
 
 proc save_stage {name} {
