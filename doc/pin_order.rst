@@ -130,78 +130,78 @@ The north edge holds 72 pins.
 =====  ============  =======  =========  =========
 Order  Port          Layer         x um       y um
 =====  ============  =======  =========  =========
-1      cmd_valid     Metal2     896.640   1254.600
-2      cmd_ready     Metal2     898.560   1254.600
-3      cmd_last      Metal2     900.480   1254.600
-4      cmd_data[0]   Metal2     902.400   1254.600
-5      cmd_data[1]   Metal2     904.320   1254.600
-6      cmd_data[2]   Metal2     906.240   1254.600
-7      cmd_data[3]   Metal2     908.160   1254.600
-8      cmd_data[4]   Metal2     910.080   1254.600
-9      cmd_data[5]   Metal2     912.000   1254.600
-10     cmd_data[6]   Metal2     913.920   1254.600
-11     cmd_data[7]   Metal2     915.840   1254.600
-12     cmd_data[8]   Metal2     917.760   1254.600
-13     cmd_data[9]   Metal2     919.680   1254.600
-14     cmd_data[10]  Metal2     921.600   1254.600
-15     cmd_data[11]  Metal2     923.520   1254.600
-16     cmd_data[12]  Metal2     925.440   1254.600
-17     cmd_data[13]  Metal2     927.360   1254.600
-18     cmd_data[14]  Metal2     929.280   1254.600
-19     cmd_data[15]  Metal2     931.200   1254.600
-20     cmd_data[16]  Metal2     933.120   1254.600
-21     cmd_data[17]  Metal2     935.040   1254.600
-22     cmd_data[18]  Metal2     936.960   1254.600
-23     cmd_data[19]  Metal2     938.880   1254.600
-24     cmd_data[20]  Metal2     940.800   1254.600
-25     cmd_data[21]  Metal2     942.720   1254.600
-26     cmd_data[22]  Metal2     944.640   1254.600
-27     cmd_data[23]  Metal2     946.560   1254.600
-28     cmd_data[24]  Metal2     948.480   1254.600
-29     cmd_data[25]  Metal2     950.400   1254.600
-30     cmd_data[26]  Metal2     952.320   1254.600
-31     cmd_data[27]  Metal2     954.240   1254.600
-32     cmd_data[28]  Metal2     956.160   1254.600
-33     cmd_data[29]  Metal2     958.080   1254.600
-34     cmd_data[30]  Metal2     960.000   1254.600
-35     cmd_data[31]  Metal2     961.920   1254.600
-36     rd_clk        Metal2    1029.600   1254.600
-37     rd_rst_n      Metal2    1031.520   1254.600
-38     res_valid     Metal2    1033.440   1254.600
-39     res_ready     Metal2    1035.360   1254.600
-40     res_last      Metal2    1037.280   1254.600
-41     res_data[0]   Metal2    1039.200   1254.600
-42     res_data[1]   Metal2    1041.120   1254.600
-43     res_data[2]   Metal2    1043.040   1254.600
-44     res_data[3]   Metal2    1044.960   1254.600
-45     res_data[4]   Metal2    1046.880   1254.600
-46     res_data[5]   Metal2    1048.800   1254.600
-47     res_data[6]   Metal2    1050.720   1254.600
-48     res_data[7]   Metal2    1052.640   1254.600
-49     res_data[8]   Metal2    1054.560   1254.600
-50     res_data[9]   Metal2    1056.480   1254.600
-51     res_data[10]  Metal2    1058.400   1254.600
-52     res_data[11]  Metal2    1060.320   1254.600
-53     res_data[12]  Metal2    1062.240   1254.600
-54     res_data[13]  Metal2    1064.160   1254.600
-55     res_data[14]  Metal2    1066.080   1254.600
-56     res_data[15]  Metal2    1068.000   1254.600
-57     res_data[16]  Metal2    1069.920   1254.600
-58     res_data[17]  Metal2    1071.840   1254.600
-59     res_data[18]  Metal2    1073.760   1254.600
-60     res_data[19]  Metal2    1075.680   1254.600
-61     res_data[20]  Metal2    1077.600   1254.600
-62     res_data[21]  Metal2    1079.520   1254.600
-63     res_data[22]  Metal2    1081.440   1254.600
-64     res_data[23]  Metal2    1083.360   1254.600
-65     res_data[24]  Metal2    1085.280   1254.600
-66     res_data[25]  Metal2    1087.200   1254.600
-67     res_data[26]  Metal2    1089.120   1254.600
-68     res_data[27]  Metal2    1091.040   1254.600
-69     res_data[28]  Metal2    1092.960   1254.600
-70     res_data[29]  Metal2    1094.880   1254.600
-71     res_data[30]  Metal2    1096.800   1254.600
-72     res_data[31]  Metal2    1098.720   1254.600
+1      cmd_valid     Metal2     896.640   1216.800
+2      cmd_ready     Metal2     898.560   1216.800
+3      cmd_last      Metal2     900.480   1216.800
+4      cmd_data[0]   Metal2     902.400   1216.800
+5      cmd_data[1]   Metal2     904.320   1216.800
+6      cmd_data[2]   Metal2     906.240   1216.800
+7      cmd_data[3]   Metal2     908.160   1216.800
+8      cmd_data[4]   Metal2     910.080   1216.800
+9      cmd_data[5]   Metal2     912.000   1216.800
+10     cmd_data[6]   Metal2     913.920   1216.800
+11     cmd_data[7]   Metal2     915.840   1216.800
+12     cmd_data[8]   Metal2     917.760   1216.800
+13     cmd_data[9]   Metal2     919.680   1216.800
+14     cmd_data[10]  Metal2     921.600   1216.800
+15     cmd_data[11]  Metal2     923.520   1216.800
+16     cmd_data[12]  Metal2     925.440   1216.800
+17     cmd_data[13]  Metal2     927.360   1216.800
+18     cmd_data[14]  Metal2     929.280   1216.800
+19     cmd_data[15]  Metal2     931.200   1216.800
+20     cmd_data[16]  Metal2     933.120   1216.800
+21     cmd_data[17]  Metal2     935.040   1216.800
+22     cmd_data[18]  Metal2     936.960   1216.800
+23     cmd_data[19]  Metal2     938.880   1216.800
+24     cmd_data[20]  Metal2     940.800   1216.800
+25     cmd_data[21]  Metal2     942.720   1216.800
+26     cmd_data[22]  Metal2     944.640   1216.800
+27     cmd_data[23]  Metal2     946.560   1216.800
+28     cmd_data[24]  Metal2     948.480   1216.800
+29     cmd_data[25]  Metal2     950.400   1216.800
+30     cmd_data[26]  Metal2     952.320   1216.800
+31     cmd_data[27]  Metal2     954.240   1216.800
+32     cmd_data[28]  Metal2     956.160   1216.800
+33     cmd_data[29]  Metal2     958.080   1216.800
+34     cmd_data[30]  Metal2     960.000   1216.800
+35     cmd_data[31]  Metal2     961.920   1216.800
+36     rd_clk        Metal2    1029.600   1216.800
+37     rd_rst_n      Metal2    1031.520   1216.800
+38     res_valid     Metal2    1033.440   1216.800
+39     res_ready     Metal2    1035.360   1216.800
+40     res_last      Metal2    1037.280   1216.800
+41     res_data[0]   Metal2    1039.200   1216.800
+42     res_data[1]   Metal2    1041.120   1216.800
+43     res_data[2]   Metal2    1043.040   1216.800
+44     res_data[3]   Metal2    1044.960   1216.800
+45     res_data[4]   Metal2    1046.880   1216.800
+46     res_data[5]   Metal2    1048.800   1216.800
+47     res_data[6]   Metal2    1050.720   1216.800
+48     res_data[7]   Metal2    1052.640   1216.800
+49     res_data[8]   Metal2    1054.560   1216.800
+50     res_data[9]   Metal2    1056.480   1216.800
+51     res_data[10]  Metal2    1058.400   1216.800
+52     res_data[11]  Metal2    1060.320   1216.800
+53     res_data[12]  Metal2    1062.240   1216.800
+54     res_data[13]  Metal2    1064.160   1216.800
+55     res_data[14]  Metal2    1066.080   1216.800
+56     res_data[15]  Metal2    1068.000   1216.800
+57     res_data[16]  Metal2    1069.920   1216.800
+58     res_data[17]  Metal2    1071.840   1216.800
+59     res_data[18]  Metal2    1073.760   1216.800
+60     res_data[19]  Metal2    1075.680   1216.800
+61     res_data[20]  Metal2    1077.600   1216.800
+62     res_data[21]  Metal2    1079.520   1216.800
+63     res_data[22]  Metal2    1081.440   1216.800
+64     res_data[23]  Metal2    1083.360   1216.800
+65     res_data[24]  Metal2    1085.280   1216.800
+66     res_data[25]  Metal2    1087.200   1216.800
+67     res_data[26]  Metal2    1089.120   1216.800
+68     res_data[27]  Metal2    1091.040   1216.800
+69     res_data[28]  Metal2    1092.960   1216.800
+70     res_data[29]  Metal2    1094.880   1216.800
+71     res_data[30]  Metal2    1096.800   1216.800
+72     res_data[31]  Metal2    1098.720   1216.800
 =====  ============  =======  =========  =========
 
 3. West Edge
@@ -212,15 +212,15 @@ The west edge holds 9 pins.
 =====  ==========  =======  =========  =========
 Order  Port        Layer         x um       y um
 =====  ==========  =======  =========  =========
-1      scan_en     Metal3       0.360     80.220
-2      scan_in[0]  Metal3       0.360     81.900
-3      scan_in[1]  Metal3       0.360     83.580
-4      scan_in[2]  Metal3       0.360     85.260
-5      scan_in[3]  Metal3       0.360     86.940
-6      scan_in[4]  Metal3       0.360     88.620
-7      scan_in[5]  Metal3       0.360     90.300
-8      scan_in[6]  Metal3       0.360     91.980
-9      scan_in[7]  Metal3       0.360     93.660
+1      scan_en     Metal3       0.360     61.320
+2      scan_in[0]  Metal3       0.360     63.000
+3      scan_in[1]  Metal3       0.360     64.680
+4      scan_in[2]  Metal3       0.360     66.360
+5      scan_in[3]  Metal3       0.360     68.040
+6      scan_in[4]  Metal3       0.360     69.720
+7      scan_in[5]  Metal3       0.360     71.400
+8      scan_in[6]  Metal3       0.360     73.080
+9      scan_in[7]  Metal3       0.360     74.760
 =====  ==========  =======  =========  =========
 
 4. East Edge
@@ -231,12 +231,12 @@ The east edge holds 8 pins.
 =====  ===========  =======  =========  =========
 Order  Port         Layer         x um       y um
 =====  ===========  =======  =========  =========
-1      scan_out[0]  Metal3    1993.080     81.060
-2      scan_out[1]  Metal3    1993.080     82.740
-3      scan_out[2]  Metal3    1993.080     84.420
-4      scan_out[3]  Metal3    1993.080     86.100
-5      scan_out[4]  Metal3    1993.080     87.780
-6      scan_out[5]  Metal3    1993.080     89.460
-7      scan_out[6]  Metal3    1993.080     91.140
-8      scan_out[7]  Metal3    1993.080     92.820
+1      scan_out[0]  Metal3    1993.080     62.160
+2      scan_out[1]  Metal3    1993.080     63.840
+3      scan_out[2]  Metal3    1993.080     65.520
+4      scan_out[3]  Metal3    1993.080     67.200
+5      scan_out[4]  Metal3    1993.080     68.880
+6      scan_out[5]  Metal3    1993.080     70.560
+7      scan_out[6]  Metal3    1993.080     72.240
+8      scan_out[7]  Metal3    1993.080     73.920
 =====  ===========  =======  =========  =========

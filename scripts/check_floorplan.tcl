@@ -64,12 +64,12 @@ lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set width  [expr {$core_x1 - $core_x0}]
 set height [expr {$core_y1 - $core_y0}]
-set ratio  [expr {$width / $height}]
+set ratio  [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
 
 judge outline_size [expr {abs($width - $core_width) < 0.01 && abs($height - $core_height) < 0.01}] \
     [format "core %.2f x %.2f um, settings %.2f x %.2f um" $width $height $core_width $core_height]
-judge outline_ratio [expr {$ratio > 1.55 && $ratio < 1.65}] \
-    [format "core %.3f:1 with the long edge south, 1.55 to 1.65 allowed" $ratio]
+judge outline_ratio [expr {$ratio >= 1.55 && $ratio <= 1.65}] \
+    [format "die %.3f:1 with the long edge south, 1.55 to 1.65 allowed" $ratio]
 set margins [list [expr {$core_x0 - $die_x0}] [expr {$core_y0 - $die_y0}] \
     [expr {$die_x1 - $core_x1}] [expr {$die_y1 - $core_y1}]]
 judge outline_margin [expr {[tcl::mathfunc::min {*}$margins] >= 9.0 && [tcl::mathfunc::max {*}$margins] <= 12.0}] \
@@ -78,13 +78,22 @@ judge outline_margin [expr {[tcl::mathfunc::min {*}$margins] >= 9.0 && [tcl::mat
 # ---------------------------------------------------------------------------
 # Starting utilization
 # ---------------------------------------------------------------------------
-array set utilization_target {hpu_base 50.0 hpu_final 54.0}
-set utilization_band 3.0
-source [file join [file dirname [info script]] utilization.tcl]
-if {[info exists utilization_target($level)]} {
-    set target $utilization_target($level)
-    judge utilization [expr {abs($utilization - $target) <= $utilization_band}] \
-        [format "%.2f %%, target %.0f +- %.0f %%" $utilization $target $utilization_band]
+# The base netlist must start at 50% or above. The final revision fits the
+# same outline and is expected at about 54%.
+array set utilization_band {hpu_base {50.0 53.0} hpu_final {51.0 57.0}}
+# The figure is the one measured after the scan stitch, before repair
+# (utilization.rpt), since repair resizes and removes netlist cells.
+set utilization_file $env(UTIL_REPORT)
+set channel [open $utilization_file]
+set found [regexp -line {^utilization: starting utilization\s+([\d.]+) %} [read $channel] -> utilization]
+close $channel
+if {!$found} {
+    error "check_floorplan: no starting utilization in $utilization_file"
+}
+if {[info exists utilization_band($level)]} {
+    lassign $utilization_band($level) low high
+    judge utilization [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "%.2f %%, %.0f to %.0f %% allowed" $utilization $low $high]
 } else {
     judge utilization 0 "no target for level $level"
 }

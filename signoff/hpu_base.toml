@@ -83,62 +83,62 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 # the die's south and north edges, rather than along the whole strap.
 [power]
 sources.VDD = [
-    ["TopMetal1", 50.850, 15.0], ["TopMetal1", 50.850, 1240.0],
-    ["TopMetal1", 120.850, 15.0], ["TopMetal1", 120.850, 1240.0],
-    ["TopMetal1", 206.850, 15.0], ["TopMetal1", 206.850, 1240.0],
-    ["TopMetal1", 255.865, 15.0], ["TopMetal1", 255.865, 1240.0],
-    ["TopMetal1", 304.875, 15.0], ["TopMetal1", 304.875, 1240.0],
-    ["TopMetal1", 390.875, 15.0], ["TopMetal1", 390.875, 1240.0],
-    ["TopMetal1", 460.875, 15.0], ["TopMetal1", 460.875, 1240.0],
-    ["TopMetal1", 545.415, 15.0], ["TopMetal1", 545.415, 1240.0],
-    ["TopMetal1", 615.415, 15.0], ["TopMetal1", 615.415, 1240.0],
-    ["TopMetal1", 701.415, 15.0], ["TopMetal1", 701.415, 1240.0],
-    ["TopMetal1", 750.425, 15.0], ["TopMetal1", 750.425, 1240.0],
-    ["TopMetal1", 799.440, 15.0], ["TopMetal1", 799.440, 1240.0],
-    ["TopMetal1", 885.440, 15.0], ["TopMetal1", 885.440, 1240.0],
-    ["TopMetal1", 955.440, 15.0], ["TopMetal1", 955.440, 1240.0],
-    ["TopMetal1", 1039.980, 15.0], ["TopMetal1", 1039.980, 1240.0],
-    ["TopMetal1", 1109.980, 15.0], ["TopMetal1", 1109.980, 1240.0],
-    ["TopMetal1", 1195.980, 15.0], ["TopMetal1", 1195.980, 1240.0],
-    ["TopMetal1", 1244.995, 15.0], ["TopMetal1", 1244.995, 1240.0],
-    ["TopMetal1", 1294.005, 15.0], ["TopMetal1", 1294.005, 1240.0],
-    ["TopMetal1", 1380.005, 15.0], ["TopMetal1", 1380.005, 1240.0],
-    ["TopMetal1", 1450.005, 15.0], ["TopMetal1", 1450.005, 1240.0],
-    ["TopMetal1", 1534.545, 15.0], ["TopMetal1", 1534.545, 1240.0],
-    ["TopMetal1", 1604.545, 15.0], ["TopMetal1", 1604.545, 1240.0],
-    ["TopMetal1", 1690.545, 15.0], ["TopMetal1", 1690.545, 1240.0],
-    ["TopMetal1", 1739.560, 15.0], ["TopMetal1", 1739.560, 1240.0],
-    ["TopMetal1", 1788.570, 15.0], ["TopMetal1", 1788.570, 1240.0],
-    ["TopMetal1", 1874.570, 15.0], ["TopMetal1", 1874.570, 1240.0],
-    ["TopMetal1", 1944.570, 15.0], ["TopMetal1", 1944.570, 1240.0],
+    ["TopMetal1", 50.850, 15.0], ["TopMetal1", 50.850, 1202.16],
+    ["TopMetal1", 120.850, 15.0], ["TopMetal1", 120.850, 1202.16],
+    ["TopMetal1", 206.850, 15.0], ["TopMetal1", 206.850, 1202.16],
+    ["TopMetal1", 255.865, 15.0], ["TopMetal1", 255.865, 1202.16],
+    ["TopMetal1", 304.875, 15.0], ["TopMetal1", 304.875, 1202.16],
+    ["TopMetal1", 390.875, 15.0], ["TopMetal1", 390.875, 1202.16],
+    ["TopMetal1", 460.875, 15.0], ["TopMetal1", 460.875, 1202.16],
+    ["TopMetal1", 545.415, 15.0], ["TopMetal1", 545.415, 1202.16],
+    ["TopMetal1", 615.415, 15.0], ["TopMetal1", 615.415, 1202.16],
+    ["TopMetal1", 701.415, 15.0], ["TopMetal1", 701.415, 1202.16],
+    ["TopMetal1", 750.425, 15.0], ["TopMetal1", 750.425, 1202.16],
+    ["TopMetal1", 799.440, 15.0], ["TopMetal1", 799.440, 1202.16],
+    ["TopMetal1", 885.440, 15.0], ["TopMetal1", 885.440, 1202.16],
+    ["TopMetal1", 955.440, 15.0], ["TopMetal1", 955.440, 1202.16],
+    ["TopMetal1", 1039.980, 15.0], ["TopMetal1", 1039.980, 1202.16],
+    ["TopMetal1", 1109.980, 15.0], ["TopMetal1", 1109.980, 1202.16],
+    ["TopMetal1", 1195.980, 15.0], ["TopMetal1", 1195.980, 1202.16],
+    ["TopMetal1", 1244.995, 15.0], ["TopMetal1", 1244.995, 1202.16],
+    ["TopMetal1", 1294.005, 15.0], ["TopMetal1", 1294.005, 1202.16],
+    ["TopMetal1", 1380.005, 15.0], ["TopMetal1", 1380.005, 1202.16],
+    ["TopMetal1", 1450.005, 15.0], ["TopMetal1", 1450.005, 1202.16],
+    ["TopMetal1", 1534.545, 15.0], ["TopMetal1", 1534.545, 1202.16],
+    ["TopMetal1", 1604.545, 15.0], ["TopMetal1", 1604.545, 1202.16],
+    ["TopMetal1", 1690.545, 15.0], ["TopMetal1", 1690.545, 1202.16],
+    ["TopMetal1", 1739.560, 15.0], ["TopMetal1", 1739.560, 1202.16],
+    ["TopMetal1", 1788.570, 15.0], ["TopMetal1", 1788.570, 1202.16],
+    ["TopMetal1", 1874.570, 15.0], ["TopMetal1", 1874.570, 1202.16],
+    ["TopMetal1", 1944.570, 15.0], ["TopMetal1", 1944.570, 1202.16],
 ]
 sources.VSS = [
-    ["TopMetal1", 46.650, 15.0], ["TopMetal1", 46.650, 1240.0],
-    ["TopMetal1", 116.650, 15.0], ["TopMetal1", 116.650, 1240.0],
-    ["TopMetal1", 202.650, 15.0], ["TopMetal1", 202.650, 1240.0],
-    ["TopMetal1", 251.665, 15.0], ["TopMetal1", 251.665, 1240.0],
-    ["TopMetal1", 300.675, 15.0], ["TopMetal1", 300.675, 1240.0],
-    ["TopMetal1", 386.675, 15.0], ["TopMetal1", 386.675, 1240.0],
-    ["TopMetal1", 456.675, 15.0], ["TopMetal1", 456.675, 1240.0],
-    ["TopMetal1", 541.215, 15.0], ["TopMetal1", 541.215, 1240.0],
-    ["TopMetal1", 611.215, 15.0], ["TopMetal1", 611.215, 1240.0],
-    ["TopMetal1", 697.215, 15.0], ["TopMetal1", 697.215, 1240.0],
-    ["TopMetal1", 746.225, 15.0], ["TopMetal1", 746.225, 1240.0],
-    ["TopMetal1", 795.240, 15.0], ["TopMetal1", 795.240, 1240.0],
-    ["TopMetal1", 881.240, 15.0], ["TopMetal1", 881.240, 1240.0],
-    ["TopMetal1", 951.240, 15.0], ["TopMetal1", 951.240, 1240.0],
-    ["TopMetal1", 1035.780, 15.0], ["TopMetal1", 1035.780, 1240.0],
-    ["TopMetal1", 1105.780, 15.0], ["TopMetal1", 1105.780, 1240.0],
-    ["TopMetal1", 1191.780, 15.0], ["TopMetal1", 1191.780, 1240.0],
-    ["TopMetal1", 1240.795, 15.0], ["TopMetal1", 1240.795, 1240.0],
-    ["TopMetal1", 1289.805, 15.0], ["TopMetal1", 1289.805, 1240.0],
-    ["TopMetal1", 1375.805, 15.0], ["TopMetal1", 1375.805, 1240.0],
-    ["TopMetal1", 1445.805, 15.0], ["TopMetal1", 1445.805, 1240.0],
-    ["TopMetal1", 1530.345, 15.0], ["TopMetal1", 1530.345, 1240.0],
-    ["TopMetal1", 1600.345, 15.0], ["TopMetal1", 1600.345, 1240.0],
-    ["TopMetal1", 1686.345, 15.0], ["TopMetal1", 1686.345, 1240.0],
-    ["TopMetal1", 1735.360, 15.0], ["TopMetal1", 1735.360, 1240.0],
-    ["TopMetal1", 1784.370, 15.0], ["TopMetal1", 1784.370, 1240.0],
-    ["TopMetal1", 1870.370, 15.0], ["TopMetal1", 1870.370, 1240.0],
-    ["TopMetal1", 1940.370, 15.0], ["TopMetal1", 1940.370, 1240.0],
+    ["TopMetal1", 46.650, 15.0], ["TopMetal1", 46.650, 1202.16],
+    ["TopMetal1", 116.650, 15.0], ["TopMetal1", 116.650, 1202.16],
+    ["TopMetal1", 202.650, 15.0], ["TopMetal1", 202.650, 1202.16],
+    ["TopMetal1", 251.665, 15.0], ["TopMetal1", 251.665, 1202.16],
+    ["TopMetal1", 300.675, 15.0], ["TopMetal1", 300.675, 1202.16],
+    ["TopMetal1", 386.675, 15.0], ["TopMetal1", 386.675, 1202.16],
+    ["TopMetal1", 456.675, 15.0], ["TopMetal1", 456.675, 1202.16],
+    ["TopMetal1", 541.215, 15.0], ["TopMetal1", 541.215, 1202.16],
+    ["TopMetal1", 611.215, 15.0], ["TopMetal1", 611.215, 1202.16],
+    ["TopMetal1", 697.215, 15.0], ["TopMetal1", 697.215, 1202.16],
+    ["TopMetal1", 746.225, 15.0], ["TopMetal1", 746.225, 1202.16],
+    ["TopMetal1", 795.240, 15.0], ["TopMetal1", 795.240, 1202.16],
+    ["TopMetal1", 881.240, 15.0], ["TopMetal1", 881.240, 1202.16],
+    ["TopMetal1", 951.240, 15.0], ["TopMetal1", 951.240, 1202.16],
+    ["TopMetal1", 1035.780, 15.0], ["TopMetal1", 1035.780, 1202.16],
+    ["TopMetal1", 1105.780, 15.0], ["TopMetal1", 1105.780, 1202.16],
+    ["TopMetal1", 1191.780, 15.0], ["TopMetal1", 1191.780, 1202.16],
+    ["TopMetal1", 1240.795, 15.0], ["TopMetal1", 1240.795, 1202.16],
+    ["TopMetal1", 1289.805, 15.0], ["TopMetal1", 1289.805, 1202.16],
+    ["TopMetal1", 1375.805, 15.0], ["TopMetal1", 1375.805, 1202.16],
+    ["TopMetal1", 1445.805, 15.0], ["TopMetal1", 1445.805, 1202.16],
+    ["TopMetal1", 1530.345, 15.0], ["TopMetal1", 1530.345, 1202.16],
+    ["TopMetal1", 1600.345, 15.0], ["TopMetal1", 1600.345, 1202.16],
+    ["TopMetal1", 1686.345, 15.0], ["TopMetal1", 1686.345, 1202.16],
+    ["TopMetal1", 1735.360, 15.0], ["TopMetal1", 1735.360, 1202.16],
+    ["TopMetal1", 1784.370, 15.0], ["TopMetal1", 1784.370, 1202.16],
+    ["TopMetal1", 1870.370, 15.0], ["TopMetal1", 1870.370, 1202.16],
+    ["TopMetal1", 1940.370, 15.0], ["TopMetal1", 1940.370, 1202.16],
 ]
