@@ -194,3 +194,59 @@ both synchronized resets and synchronizes each into the other domain. While
 either domain is in reset, as seen on the clk side, fifo_flush is high there
 and the readout discards its current packet. The rd_clk side holds the output
 register at the pins, the packet-open flag and the abort word.
+
+6. Final Revision
+=================
+
+The final revision adds ambient-corrected ranking (Interface Specification,
+Section 6.3). It changes hpu_command, hpu_sequencer, hpu_scanner, hpu_merge
+and the wiring of stonechat_hpu. These modules lie in rtl/final/ under the
+same names, and rtl/files_final.f lists them with the unchanged base files.
+The two revisions are never compiled together.
+
+6.1 Ambient Multiple
+--------------------
+
+AMBIENT_SCALE is staged and made active by COMMIT like the other
+configuration registers. The sequencer takes it into the frame's snapshot and
+latches it into the closed subframe's context with the offset and threshold.
+Each scanner latches the context at scan_start. The new signals are listed
+below.
+
+=====================  =====  ===================  ====================================
+Signal                 Width  Path                 Meaning
+=====================  =====  ===================  ====================================
+active_ambient_scale   8      command, sequencer   active AMBIENT_SCALE
+context_ambient_scale  8      sequencer, scanners  multiple M of the closed subframe
+=====================  =====  ===================  ====================================
+
+6.2 Scanner
+-----------
+
+The scanner keeps the zone's four smallest counts in four 16-bit slots. Each
+cycle the two counts of the word in the compare stage are merged into the
+slots, and a zone's first word is merged into slots of 65535. The sum S of
+the slots is registered at the edge at which the zone's last word leaves the
+run stage. The correction floor(M x S / 64), held at 65535 when it is
+larger, is registered one edge later.
+
+The zone result is offered in the same cycle as in the base revision.
+zone_candidates is no longer a register. It is formed from the candidate
+register and the correction register, and it is valid only while zone_valid
+is high, when the merge slice takes it into its hold register. The
+candidates stay in order of count. Each valid one carries its amplitude
+clamped at zero and the corrected flag when M is not 0.
+
+Since the hand-off keeps its cycle, scan_busy and merge_busy keep their
+timing. In both revisions a marker 536 cycles after the marker that closed a
+subframe is a normal marker, within the 552 cycles of the Interface
+Specification, Section 5.3.
+
+6.3 Merge
+---------
+
+The merge orders entries by their valid flag and amplitude, with the lower
+range bin first among valid entries of equal amplitude. Candidates that the
+correction clamps to 0 can reach the merge out of that order, so the merge
+also compares the candidates of each zone among themselves and places them
+accordingly.
