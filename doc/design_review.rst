@@ -163,11 +163,127 @@ of the top-level testbench (test=NAME) unless another bench is named.
        1,973.28 x 1,198.26 um (1.65:1) would start at 50.0% for the base and
        about 54% for the final revision.
      - serious
-     - Open, for the plan's own review of the outline (Implementation Plan,
-       Section 8).
-     - floorplan check
+     - The core was lowered to 316 rows (1,973.28 x 1,194.48 um, die 1.64:1).
+       Keeping 1.6:1 would have needed channels of about 43 um, and the
+       channels are the most crowded region. The base starts at 50.16%.
+     - floorplan check, die area goal, r09
+   * - O1
+     - Ten rows taken from the north region, which holds most of the cells,
+       raise its starting density from about 56% to about 64% for the base
+       and about 72% for the final revision.
+     - serious
+     - Trials to global route of three splits with the base netlist and the
+       final revision's netlist, on one measure by region. The rows come
+       from the south strip (151.2 to 113.4 um), which gave the fewest
+       tracks over the reserves and leaves the north as it was.
+     - r09
 
-2. Not Reached
+2. Final Revision
+=================
+
+The final revision's plan (ambient-corrected ranking) was reviewed in the
+same way by three readers with only the requirements and the plan, one on
+ordinary operation, one on limits, errors and mode changes, and one on the
+budgets. Their cases are listed below. Cases that two readers found are
+entered once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The Design Specification still gave the 326-row outline (base at
+       46.3%, final at 50.0%) while the plan had frozen 316 rows (50.2% and
+       54.2%). The die area differed by 75,352 um2.
+     - serious
+     - Sections 5.1 and 8 give the frozen 316-row outline.
+     - floorplan check, die area goal
+   * - F2
+     - The added logic was taken as 8% of the base (about 9,000 um2 a
+       scanner), but a tracker of the four smallest counts that takes two
+       counts a cycle alone needs 11,600 to 14,100 um2 a scanner by the
+       readers' own synthesis, and a whole correction 23,000 um2 or more.
+       The final revision would start at 55 to 62%, and the north region at
+       75 to 86% if the rows came from it.
+     - serious
+     - The final netlist's area is measured by the same script as the
+       base's, and the row split was chosen by trials with that netlist.
+       The rows come from the south strip. The final netlist has 21% more
+       cell area than the base and starts at about 61%. No cheaper form of
+       the specified function was found (the tracker alone is about 10,500
+       um2 a scanner), so the expected 54% is not reached.
+     - r09, runs table
+   * - F3
+     - With the clamp, four peaks of counts 24, 26, 28 and 30 over an
+       ambient that clamps all of them give three different lists, by
+       choice by count, by corrected rank and by a merge that trusts the
+       hand-off order.
+     - moderate
+     - The Interface Specification states that candidates are chosen by
+       count before the correction and that clamped ones are ordered by
+       range bin in the list. The merge orders candidates itself.
+     - ambient
+   * - F4
+     - The last subframe of a frame seemed to take the next frame's
+       multiple and threshold, since the next frame's snapshot is taken at
+       the marker that opens that last subframe.
+     - moderate
+     - None needed in the RTL: the frame's set is held from its first
+       subframe to the marker that closes its last, which loads the next
+       set at the same edge. The Design Specification now says so.
+     - snapshot, ambient (multiple changed by COMMIT mid-frame)
+   * - F5
+     - A marker 518 to 551 cycles after the one before it has no defined
+       outcome, and the final revision's correction stages move the end of
+       the work.
+     - moderate
+     - The window is stated as free in both revisions. The correction keeps
+       the hand-off's cycle, and the work of both ends 536 cycles after the
+       marker. The base RTL is frozen, so overrun is not redefined by a
+       counter.
+     - marker_timing, both revisions
+   * - F6
+     - A COMMIT accepted in the cycles before a snapshot marker has no
+       defined frame, and the result packet does not show which multiple a
+       frame used.
+     - moderate
+     - A command acts one to five cycles after its last word, and that
+       window is stated as free. The frame header is kept the same in both
+       revisions, so the multiple is read back with READ.
+     - snapshot
+   * - F7
+     - rd_rst_n while a frame packet is accepted but its header is not yet
+       in the FIFO has no defined outcome.
+     - moderate
+     - Stated as free (sent whole or counted as dropped). The model reports
+       the case as open, and no run asserts it.
+     - none
+   * - F8
+     - A command packet cut by rst_n: the rest of its words are taken as
+       headers, which the text did not say.
+     - minor
+     - Row added to the table of requests that meet.
+     - none
+   * - F9
+     - Two peaks (bins 29 and 31) decided in a zone's last word.
+     - moderate
+     - None needed, as for C10.
+     - peaks
+   * - F10
+     - The plan's wording differs from the Interface Specification in three
+       places: a 514-word frame packet, a peak rule without runs, and the
+       ambient level as a mean.
+     - minor
+     - None in the project: the Interface Specification defines 515 words,
+       the run rule and C = floor(M x S / 64).
+     - commands, peaks, ambient
+
+3. Not Reached
 ==============
 
 The readers did not work through the scan shift and capture switch, malformed

@@ -201,7 +201,9 @@ and is 0 after reset.
 After a marker closes a subframe, the unit scans the finished banks and
 merges their peaks. This work ends at most 552 cycles after that marker. A
 marker that arrives while this work is still in progress is an overrun
-marker. From that marker's edge on, every lane drops and counts its events,
+marker. The work cannot end before the 518th cycle after the marker, so a
+marker 518 to 551 cycles after the one before it may be taken either way.
+The bound is the same in both revisions. From that marker's edge on, every lane drops and counts its events,
 the gates close and the segment does not advance. The next marker that finds
 the work ended acts as a normal marker: it closes the subframe that was open
 at the first overrun marker and opens the next. Overrun markers in between
@@ -276,11 +278,15 @@ correction C           floor(M x S / 64), 0 to 1,044,464
 corrected amplitude    c - C when c is above C, else 0
 =====================  ===================================================
 
-The correction is the same for every peak of a zone in one subframe, so it
-keeps their order by count. The scanner therefore chooses its candidates by
-count, as in Section 6.1, and then replaces each candidate's amplitude by its
-corrected amplitude. THRESHOLD, the plateau rule and the saturated flag use
-the count. A candidate whose corrected amplitude is 0 stays a valid entry.
+The correction is known only at the end of the zone, so the scanner
+chooses its candidates by count before the correction, exactly as in Section
+6.1, and then replaces each candidate's amplitude by its corrected
+amplitude. THRESHOLD, the plateau rule and the saturated flag use the count.
+A candidate whose corrected amplitude is 0 stays a valid entry. Above the
+clamp the correction keeps the order by count. Candidates clamped to 0 are
+ordered by range bin in the list (below), so a peak dropped by the choice by
+count can have a lower range bin than the clamped candidates that were
+kept.
 
 Every candidate carries the corrected flag when M is not 0. With M = 0 every
 entry equals the base revision's. The multiple is part of the staged
@@ -340,7 +346,10 @@ Code    Name      Words   Action
 0x06    CLEAR     1       the counters and sticky status flags are cleared
 ======  ========  ======  ================================================
 
-Commands act in the order in which they arrive. A WRITE, COMMIT, START,
+Commands act in the order in which they arrive. A command acts one to five
+cycles after the edge at which its last word is accepted, so a COMMIT
+accepted in the five cycles before a snapshot marker may be in that snapshot
+or the next. A WRITE, COMMIT, START,
 STOP or CLEAR returns no packet. A READ returns a register reply, and a
 faulty packet returns an error packet (Section 7.5).
 
@@ -523,6 +532,8 @@ STOP before the first marker              unit stops at once
 rst_n alone, packet open                  abort status word, then next header
 rd_rst_n alone, packet being written      rest discarded, frame counted as dropped
 rd_rst_n alone, reply held                reply discarded, decoder goes on
+rd_rst_n, frame accepted, header not out  free: the packet is sent whole or counted as dropped
+rst_n during a command packet             rest of the packet decoded as new headers
 READ in the first cycle after a reset     reply sent once the FIFO flush has ended
 both resets together                      each reset's effect, either may end first
 ========================================  ===================================================

@@ -109,13 +109,21 @@ Specification, Section 6.3). While a zone is read, each scanner keeps the
 four smallest counts seen so far, taking the word's two bins in each cycle,
 in parallel with the peak search. At the end of the zone it adds them, forms
 the correction from the multiple in the subframe's context and subtracts it
-from each candidate with a clamp at zero. These steps are registered, so the
-candidate compare path keeps its single compare a cycle and the correction
-delays only the zone's hand-off to the merge. The work after a marker still
-ends within the 552 cycles of the Interface Specification, Section 5.3.
+from each candidate with a clamp at zero. The sum and the correction are
+registered in the two cycles after the zone's last word leaves the run
+stage, while the candidates wait in their register, and the subtraction
+feeds the merge slice's hold register. The candidate compare path therefore
+keeps its single compare a cycle, and the zone result is offered in the same
+cycle as in the base revision. The work after a marker ends at the same
+cycle in both revisions, within the 552 cycles of the Interface
+Specification, Section 5.3.
 
-The multiple travels with the offset and threshold in the subframe context,
-which the sequencer latches from the frame's snapshot. The merge orders
+The multiple travels with the offset and threshold in the subframe context.
+The sequencer holds a frame's set from the opening of its first subframe and
+latches it into the context at each marker that closes one of its subframes.
+The marker that closes a frame's last subframe also loads the next frame's
+set, at the same edge, so the last subframe keeps its own frame's multiple
+and threshold. The merge orders
 entries by their valid flag and amplitude. The base revision's RTL is not
 changed, and the final revision's modules stand in files of their own with
 the same module names and top-level ports.
@@ -200,8 +208,16 @@ buffered as a tree.
 5. Floorplan
 ============
 
-5.1 Outline
------------
+5.1 Size and Outline
+--------------------
+
+The requirements estimate about 28,000 cells and the ten macros. The frozen
+base netlist has 21,717 cells after synthesis (0.4497 mm2 with scan flops,
+without synthesis buffers) and about 27,600 once placed, with the clock
+tree and repair cells. The locked limits hold the synthesized netlist to a
+ceiling of 56,000 cells for the base and 60,000 for the final revision,
+twice the estimate, since synthesis settings alone move the count by up to
+half.
 
 The outline is set by the bank row. The eight banks are turned on their side
 (219.77 um wide, 685.49 um tall) and stand in one row. The two banks of pair g
@@ -209,30 +225,48 @@ face each other across the channel of lane g, and back-to-back banks of
 neighbouring pairs stand 5 um apart, since those edges carry no pins. With
 the channel width c as the free parameter, the row is 8 x 219.77 + 3 x 5 +
 4c um wide. The channel must be at least 50 um, which gives a core width of
-1,973.28 um on the site grid and, at 1.6:1, a core height of 1,232.28 um.
+1,973.28 um on the site grid.
+
+The height then follows from the cell area. The rows are the core less the
+macros (1.392 mm2) and their halos and gaps. At 1.6:1 (1,232.28 um, 326 rows)
+they would hold 0.971 mm2 and the base would start at 46.3%. Keeping 1.6:1
+at 50% would need channels of about 43 um, but the channels are the block's
+most crowded region, with 6 to 15 tracks over the routing reserves at 50 um.
+The core is therefore lowered to 316 rows, 1.65:1, which makes the die
+1.64:1. The outline is held to about 1.6:1, which the floorplan check takes
+as a die ratio of 1.55 to 1.65.
+
+The ten rows were taken from the south strip, which goes from 151.2 um to
+113.4 um. Trials to global route of the three splits (run r09) gave the
+fewest tracks over the reserves with the south split, and it leaves the
+north region, which holds about 70% of the cells and all of the final
+revision's added logic, as it was. The lanes fill about 43% of the lower
+strip.
 
 The main sizes are listed below.
 
 =================================  ===============================
 Item                               Value
 =================================  ===============================
-core                               1,973.28 x 1,232.28 um, 2.432 mm2
-die                                1,993.44 x 1,254.96 um, 2.502 mm2
+core                               1,973.28 x 1,194.48 um, 316 rows
+die                                1,993.44 x 1,217.16 um, 2,426,335 um2
+margins                            10.08 um east and west, 11.34 um
+                                   north and south
 channel width                      50.025 um
 gap between pairs                  5 um
 macro halo                         4 um
-south strip                        151.2 um
-bank row                           685.49 um tall, from y = 151.2 um
+south strip                        113.4 um
+bank row                           685.49 um tall, from y = 113.4 um
+north region                       395.59 um
 list memories                      784.48 x 118.78 um, north corners
-rows for standard cells            0.971 mm2
+rows for standard cells            0.8965 mm2
+starting utilization, base         50.16%
 =================================  ===============================
 
-The rows are the core less the macros (1.392 mm2) and their halos and gaps
-(0.069 mm2). At 50% the rows would take 0.486 mm2 of cells. The base netlist
-has 0.450 mm2 with scan flops, which gives a starting utilization of 46.3%.
-This is the case in which the plan comes back for review, since the 1.6:1
-outline and 50% cannot both hold with this row. A channel wider than 50 um
-lowers the utilization further.
+Utilization is the netlist's cell area with scan flops, before tree and
+repair cells, over the rows, as measured by the project's utilization
+script after the scan chains are stitched. The final revision starts in the
+same outline (Section 9).
 
 5.2 Placement of the Units
 --------------------------
@@ -326,6 +360,7 @@ freeze on, an RTL change needs a reason from a report, a review or a failing
 test, and the testbench's coverage of lines and branches is held to 90% on
 every landing. One change has been made since, at commit 5e28e4e, for review
 case C7 (a READ in the first cycles after a reset lost its reply), and the
-RTL of that commit is the frozen base. The outline is frozen with it: a die of 1,993.44 x 1,254.96 um
-(2,501,687 um2) and a core of 1,973.28 x 1,232.28 um, with the pin order and
-the macro placement of the Pin Order document and Section 5.
+RTL of that commit is the frozen base. The outline was frozen with it after
+its review: a die of 1,993.44 x 1,217.16 um (2,426,335 um2) and a core of
+1,973.28 x 1,194.48 um, with the pin order and the macro placement of the
+Pin Order document and Section 5. The final revision keeps them.
