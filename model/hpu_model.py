@@ -58,7 +58,10 @@ OPCODES = (OP_WRITE, OP_READ, OP_COMMIT, OP_START, OP_STOP, OP_CLEAR)
 
 REG_ID = 0x00
 REG_STATUS = 0x01
-ID_VALUE = 0x53430001
+REG_AMBIENT_SCALE = 0x0A
+
+REVISIONS = ("base", "final")
+ID_VALUES = {"base": 0x53430001, "final": 0x53430002}
 
 CONFIG_FIELDS = {
     0x04: ("first_offset", 0xFFF, 0),
@@ -68,9 +71,15 @@ CONFIG_FIELDS = {
     0x08: ("group_enable", 0xF, 0xF),
     0x09: ("frames", 0xFFFF, 0),
 }
-CONFIG_BY_NAME = {name: addr for addr, (name, _, _) in CONFIG_FIELDS.items()}
+FINAL_FIELDS = dict(CONFIG_FIELDS)
+FINAL_FIELDS[REG_AMBIENT_SCALE] = ("ambient_scale", 0xFF, 0x10)
+REVISION_FIELDS = {"base": CONFIG_FIELDS, "final": FINAL_FIELDS}
+CONFIG_BY_NAME = {name: addr for addr, (name, _, _) in FINAL_FIELDS.items()}
 COUNTER_ADDRESSES = tuple(range(0x10, 0x20))
-READABLE = (REG_ID, REG_STATUS) + tuple(CONFIG_FIELDS) + COUNTER_ADDRESSES
+
+
+def readable_addresses(fields):
+    return (REG_ID, REG_STATUS) + tuple(fields) + COUNTER_ADDRESSES
 
 STATUS_CLEARING = 1 << 0
 STATUS_RUNNING = 1 << 1
@@ -97,8 +106,8 @@ ZONES = 128
 BINS = 32
 
 
-def default_config():
-    return {name: reset for (name, _, reset) in CONFIG_FIELDS.values()}
+def default_config(fields=CONFIG_FIELDS):
+    return {name: reset for (name, _, reset) in fields.values()}
 
 
 def config_legal(config):
@@ -135,18 +144,27 @@ def find_peaks(counts, threshold):
     return peaks
 
 
-def entry_word(range_bin, amplitude, edge, saturated):
+def entry_word(range_bin, amplitude, edge, saturated, corrected=False):
     return (((range_bin & 0xFFF) << 20) | ((amplitude & 0xFFFF) << 4) | 0x8
-            | (int(edge) << 2) | (int(saturated) << 1))
+            | (int(edge) << 2) | (int(saturated) << 1) | int(corrected))
 
 
-def zone_candidates(counts, offset, threshold):
+def ambient_correction(counts, scale):
+    return scale * sum(sorted(counts)[:4]) // 64
+
+
+# Candidates are chosen by count in both revisions. With a multiple (final
+# revision) each amplitude is then lowered by the zone's correction.
+def zone_candidates(counts, offset, threshold, scale=None):
     peaks = sorted(find_peaks(counts, threshold), key=lambda p: (-p[0], p[1]))
+    correction = ambient_correction(counts, scale) if scale else 0
     candidates = []
     for count, first, last in peaks[:CANDIDATES]:
         edge = first == 0 or last == BINS - 1
-        candidates.append((count, offset + first,
-                           entry_word(offset + first, count, edge, count == COUNT_MAX)))
+        amplitude = count - correction if count > correction else 0
+        candidates.append((amplitude, offset + first,
+                           entry_word(offset + first, amplitude, edge, count == COUNT_MAX,
+                                      bool(scale))))
     return candidates
 
 
@@ -168,8 +186,11 @@ class Command:
 
 
 class Scenario:
-    def __init__(self, name):
+    def __init__(self, name, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %s" % revision)
         self.name = name
+        self.revision = revision
         self.tdc = {}
         self.commands = []
         self.resets = []
@@ -332,6 +353,9 @@ class Model:
     def __init__(self, scenario, corner):
         self.scenario = scenario
         self.corner = corner
+        self.fields = REVISION_FIELDS[scenario.revision]
+        self.readable = readable_addresses(self.fields)
+        self.ident = ID_VALUES[scenario.revision]
         self.outcome = Outcome()
         self.last_edge = scenario.end + 40000
         self._prepare_resets()
@@ -407,8 +431,8 @@ class Model:
     # -----------------------------------------------------------------------
 
     def _reset_core(self):
-        self.staged = default_config()
-        self.active = default_config()
+        self.staged = default_config(self.fields)
+        self.active = default_config(self.fields)
         self.mode = "idle"
         self.clear_until = None
         self.start_pending = False
@@ -639,8 +663,7 @@ class Model:
             return
         busy = self.work_end is not None and k < self.work_end
         if self.mode == "wait":
-            if busy:
-                raise Ambiguous("first marker at %d while the previous run's work is busy" % k)
+            # Closes no subframe, so the previous run's scan may still be busy
             self.mode = "run"
             self._open_subframe(k, Frame(self.run_count, 0, self.first_config), 0)
             return
@@ -660,7 +683,8 @@ class Model:
         subframe = frame.subframe
         for zone in range(ZONES):
             counts = self.histogram.get(zone, [0] * BINS)
-            candidates = zone_candidates(counts, self.offset, config["threshold"])
+            candidates = zone_candidates(counts, self.offset, config["threshold"],
+                                         config.get("ambient_scale"))
             if subframe == 0:
                 frame.lists[zone] = merge_list([], candidates)
             elif candidates:
@@ -745,19 +769,19 @@ class Model:
             return ("error", ERROR_OPCODE, opcode)
         length = 2 if opcode == OP_WRITE else 1
         if opcode in (OP_READ, OP_WRITE):
-            unknown = address not in READABLE
+            unknown = address not in self.readable
             if len(words) != length and unknown:
                 raise Ambiguous("wrong length and unknown register in one packet")
         if len(words) != length:
             return ("error", ERROR_LENGTH, opcode)
         if opcode == OP_READ:
-            if address not in READABLE:
+            if address not in self.readable:
                 return ("error", ERROR_REGISTER, opcode)
             return ("read", address)
         if opcode == OP_WRITE:
-            if address in CONFIG_FIELDS:
+            if address in self.fields:
                 return ("write", address, words[1][0])
-            if address in READABLE:
+            if address in self.readable:
                 return ("error", ERROR_READ_ONLY, opcode)
             return ("error", ERROR_REGISTER, opcode)
         return ("act", opcode)
@@ -776,7 +800,7 @@ class Model:
             words, unknown = self._reply_words(action)
             self._schedule(k + self.corner.reply, self._reply_ready, command, words, unknown)
         elif kind == "write":
-            name, mask, _ = CONFIG_FIELDS[action[1]]
+            name, mask, _ = self.fields[action[1]]
             self.staged[name] = action[2] & mask
         else:
             self._act(k, command, action[1])
@@ -824,7 +848,7 @@ class Model:
     def _register(self, address):
         unknown = 0
         if address == REG_ID:
-            return ID_VALUE, 0
+            return self.ident, 0
         if address == REG_STATUS:
             value = self.sticky
             if self.clear_until is not None:
@@ -836,8 +860,8 @@ class Model:
             if self.mode == "run" and self.subframe_open:
                 value |= STATUS_FRAME_OPEN
             return value, unknown
-        if address in CONFIG_FIELDS:
-            return self.staged[CONFIG_FIELDS[address][0]], 0
+        if address in self.fields:
+            return self.staged[self.fields[address][0]], 0
         offset = address - 0x10
         if offset < 4:
             return self.wrong_zone[offset], 0

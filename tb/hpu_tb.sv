@@ -103,6 +103,7 @@ module hpu_tb;
   // -------------------------------------------------------------------------
 
   string test_name;
+  string revision;
   bit trace;
   int seed;
   real clk_period_ns;
@@ -132,22 +133,25 @@ module hpu_tb;
   // Loading
   // -------------------------------------------------------------------------
 
+  string case_name;
   string stim_file;
   string expect_file;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("revision=%s", revision)) revision = "base";
     trace = $test$plusargs("trace");
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 8.333;
     clk_first_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
-    if (test_name == "random") begin
-      stim_file = $sformatf("tests/cases/random_%0d.stim.hex", seed);
-      expect_file = $sformatf("tests/cases/random_%0d.exp.hex", seed);
-    end else begin
-      stim_file = $sformatf("tests/cases/%s.stim.hex", test_name);
-      expect_file = $sformatf("tests/cases/%s.exp.hex", test_name);
-    end
+
+    // Each revision has its own expected results
+    if (test_name == "random") case_name = $sformatf("random_%0d", seed);
+    else case_name = test_name;
+    if (revision == "final") case_name = {"final_", case_name};
+    else if (revision != "base") $fatal(1, "BENCH FAIL unknown revision %s", revision);
+    stim_file = $sformatf("tests/cases/%s.stim.hex", case_name);
+    expect_file = $sformatf("tests/cases/%s.exp.hex", case_name);
     for (int index = 0; index < STIM_DEPTH; index++) stim_mem[index] = '0;
     for (int index = 0; index < EXPECT_DEPTH; index++) expect_mem[index] = '0;
     $readmemh(stim_file, stim_mem);
@@ -182,8 +186,8 @@ module hpu_tb;
       packet_length[packet_count - 1]++;
       if (index == EXPECT_DEPTH - 1) $fatal(1, "BENCH FAIL %s has no END line", expect_file);
     end
-    $display("hpu_tb: %s, %0d records, %0d packets, clk %.3f ns", test_name, stim_count,
-             packet_count, clk_period_ns);
+    $display("hpu_tb: %s, %s revision, %0d records, %0d packets, clk %.3f ns", test_name,
+             revision, stim_count, packet_count, clk_period_ns);
 
     // Watchdog in time, in case the clocks stop
     #(real'(timeout_cycle + 2000) * clk_period_ns);
