@@ -2,11 +2,12 @@
 # Makefile  Build of the peak search unit
 # ---------------------------------------------------------------------------
 
+LEVELS     := hpu_base hpu_final
 LEVEL      ?= hpu_base
 REV        := $(LEVEL:hpu_%=%)
 CANDIDATES ?= 3
 BUILD      ?= build/$(LEVEL)
-FILE_LIST  ?= rtl/files.f
+FILE_LIST  ?= $(if $(filter hpu_final,$(LEVEL)),rtl/files_final.f,rtl/files.f)
 SDC        ?= constraints/func.sdc
 OPENROAD   ?= openroad
 PYTHON_EXE ?= python3
@@ -22,7 +23,7 @@ RTL_FILES := $(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/nul
 SETTINGS  := flow/settings.tcl
 SUMS      := $(BUILD)/sums
 
-.PHONY: synth floorplan place cts route eco layout groute picture utilization check early model prove test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff handoff pin-table tools-present ci clean FORCE
+.PHONY: synth floorplan place cts route eco layout groute picture utilization check early model prove test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -159,8 +160,23 @@ $(BUILD)/utilization.rpt: $(SUMS)/utilization
 	$(call layout,scripts/utilization.tcl,$(BUILD)/utilization.log)
 	grep '^utilization:' $(BUILD)/utilization.log > $@
 
+# The final revision keeps the base's outline, pins and macros, so its
+# checks read the base's layout, which is made first.
+ifeq ($(LEVEL),hpu_final)
+BASE_BUILD  := build/hpu_base
+BASE_PLACED := $(BASE_BUILD)/6_place.def
+BASE_FINAL  := $(BASE_BUILD)/final.def
+check: export BASE_DEF := $(BASE_PLACED)
+
+$(BASE_PLACED): FORCE
+	$(MAKE) LEVEL=hpu_base place
+
+$(BASE_FINAL): FORCE
+	$(MAKE) LEVEL=hpu_base layout
+endif
+
 # The check reads the DEF in OpenROAD, apart from the tool that made it.
-check: $(BUILD)/6_place.def $(BUILD)/utilization.rpt
+check: $(BUILD)/6_place.def $(BUILD)/utilization.rpt $(BASE_PLACED)
 	CHECK_DEF=$(BUILD)/6_place.def UTIL_REPORT=$(BUILD)/utilization.rpt $(OPENROAD) -exit -no_splash \
 	    scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
 	    status=$$?; grep '^check_floorplan:' $(BUILD)/check_floorplan.log; \
@@ -186,14 +202,14 @@ lane-test:
 	scripts/check_latency.sh
 
 xprop:
-	scripts/xprop_sim.sh
+	XPROP_BUILD=$(BUILD)/xprop scripts/xprop_sim.sh $(FILE_LIST)
 
 test: lane-test xprop
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
 
 # Scan shift through every chain of the last layout
 scan-shift: $(BUILD)/final.def
-	scripts/scan_shift.sh $(BUILD)
+	SCAN_BUILD=$(BUILD)/scan scripts/scan_shift.sh $(BUILD)
 
 # Clock arrival at the port registers, after the clock tree. The final
 # layout's parasitics are the ECO stage's, since filling adds no wire.
@@ -217,17 +233,32 @@ tm2-check: $(BUILD)/final.gds
 # ---------------------------------------------------------------------------
 # Run as make -k signoff, so that the project's own checks run and report
 # even where the sign-off command fails.
-sign-off-run: $(BUILD)/final.gds
+sign-off-run: $(BUILD)/final.gds $(BASE_FINAL)
 	signoff run signoff/$(LEVEL).toml -j 8
 
-signoff: sign-off-run scan-shift port-skew tm2-check check lane-test xprop handoff
+signoff-level: sign-off-run scan-shift port-skew tm2-check check lane-test xprop handoff
+
+# Both levels, one after the other, the base first
+signoff:
+	status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) LEVEL=$$level signoff-level || status=1; \
+	done; \
+	exit $$status
 
 tools-present:
 	@for tool in $(TOOLS); do \
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
 
-ci: test place check early prove
+ci-level: test place check early prove
+
+ci:
+	status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) LEVEL=$$level ci-level || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
