@@ -1,16 +1,16 @@
 name,figure,value
 hpu_base,bench_cycles,8616
 hpu_base,bench_increments_per_cycle,4
-hpu_base,cell_area_um2,511307
-hpu_base,core_area_um2,2.43163e+06
-hpu_base,die_area_um2,2.50169e+06
+hpu_base,cell_area_um2,498779
+hpu_base,core_area_um2,2.35704e+06
+hpu_base,die_area_um2,2.42634e+06
 hpu_base,excepted_endpoints,216
 hpu_base,exceptions,21
-hpu_base,hold_slack_ns,0.085607
+hpu_base,hold_slack_ns,0.090956
 hpu_base,max_delays_ns,18.333
 hpu_base,period_ns,8.333
-hpu_base,power_mw,75.4287
-hpu_base,setup_slack_ns,0.746868
+hpu_base,power_mw,75.4275
+hpu_base,setup_slack_ns,1.01178
 hpu_base,synth_cells,21717
 hpu_base,timed_endpoints,20546
-hpu_base,wire_length_um,1.74577e+06
+hpu_base,wire_length_um,1.7321e+06
