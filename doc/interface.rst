@@ -371,7 +371,7 @@ zero.
 =======  =================  ======  ==========  ===========================================
 Addr     Name               Access  Reset       Function
 =======  =================  ======  ==========  ===========================================
-0x00     ID                 R       0x53430001  unit and revision
+0x00     ID                 R       see below   unit and revision
 0x01     STATUS             R       0           state and sticky flags
 0x04     FIRST_OFFSET       RW      0           first bin of subframe 0, 12 bits
 0x05     STEP               RW      32          segment step in bins, 12 bits
@@ -389,8 +389,8 @@ Addr     Name               Access  Reset       Function
 0x1F     SENT_FRAMES        R       0           frame packets written completely
 =======  =================  ======  ==========  ===========================================
 
-Counters are 16 bits wide and saturate at 65535. The final revision returns
-0x53430002 from ID. In the base revision 0x0A is an unknown register, like
+Counters are 16 bits wide and saturate at 65535. ID reads 0x53430001 in the
+base revision and 0x53430002 in the final revision. In the base revision 0x0A is an unknown register, like
 every address not listed.
 
 The STATUS bits are listed below. Sticky flags stay set until CLEAR or reset.

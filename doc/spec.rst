@@ -342,7 +342,14 @@ commands            every opcode, every register, every error code
 peaks               plateau rule, ties, thresholds, edge peaks, saturation
 drops               dropped frames under a stalled packet, rd_rst_n mid-packet
 random              mixed traffic against the model, two seeds
+ambient             final revision: ranking by corrected amplitude, M = 0, clamp, ties
+                    among the four smallest, multiple changed mid-frame
+ambient_saturation  final revision: saturated zone and the widest sums at M = 255
 ==================  ==============================================================
+
+Every run takes +revision=base or +revision=final, which selects that
+revision's expected results. The first ten runs run on both revisions and
+the last two on the final revision.
 
 The lane bench drives one lane and its two banks through every bypass
 distance and measures the event-to-write latency at port B. The four-state
@@ -364,3 +371,31 @@ RTL of that commit is the frozen base. The outline was frozen with it after
 its review: a die of 1,993.44 x 1,217.16 um (2,426,335 um2) and a core of
 1,973.28 x 1,194.48 um, with the pin order and the macro placement of the
 Pin Order document and Section 5. The final revision keeps them.
+
+9. Final Revision
+=================
+
+The final revision is built by the same scripts with LEVEL=hpu_final from
+rtl/files_final.f. The floorplan stage places the same outline, pins and
+macros, and the floorplan check holds every macro's place and orientation
+to the base revision's layout. Everything after the floorplan is redone for
+the final netlist.
+
+The sizes of the two netlists are listed below, by the same scripts.
+
+===============================  ==============  ==============
+Figure                           base            final
+===============================  ==============  ==============
+cells after synthesis            21,717          29,158
+registers                        4,820           5,274
+cell area with scan flops        0.4497 mm2      0.5451 mm2
+starting utilization             50.16%          60.80%
+===============================  ==============  ==============
+
+The requirements expected the final revision at about 54%, from an estimate
+of 8% more logic. The ambient correction adds 21% to the cell area, since the
+tracker of the four smallest counts, which takes two counts a cycle, needs
+about 10,500 um2 in each scanner and the sum, product and clamp about 10,700
+um2 more (review case F2). The final revision still fits the frozen outline,
+and its floorplan check allows 51% to 62%.
+

@@ -27,6 +27,8 @@ r05_first_signoff          1c0ad03    sign-off     +1.035   0         +0.076   6
 r06_signoff_after_review   9cb94e5    sign-off     +0.747   0         +0.086   15         0      511,307    27,576
 r08_release_signoff        c9f7186    sign-off     +0.747   0         +0.086   15         0      511,307    27,576
 r07_trial_outline          none       routed       +0.844   0         +0.055   105        0      n/a        n/a
+r09_outline_split          54ca2f3    groute       n/a      n/a       n/a      22-523     n/a    449,679    20,443
+r10_base_frozen_outline    e96a835    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
 =========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures
@@ -36,4 +38,6 @@ estimate with scan flops, and in r02 the netlist area that the utilization
 script counts. Run r03 is the last of a series described in its record.
 
 The placed layout of r04 and the routed layout of r05 are shown in their
-records.
+records. Run r09 lists seven trials to global route, without repair, and its
+area and cells are the base netlist's before repair. hpu_base_place.png and
+hpu_base_route.png show the layout of r10.
