@@ -130,17 +130,21 @@ $(BUILD)/groute_real.rpt: $(SUMS)/groute
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# Each timing view is written in a session of its own, since with several
-# corners loaded every view takes the slow corner's clock-to-output. The
+# Each timing view, one corner of one mode, is written in a session of its
+# own, since with several corners loaded every view takes the slow corner's
+# clock-to-output. The
 # check reads the views back in OpenSTA, apart from the tool that wrote them.
 $(BUILD)/handoff_work/check.rpt: $(SUMS)/handoff
 	rm -rf $(BUILD)/handoff $(BUILD)/handoff_work
 	mkdir -p $(BUILD)/handoff_work
 	HANDOFF_VIEW=physical $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/physical.log)
 	HANDOFF_VIEW=constraints $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/constraints.log)
-	HANDOFF_VIEW=timing HANDOFF_CORNER=slow $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/timing_slow.log)
-	HANDOFF_VIEW=timing HANDOFF_CORNER=typ $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/timing_typ.log)
-	HANDOFF_VIEW=timing HANDOFF_CORNER=fast $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/timing_fast.log)
+	HANDOFF_VIEW=timing HANDOFF_MODE=func HANDOFF_CORNER=slow $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/timing_func_slow.log)
+	HANDOFF_VIEW=timing HANDOFF_MODE=func HANDOFF_CORNER=typ $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/timing_func_typ.log)
+	HANDOFF_VIEW=timing HANDOFF_MODE=func HANDOFF_CORNER=fast $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/timing_func_fast.log)
+	HANDOFF_VIEW=timing HANDOFF_MODE=shift HANDOFF_CORNER=slow $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/timing_shift_slow.log)
+	HANDOFF_VIEW=timing HANDOFF_MODE=shift HANDOFF_CORNER=typ $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/timing_shift_typ.log)
+	HANDOFF_VIEW=timing HANDOFF_MODE=shift HANDOFF_CORNER=fast $(call layout,flow/handoff.tcl,$(BUILD)/handoff_work/timing_shift_fast.log)
 	HANDOFF_VIEW=check FILE_LIST=$(FILE_LIST) $(STA) -no_splash -exit flow/handoff.tcl \
 	    > $(BUILD)/handoff_work/check.log 2>&1 || \
 	    { grep '^handoff:\|^  ' $(BUILD)/handoff_work/check.log | tail -n 40; exit 1; }
@@ -232,9 +236,10 @@ tm2-check: $(BUILD)/final.gds
 # Sign-off
 # ---------------------------------------------------------------------------
 # Run as make -k signoff, so that the project's own checks run and report
-# even where the sign-off command fails.
+# even where the sign-off command fails. RELEASE=1 applies the release bars,
+# under which nothing may be open.
 sign-off-run: $(BUILD)/final.gds $(BASE_FINAL)
-	signoff run signoff/$(LEVEL).toml -j 8
+	signoff run signoff/$(LEVEL).toml -j 8 $(if $(RELEASE),--release)
 
 signoff-level: sign-off-run scan-shift port-skew tm2-check check lane-test xprop handoff
 

@@ -20,6 +20,7 @@ set work_dir    $build_dir/handoff_work
 file mkdir $handoff_dir $work_dir
 
 set supply_layer    TopMetal1
+set mode_names      {func shift}
 
 # The rules hold one nominal model. The kit's other rule sets lie about 12%
 # either side of it in capacitance, so the slow and fast corners take the
@@ -34,8 +35,12 @@ proc spef_file {corner} {
     return $::handoff_dir/${::design}_$::cell_corner($corner).spef
 }
 
-proc liberty_file {corner} {
-    return $::handoff_dir/${::design}_$::cell_corner($corner).lib
+proc view_name {mode corner} {
+    return ${::design}_${mode}_$::cell_corner($corner)
+}
+
+proc liberty_file {mode corner} {
+    return $::handoff_dir/[view_name $mode $corner].lib
 }
 
 # ---------------------------------------------------------------------------
@@ -185,12 +190,14 @@ if {$view eq "physical"} {
     # Constraints of the timing views
     # The driving cell is left out, since the timing model counts it into
     # every arc.
-    set source [open $mode_sdc(func)]
-    set text [read $source]
-    close $source
-    set target [open $work_dir/func_model.sdc w]
-    puts -nonewline $target [regsub -all -line {^\s*set_driving_cell\s.*$} $text ""]
-    close $target
+    foreach mode $mode_names {
+        set source [open $mode_sdc($mode)]
+        set text [read $source]
+        close $source
+        set target [open $work_dir/${mode}_model.sdc w]
+        puts -nonewline $target [regsub -all -line {^\s*set_driving_cell\s.*$} $text ""]
+        close $target
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -226,7 +233,7 @@ if {$view eq "constraints"} {
     }
 
     # Hand-off copies
-    foreach mode {func shift} {
+    foreach mode $mode_names {
         set source [open $mode_sdc($mode)]
         set lines [split [read $source] \n]
         close $source
@@ -264,9 +271,13 @@ if {$view eq "constraints"} {
 # ---------------------------------------------------------------------------
 # Timing views
 # ---------------------------------------------------------------------------
-# One corner a session, since with several corners loaded every view takes
-# the slow corner's clock-to-output.
+# One corner and one mode a session, since with several corners loaded every
+# view takes the slow corner's clock-to-output.
 if {$view eq "timing"} {
+    set mode $env(HANDOFF_MODE)
+    if {$mode ni $mode_names} {
+        error "handoff: HANDOFF_MODE must be one of $mode_names, not '$mode'"
+    }
     set corner $env(HANDOFF_CORNER)
     if {$corner ni $corner_names} {
         error "handoff: HANDOFF_CORNER must be one of $corner_names, not '$corner'"
@@ -275,11 +286,11 @@ if {$view eq "timing"} {
     read_db $build_dir/final.odb
     read_libraries $corner
     set ::clock_tree_built 1
-    read_sdc $work_dir/func_model.sdc
+    read_sdc $work_dir/${mode}_model.sdc
     read_spef [spef_file $corner]
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name ${design}_$cell_corner($corner) -cell_name $design \
-        [liberty_file $corner]
+    write_timing_model -library_name [view_name $mode $corner] -cell_name $design \
+        [liberty_file $mode $corner]
 }
 
 # ---------------------------------------------------------------------------
@@ -542,7 +553,7 @@ if {$view eq "check"} {
 
     # Constraints
     set clock_ports {}
-    foreach mode {func shift} {
+    foreach mode $mode_names {
         set faults {}
         set file_name $handoff_dir/${design}_$mode.sdc
         set source [open $file_name]
@@ -557,12 +568,11 @@ if {$view eq "check"} {
             }
         }
         lappend faults {*}[alerts [captured [list read_sdc -mode $mode $file_name]]]
-        if {$mode eq "func"} {
-            set_mode func
-            foreach clock [all_clocks] {
-                foreach source_pin [get_property $clock sources] {
-                    lappend clock_ports [get_full_name $source_pin]
-                }
+        set_mode $mode
+        dict set clock_ports $mode {}
+        foreach clock [all_clocks] {
+            foreach source_pin [get_property $clock sources] {
+                dict lappend clock_ports $mode [get_full_name $source_pin]
             }
         }
         verdict "constraints $mode" $faults
@@ -598,67 +608,132 @@ if {$view eq "check"} {
         }]
     }
 
-    foreach corner $corner_names {
-        set faults {}
-        set library ${design}_$cell_corner($corner)
-        if {[catch {read_liberty [liberty_file $corner]} message]} {
-            verdict "timing view $corner" [list "read_liberty: $message"]
-            continue
-        }
-        set cell [get_lib_cells -quiet $library/$design]
-        if {$cell eq ""} {
-            verdict "timing view $corner" [list "no cell $design in library $library"]
-            continue
-        }
-        set lib_ports {}
-        foreach pin [get_lib_pins -of_objects $cell] {
-            if {![$pin is_bus]} {
-                dict set lib_ports [get_name $pin] $pin
+    # Related clock pins of each pin's arcs, by timing type
+    proc related_clocks {file_name} {
+        set source [open $file_name]
+        set lines [split [read $source] \n]
+        close $source
+        set found {}
+        set pin ""
+        set related ""
+        foreach line $lines {
+            regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+            if {[regexp {^\s*timing\(\)} $line]} {
+                set related ""
+            }
+            regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+            if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+                dict lappend found [list $pin $type] $related
             }
         }
-        dict for {port direction} $rtl_ports {
-            if {![dict exists $lib_ports $port]} {
-                lappend faults "port $port has no pin"
+        return [dict map {key clocks} $found {lsort -unique $clocks}]
+    }
+
+    # OpenSTA maps each view it reads onto the cells of that name already
+    # read, as another corner of them, and warns of every arc that those lack.
+    # The shift views have setup and hold at scan_in, which the functional
+    # views lack, so that warning is suppressed.
+    suppress_msg 1111
+    foreach mode $mode_names {
+        foreach corner $corner_names {
+            set faults {}
+            set file_name [liberty_file $mode $corner]
+            set library [view_name $mode $corner]
+            if {[catch {read_liberty $file_name} message]} {
+                verdict "timing view $mode $corner" [list "read_liberty: $message"]
                 continue
             }
-            set pin [dict get $lib_ports $port]
-            if {[get_property $pin direction] ne $direction} {
-                lappend faults "pin $port is [get_property $pin direction], the RTL has $direction"
+            set cell [get_lib_cells -quiet $library/$design]
+            if {$cell eq ""} {
+                verdict "timing view $mode $corner" [list "no cell $design in library $library"]
+                continue
             }
-            if {[get_property $pin is_clock] != ($port in $clock_ports)} {
-                lappend faults "pin $port is_clock [get_property $pin is_clock]"
+            set lib_ports {}
+            foreach pin [get_lib_pins -of_objects $cell] {
+                if {![$pin is_bus]} {
+                    dict set lib_ports [get_name $pin] $pin
+                }
             }
+            dict for {port direction} $rtl_ports {
+                if {![dict exists $lib_ports $port]} {
+                    lappend faults "port $port has no pin"
+                    continue
+                }
+                set pin [dict get $lib_ports $port]
+                if {[get_property $pin direction] ne $direction} {
+                    lappend faults "pin $port is [get_property $pin direction], the RTL has $direction"
+                }
+                if {[get_property $pin is_clock] != ($port in [dict get $clock_ports $mode])} {
+                    lappend faults "pin $port is_clock [get_property $pin is_clock]"
+                }
+            }
+            dict for {name pin} $lib_ports {
+                if {![dict exists $rtl_ports $name]} {
+                    lappend faults "pin $name is not a port of the RTL"
+                }
+            }
+            set delays($mode,$corner) [clock_to_output $file_name]
+            dict for {port direction} $rtl_ports {
+                if {$direction eq "output" && ![dict exists $delays($mode,$corner) $port]} {
+                    lappend faults "output $port has no clock-to-output arc"
+                }
+            }
+
+            # Scan chains
+            # A chain needs setup and hold at its scan_in and clock-to-output
+            # at its scan_out, all on one clock, since no chain mixes clocks.
+            # The functional views hold scan_in at 0 and have no arc there.
+            if {$mode eq "shift"} {
+                set arcs [related_clocks $file_name]
+                set chain_clocks {}
+                foreach port [lsort -dictionary [dict keys $rtl_ports {scan_in\[*}]] {
+                    set chain [string range $port 8 end-1]
+                    set clocks {}
+                    foreach {pin type} [list $port setup_rising $port hold_rising scan_out\[$chain\] rising_edge] {
+                        set key [list $pin $type]
+                        set related [expr {[dict exists $arcs $key] ? [dict get $arcs $key] : {}}]
+                        if {![llength $related]} {
+                            lappend faults "$pin has no $type arc"
+                        } elseif {[llength $related] > 1} {
+                            lappend faults "$pin has $type arcs on [join $related { and }]"
+                        }
+                        lappend clocks {*}$related
+                    }
+                    set clocks [lsort -unique $clocks]
+                    if {[llength $clocks] > 1} {
+                        lappend faults "chain $chain is timed on [join $clocks { and }]"
+                    }
+                    dict lappend chain_clocks $clocks $chain
+                }
+                if {![llength $faults]} {
+                    set summary [lmap {clock chains} $chain_clocks {list $clock [join $chains ,]}]
+                    puts "handoff: shift view $corner times the chains on [join $summary {, }]"
+                }
+            }
+            verdict "timing view $mode $corner" $faults
         }
-        dict for {name pin} $lib_ports {
-            if {![dict exists $rtl_ports $name]} {
-                lappend faults "pin $name is not a port of the RTL"
-            }
-        }
-        set delays($corner) [clock_to_output [liberty_file $corner]]
-        dict for {port direction} $rtl_ports {
-            if {$direction eq "output" && ![dict exists $delays($corner) $port]} {
-                lappend faults "output $port has no clock-to-output arc"
-            }
-        }
-        verdict "timing view $corner" $faults
     }
 
     # Corner order
-    set faults {}
-    if {[info exists delays(slow)] && [info exists delays(typ)] && [info exists delays(fast)]} {
+    foreach mode $mode_names {
+        set faults {}
+        if {[llength [array names delays $mode,*]] != [llength $corner_names]} {
+            verdict "clock-to-output order $mode" [list "a $mode timing view is missing"]
+            continue
+        }
         foreach side {0 1} label {early late} {
             set worst {}
             foreach corner $corner_names {
                 dict set worst $corner 0
             }
-            foreach port [dict keys $delays(slow)] {
+            foreach port [dict keys $delays($mode,slow)] {
                 set missing 0
                 foreach corner $corner_names {
-                    if {![dict exists $delays($corner) $port]} {
+                    if {![dict exists $delays($mode,$corner) $port]} {
                         set missing 1
                         continue
                     }
-                    set value($corner) [lindex [dict get $delays($corner) $port] $side]
+                    set value($corner) [lindex [dict get $delays($mode,$corner) $port] $side]
                     dict set worst $corner [expr {max([dict get $worst $corner], $value($corner))}]
                 }
                 if {$missing} {
@@ -667,13 +742,11 @@ if {$view eq "check"} {
                     lappend faults "$port $label clock-to-output fast $value(fast), typ $value(typ), slow $value(slow) ns"
                 }
             }
-            puts [format "handoff: longest %s clock-to-output, fast %.3f, typ %.3f, slow %.3f ns" $label \
+            puts [format "handoff: longest %s %s clock-to-output, fast %.3f, typ %.3f, slow %.3f ns" $mode $label \
                 [dict get $worst fast] [dict get $worst typ] [dict get $worst slow]]
         }
-    } else {
-        lappend faults "a timing view is missing"
+        verdict "clock-to-output order $mode" $faults
     }
-    verdict "clock-to-output order" $faults
 
     if {[llength $failed]} {
         error "handoff: [llength $failed] checks failed: [join $failed {, }]"

@@ -1,0 +1,314 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst  Integration notes for the chip team
+.. ---------------------------------------------------------------------------
+
+======================================
+STONECHAT-HPU Integration Notes
+======================================
+
+1. Design
+=========
+
+stonechat_hpu is the peak search unit of the 128-zone SPAD ranging sensor,
+delivered as one flat hard block in IHP SG13G2. It takes events from the four
+TDC groups of the array on its south edge, returns the window gates to them,
+and exchanges command and result packets on its north edge. It contains ten
+of the kit's SRAM macros. Its function, ports and registers are defined in the
+Interface Specification, and its floorplan, clocking and power grid in the
+Design Specification.
+
+The block is delivered in two revisions. Both have the module name
+stonechat_hpu, the same 188 port bits, the same outline, the same pin
+positions and the same macro placement, so either can take the one place
+reserved for it on the chip. Everything after the floorplan was laid out
+again for the final revision's netlist.
+
+2. Revisions
+============
+
+The two revisions are listed below. Each is built with ``make
+LEVEL=<level> handoff``, which writes its views into build/<level>/handoff.
+
+===========  ==========  ====================================================
+Level        ID          Content
+===========  ==========  ====================================================
+hpu_base     0x53430001  base revision, peaks ranked by count, address 0x0A
+                         is an unknown register
+hpu_final    0x53430002  ambient-corrected ranking, AMBIENT_SCALE at 0x0A
+===========  ==========  ====================================================
+
+In the final revision each scanner takes the four smallest counts of a zone
+as its ambient level and ranks the zone's peaks by count less a multiple of
+that level (Interface Specification, Section 6.3). The multiple is the
+register AMBIENT_SCALE, in sixteenths, with a reset value of 0x10. With
+AMBIENT_SCALE at 0 the final revision returns the base revision's entries.
+The ID register (Interface Specification, Section 7.3) tells the chip's
+software which revision it talks to.
+
+3. Outline and Pins
+===================
+
+The outline and pin edges of both revisions are listed below.
+
+=========================  ===================================================
+Item                       Value
+=========================  ===================================================
+die                        1,993.44 x 1,217.16 um, long edge south
+core                       1,973.28 x 1,194.48 um, 10.08 um inside the east
+                           and west edges, 11.34 um inside the north and
+                           south edges
+south edge                 99 pins on Metal2, TDC port, clk, rst_n
+north edge                 72 pins on Metal2, command and result streams,
+                           rd_clk, rd_rst_n
+west edge                  9 pins on Metal3, scan_en and scan_in
+east edge                  8 pins on Metal3, scan_out
+=========================  ===================================================
+
+Group g of the TDC port lies below lane g, and the position of every pin is
+given in the Pin Order document. The eight banks stand in one row above a
+113.4 um south strip, and the two list memories stand in the north-west and
+north-east corners (Design Specification, Section 5). The abstract blocks
+Metal1 to Metal5 over the whole outline, so the chip cannot route across the
+block below TopMetal1.
+
+4. Supply
+=========
+
+4.1 Straps
+----------
+
+VDD and VSS are pins on TopMetal1 straps, 2.2 um wide, which run north-south
+over the whole core. Each net has 28 straps, laid in pairs with a gap of
+2.0 um and VSS to the west. A pair lies 24, 110 and 180 um inside the pin
+edge of each bank and one more over the middle of each channel, so the pairs
+stand 49.01 to 86.0 um apart. The first pair has VSS at x = 46.65 um and VDD
+at x = 50.85 um, and the last has VSS at x = 1,940.37 um and VDD at
+x = 1,944.57 um. The positions of all straps are the pin shapes of the
+abstract. The block has no other shape on TopMetal1, and its abstract has no
+TopMetal1 obstruction.
+
+4.2 Feed Points
+---------------
+
+The chip must feed every strap at both ends, 15 um inside the south and north
+die edges (y = 15.0 um and y = 1,202.16 um), because sign-off measured the
+block's static drop with the supply applied at these 112 points. The drop was
+0.34% on VDD and 0.33% on VSS for the base revision (run r10), against a limit
+of 3% per rail. The drops of the chip's grid and of the block add, so the
+chip's budget for its own grid is what its limit leaves after the block's
+share.
+
+4.3 TopMetal2
+-------------
+
+TopMetal2 is left to the chip, and the block draws nothing on it. The chip's
+TopMetal2 straps and rings over the block must keep the kit's rule TM2.bR:
+two TopMetal2 lines must stand at least 5 um apart where one of them is
+wider than 5 um and they run side by side for more than 50 um.
+
+5. Clocks
+=========
+
+The clocks are listed below. clk and rd_clk are asynchronous to each other
+in both modes.
+
+========  =====  ========  ===========  ======================================
+Clock     Mode   Period    Frequency    Pin
+========  =====  ========  ===========  ======================================
+clk       func   8.333 ns  120 MHz      south edge, x = 996.96 um, Metal2
+rd_clk    func   10.0 ns   100 MHz      north edge, x = 1,029.60 um, Metal2
+clk       shift  40.0 ns   25 MHz       as above
+rd_clk    shift  40.0 ns   25 MHz       as above
+========  =====  ========  ===========  ======================================
+
+Only the result FIFO and the reset and status synchronizers cross between the
+two clocks. Both clock trees are inside the block, and the timing views
+include their insertion delay. Every port delay counts from the clock's mean
+arrival at the block's registers, not from its pin (Section 8).
+
+6. Resets
+=========
+
+The resets are listed below. Both are active low, act at once when asserted
+and are released through a synchronizer on their own clock.
+
+==========  ========  =====================================
+Reset       Domain    Pin
+==========  ========  =====================================
+rst_n       clk       south edge, x = 995.04 um, Metal2
+rd_rst_n    rd_clk    north edge, x = 1,031.52 um, Metal2
+==========  ========  =====================================
+
+Each reset must be held low for at least 8 rising edges of clk and 8 rising
+edges of rd_clk, with both clocks running, and at least 8 rising edges of
+each clock must pass between the end of one reset and the start of the next
+(Interface Specification, Section 3.1). While rst_n is low, cmd_ready and
+tdc_gate are low, and while rd_rst_n is low, res_valid is low. After rst_n
+ends, the block clears its histogram banks for 520 cycles of clk before a
+START can take effect (Interface Specification, Section 3.2). In both modes
+the constraints bound each reset pin to one functional period of its domain
+(8.333 ns and 10.0 ns), without a hold check.
+
+7. Scan
+=======
+
+The block has full scan with muxed scan flip-flops in eight chains. scan_en
+selects the chains and also enables every clock gate. It must be low in
+functional mode and high while the chains shift. No chain mixes clocks, so the
+chains have no lockup latch. The tester drives clk and rd_clk at 25 MHz while
+shifting, with no fixed phase between them. The chains are listed below with
+their lengths in the two layouts.
+
+=====  ========  ========  ========  ============================  ============================
+Chain  Clock     Base      Final     Input, west edge              Output, east edge
+=====  ========  ========  ========  ============================  ============================
+0      clk       679       744       scan_in[0], y = 63.00 um      scan_out[0], y = 62.16 um
+1      clk       680       745       scan_in[1], y = 64.68 um      scan_out[1], y = 63.84 um
+2      clk       680       744       scan_in[2], y = 66.36 um      scan_out[2], y = 65.52 um
+3      clk       679       745       scan_in[3], y = 68.04 um      scan_out[3], y = 67.20 um
+4      clk       680       744       scan_in[4], y = 69.72 um      scan_out[4], y = 68.88 um
+5      clk       680       745       scan_in[5], y = 71.40 um      scan_out[5], y = 70.56 um
+6      clk       680       745       scan_in[6], y = 73.08 um      scan_out[6], y = 72.24 um
+7      rd_clk    62        62        scan_in[7], y = 74.76 um      scan_out[7], y = 73.92 um
+=====  ========  ========  ========  ============================  ============================
+
+The base revision has 4,820 scan flip-flops and the final revision 5,274.
+The chains are stitched by location in each layout, so their lengths follow
+the layout from which the views were made. scan_en lies on the west edge at
+y = 61.32 um, below the scan inputs. The scan outputs are driven by the chain
+ends in functional mode too, and the functional constraints hold scan_en and
+scan_in at 0.
+
+8. Port Budgets
+===============
+
+Sign-off holds both revisions to the port budgets below, which are the block's
+locked limits, and the chip's paths to and from each port must fit them.
+Delays are given as minimum and maximum in ns, from the mean arrival of the
+port's clock at the block's registers. Every input is driven by sg13g2_buf_2
+and every output carries 10 fF.
+
+====================================  =====  ========  ==========  ==========
+Ports                                 Mode   Clock     Input       Output
+====================================  =====  ========  ==========  ==========
+tdc\_                                 func   clk       0.0, 5.4    0.0, 5.4
+cmd\_                                 func   clk       0.0, 3.7    0.0, 3.7
+res\_                                 func   rd_clk    0.0, 4.0    0.0, 4.0
+clocks, resets, scan ports            func             none        none
+data and scan ports                   shift  by chain  0.0, 10.0   0.0, 10.0
+====================================  =====  ========  ==========  ==========
+
+In shift mode the tdc\_ and cmd\_ ports and chains 0 to 6 count from clk,
+and the res\_ ports and chain 7 from rd_clk. Clock uncertainty is 0.25 ns for
+setup and 0.05 ns for hold, and every cell and net delay is derated by 5%
+either way. The hand-off constraints name as reference pin the register
+whose clock arrival lies nearest the mean at the slow and fast corners of the
+routed layout.
+
+9. Corners and Modes
+====================
+
+A timing view is written for every corner and mode. The corners are listed
+below.
+
+======  ==================  ==================  ===============  =================
+Corner  Standard cells      SRAM macros         SPEF scale       Timed at sign-off
+======  ==================  ==================  ===============  =================
+slow    slow_1p08V_125C     slow_1p08V_125C     1.12             yes
+typ     typ_1p20V_25C       typ_1p20V_25C       1                no
+fast    fast_1p32V_m40C     fast_1p32V_m55C     0.88             yes
+======  ==================  ==================  ===============  =================
+
+The SRAM views have no -40 C corner, so the fast corner takes their -55 C
+view. The parasitics come from one extraction with the kit's nominal rules.
+The kit's other rule sets lie about 12% either side of the nominal one in
+capacitance, so the slow and fast files carry the nominal values with their
+capacitance unit scaled by 1.12 and 0.88.
+
+The two modes are functional (func, scan_en low) and scan shift (shift,
+scan_en high). The shift views have setup and hold at every scan_in and
+clock-to-output at every scan_out on the chain's clock, which the functional
+views lack. The views are written from each mode's constraints without the
+driving cell, since the timing model would otherwise count the driver into
+every arc. The chip applies its own drivers.
+
+10. Hand-off Files
+==================
+
+The files in build/<level>/handoff are listed below. Here <corner> is
+slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C, and <mode> is func or
+shift.
+
+==================================  =========================================================
+File                                Content
+==================================  =========================================================
+stonechat_hpu.gds                   layout with the kit's cells and macros merged
+stonechat_hpu.lef                   abstract, supply pins on TopMetal1, Metal1 to Metal5 blocked
+stonechat_hpu.v                     netlist without the filler cells
+stonechat_hpu_physical.v            netlist with every cell and the supply connections
+stonechat_hpu_func.sdc              functional mode constraints
+stonechat_hpu_shift.sdc             scan shift mode constraints
+stonechat_hpu_<mode>_<corner>.lib   timing view, one for each mode and corner
+stonechat_hpu_<corner>.spef         parasitics, one for each corner
+stonechat_hpu_pin_order.csv         pin order by edge, with layer and position
+==================================  =========================================================
+
+The hand-off step checks the views against the RTL and each other before it
+ends. It checks that the GDS is the level's final layout, that the abstract,
+netlist and timing views carry every port of the RTL with its direction,
+that the parasitics annotate every loaded net, that both constraint files
+read without a warning, that every output has a clock-to-output arc in
+every view, that clock-to-output rises from the fast to the slow corner, and
+that each chain in the shift views is timed on one clock. Its report is
+build/<level>/handoff_work/check.rpt.
+
+11. Known Limits
+================
+
+11.1 Free Outcomes
+------------------
+
+The Interface Specification leaves the outcome of the cases below open
+within the bounds given, and the chip's software must accept any of them.
+
+==================================================  ===========================================  =======
+Case                                                Outcome                                      Section
+==================================================  ===========================================  =======
+marker 518 to 551 cycles after the last one         normal marker or overrun marker              5.3
+COMMIT in the five cycles before a snapshot         in that snapshot or the next                 7.1
+READ a few cycles before a FIFO flush               answered or dropped                          3.3
+packet taken up to 3 rd_clk cycles before a flush   STATUS.flush_loss set or not                 3.3
+rst_n asserted during a packet                      up to four more words before the abort word  3.2
+rd_rst_n after a frame is accepted, header not out  frame sent whole or counted as dropped       9
+==================================================  ===========================================  =======
+
+A marker is sure to be a normal marker only when it comes at least 552
+cycles of clk after the one before it. From an overrun marker on, the lanes
+drop events until a later marker finds the scan and merge work ended
+(Interface Specification, Section 5.3). A frame that ends while the previous
+frame packet is still pending is dropped and counted (Interface
+Specification, Section 8.3).
+
+11.2 Implementation
+-------------------
+
+The final revision starts at 60.80% utilization in the frozen outline, above
+the 54% that the requirements expected, because the ambient correction adds
+21% to the cell area (Design Specification, Section 9). It still fits the
+outline.
+
+LVS compares the ten SRAM macros as black boxes, so their insides are not
+checked. They are the kit's own macros.
+
+Sign-off times only the slow and fast corners. The typical views are not
+signed off. The slow and fast parasitics scale the nominal capacitance only,
+and the wire resistance stays nominal at every corner.
+
+Only the functional and shift modes are constrained. The timing views leave
+out exceptions given with -to or -through, such as the bound on scan_out in
+functional mode, so they can be tighter than the block's constraints there.
+
+The design review did not work through the switch between scan shift and
+capture, port hold with minimum delays, or the grid's strap pitches and drop
+figures in detail (Design Review Record, Section 3). These are covered by
+the designers' own checks where the runs record says so.
