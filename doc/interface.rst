@@ -82,6 +82,12 @@ domain returns to its reset value, including the configuration, the counters
 and the status flags. The result FIFO is emptied and both of its sides are
 held until both resets have ended.
 
+The edges after a release of rst_n are counted from the first rising edge of
+clk at which rst_n is sampled high (edge 0). cmd_ready is low at edges 0 to 2
+and high at edge 3, whether or not cmd_valid is asserted, and it stays high
+until a word is accepted. The first command word can therefore be accepted
+at edge 3.
+
 After rst_n is released, the unit clears all eight histogram banks, which
 takes 520 cycles of clk. STATUS.clearing is high during this pass. Commands
 are accepted during it. A START received during the pass takes effect when
@@ -104,7 +110,10 @@ its header.
 ----------------------
 
 While rd_rst_n is low, res_valid is low. The result FIFO is emptied and held
-until both resets have ended. On the clk side the readout discards the rest
+until both resets have ended. Counted from the first rising edge of rd_clk at
+which rd_rst_n is sampled high (edge 0), res_valid is low at edges 0 to 5 for
+any ratio of the two clocks, since the flush must end on the clk side and be
+seen on the rd_clk side first. On the clk side the readout discards the rest
 of the packet that it was writing into the FIFO. A frame packet discarded in
 this way counts as a dropped frame. A register reply that was held or being
 written when the flush began is discarded, and the command decoder goes on.
@@ -356,7 +365,8 @@ faulty packet returns an error packet (Section 7.5).
 7.2 Flow Control
 ----------------
 
-cmd_ready is low during reset. The decoder holds one reply until the readout
+cmd_ready is low during reset and at the edges after it given in Section
+3.2. The decoder holds one reply until the readout
 takes it. A READ or a faulty packet that needs a reply while one is held
 waits, with cmd_ready low, until the held reply has been taken. Other
 commands do not wait for a held reply.

@@ -35,6 +35,12 @@ module hpu_tb;
   // Words that may leave after rst_n, beyond the one offered then, before the abort word
   localparam int CUT_ALLOWANCE = 4;
 
+  // Edges counted from the first edge that samples a reset pin high. cmd_ready is high
+  // at the third whether or not a word is offered. res_valid cannot be high before the
+  // sixth, because the FIFO's flush must end on clk and be seen on rd_clk first.
+  localparam int READY_EDGE = 3;
+  localparam int VALID_EDGE = 6;
+
   localparam real RD_FIRST_NS = 2.9005;
   localparam real RD_HALF_NS = 5.0;
   localparam real DRIVE_NS = 1.0;
@@ -236,6 +242,10 @@ module hpu_tb;
   int rd_rd_edges;
   int rd_extra;
 
+  // First edge of each clock that samples its reset pin high, -1 before any release
+  int rst_release_edge = -1;
+  int rd_release_edge = -1;
+
   // Words taken since rst_n was asserted, up to the abort word
   bit cut_open = 1'b0;
   bit cut_offered;
@@ -272,11 +282,13 @@ module hpu_tb;
     if (rst_low && rst_clk_edges >= 8 + rst_extra && rst_rd_edges >= 8) begin
       rst_n = 1'b1;
       rst_low = 1'b0;
+      rst_release_edge = cycle + 1;
       consumer_release_rst();
     end
     if (rd_low && rd_clk_edges >= 8 + rd_extra && rd_rd_edges >= 8) begin
       rd_rst_n = 1'b1;
       rd_low = 1'b0;
+      rd_release_edge = rd_cycle + 1;
     end
   endtask
 
@@ -432,6 +444,16 @@ module hpu_tb;
     // Ports behind rst_n stay closed
     if (!rst_n && cmd_ready) fail("cmd_ready high while rst_n is asserted");
     if (!rst_n && tdc_gate != 0) fail("tdc_gate high while rst_n is asserted");
+
+    // cmd_ready after the release of rst_n
+    if (rst_n && rst_release_edge >= 0) begin
+      if (cmd_ready && edge_index < rst_release_edge + READY_EDGE)
+        fail($sformatf("cmd_ready high at edge %0d, rst_n first sampled high at edge %0d",
+                       edge_index, rst_release_edge));
+      if (!cmd_ready && edge_index == rst_release_edge + READY_EDGE)
+        fail($sformatf("cmd_ready low at edge %0d, rst_n first sampled high at edge %0d",
+                       edge_index, rst_release_edge));
+    end
 
     // Window gates
     if (gate_check && rst_n && tdc_gate !== expect_gate)
@@ -707,6 +729,10 @@ module hpu_tb;
       return;
     end
     if (!rd_rst_n && res_valid) fail("res_valid high while rd_rst_n is asserted");
+    if (rd_rst_n && rd_release_edge >= 0 && res_valid
+        && rd_cycle + 1 < rd_release_edge + VALID_EDGE)
+      fail($sformatf("res_valid high at rd_clk edge %0d, rd_rst_n first sampled high at edge %0d",
+                     rd_cycle + 1, rd_release_edge));
 
     // An offered word stays until it is taken
     if (prev_valid && !prev_taken && !rd_reset_since && rd_rst_n) begin
