@@ -29,6 +29,8 @@ r08_release_signoff        c9f7186    sign-off     +0.747   0         +0.086   1
 r07_trial_outline          none       routed       +0.844   0         +0.055   105        0      n/a        n/a
 r09_outline_split          54ca2f3    groute       n/a      n/a       n/a      22-523     n/a    449,679    20,443
 r10_base_frozen_outline    e96a835    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
+r11_both_revisions base    f26bbc1    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
+r11_both_revisions final   f26bbc1    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
 =========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures
@@ -40,4 +42,5 @@ script counts. Run r03 is the last of a series described in its record.
 The placed layout of r04 and the routed layout of r05 are shown in their
 records. Run r09 lists seven trials to global route, without repair, and its
 area and cells are the base netlist's before repair. hpu_base_place.png and
-hpu_base_route.png show the layout of r10.
+hpu_base_route.png show the layout of r10 and r11, and hpu_final_place.png
+and hpu_final_route.png the final revision's layout of r11.

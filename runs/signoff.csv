@@ -14,3 +14,18 @@ hpu_base,setup_slack_ns,1.01178
 hpu_base,synth_cells,21717
 hpu_base,timed_endpoints,20546
 hpu_base,wire_length_um,1.7321e+06
+hpu_final,bench_cycles,8616
+hpu_final,bench_increments_per_cycle,4
+hpu_final,cell_area_um2,599472
+hpu_final,core_area_um2,2.35704e+06
+hpu_final,die_area_um2,2.42634e+06
+hpu_final,excepted_endpoints,216
+hpu_final,exceptions,21
+hpu_final,hold_slack_ns,0.114298
+hpu_final,max_delays_ns,18.333
+hpu_final,period_ns,8.333
+hpu_final,power_mw,78.7696
+hpu_final,setup_slack_ns,0.385723
+hpu_final,synth_cells,29158
+hpu_final,timed_endpoints,22370
+hpu_final,wire_length_um,2.04386e+06
