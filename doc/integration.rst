@@ -93,8 +93,8 @@ TopMetal1 obstruction.
 The chip must feed every strap at both ends, 15 um inside the south and north
 die edges (y = 15.0 um and y = 1,202.16 um), because sign-off measured the
 block's static drop with the supply applied at these 112 points. The drop was
-0.34% on VDD and 0.33% on VSS for the base revision (run r10), against a limit
-of 3% per rail. The drops of the chip's grid and of the block add, so the
+0.34% on VDD and 0.33% on VSS for the base revision and 0.33% on both for the
+final revision (run r11), against a limit of 3% per rail. The drops of the chip's grid and of the block add, so the
 chip's budget for its own grid is what its limit leaves after the block's
 share.
 

@@ -370,7 +370,9 @@ case C7 (a READ in the first cycles after a reset lost its reply), and the
 RTL of that commit is the frozen base. The outline was frozen with it after
 its review: a die of 1,993.44 x 1,217.16 um (2,426,335 um2) and a core of
 1,973.28 x 1,194.48 um, with the pin order and the macro placement of the
-Pin Order document and Section 5. The final revision keeps them.
+Pin Order document and Section 5. The final revision keeps them. Its RTL,
+in rtl/final and rtl/files_final.f, is that of commit 6a503ad, and the base
+RTL files did not change with it.
 
 9. Final Revision
 =================
