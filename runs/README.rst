@@ -31,6 +31,8 @@ r09_outline_split          54ca2f3    groute       n/a      n/a       n/a      2
 r10_base_frozen_outline    e96a835    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
 r11_both_revisions base    f26bbc1    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
 r11_both_revisions final   f26bbc1    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
+r12_release base           e283514    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
+r12_release final          e283514    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
 =========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures

@@ -15,26 +15,27 @@ level.
 
 ## Targets and results
 
-The figures come from `make -k signoff RELEASE=1` in a clean checkout at
-commit f26bbc1 (run r11), which built both revisions to GDS, ran the sign-off
-command with the release bars and the project's own checks at each level.
-hpu_base ended in SIGNOFF PASS. hpu_final passed every check but record, whose
-figures it then wrote. Run records are in runs/.
+Release 1.0 is commit e283514. Both revisions are signed off: `make -k
+signoff RELEASE=1` in a clean checkout at that commit (run r12) built both to
+GDS, ran the sign-off command with the release bars and ended in SIGNOFF PASS
+at hpu_base and at hpu_final, with every project check and the hand-off checks
+passing at both levels. The figures below come from that run, and run r11 at
+commit f26bbc1 gave the same. Run records are in runs/.
 
 | Target | Requirement | hpu_base | hpu_final | Source |
 |---|---|---|---|---|
-| Increments per cycle | 4, same-bin repeats included | 4.000 | 4.000 | bench run test=workload, r11 |
-| Event-to-write latency | at most 6 cycles | 5 cycles | 5 cycles | lane bench, r11 |
-| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +1.012 ns | +0.386 ns | r11 |
-| Hold, every corner and mode, 50 ps | slack >= 0 | +0.091 ns | +0.114 ns | r11 |
-| TDC 5.4 ns, command 3.7 ns, result 4.0 ns | met at the mean clock arrival | met | met | r11, port skew check |
-| Scan shift, 25 MHz | both clocks | all 8 chains shift | all 8 chains shift | r11 |
-| Static IR drop | within 3% per rail | 0.34% | 0.33% | r11 |
-| DRC and LVS | no error, no waiver | pass, pass | pass, pass | r11 |
-| Starting utilization | 50% (base), about 54% (final) | 50.16% | 60.80% | r11, scripts/utilization.tcl |
-| Outline | about 1.6:1, long edge south | die 1,993.44 x 1,217.16 um, 1.64:1 | same, frozen | r11 |
-| Cells | about 28,000 (ceiling 56,000 / 60,000) | 21,717 synthesized, 25,815 placed | 29,158 synthesized, 33,803 placed | r11 |
-| Power | none | 75.43 mW | 78.77 mW | r11 |
+| Increments per cycle | 4, same-bin repeats included | 4.000 | 4.000 | bench run test=workload, r12 |
+| Event-to-write latency | at most 6 cycles | 5 cycles | 5 cycles | lane bench, r12 |
+| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +1.012 ns | +0.386 ns | r12 |
+| Hold, every corner and mode, 50 ps | slack >= 0 | +0.091 ns | +0.114 ns | r12 |
+| TDC 5.4 ns, command 3.7 ns, result 4.0 ns | met at the mean clock arrival | met | met | r12, port skew check |
+| Scan shift, 25 MHz | both clocks | all 8 chains shift | all 8 chains shift | r12 |
+| Static IR drop | within 3% per rail | 0.34% | 0.33% | r12 |
+| DRC and LVS | no error, no waiver | pass, pass | pass, pass | r12 |
+| Starting utilization | 50% (base), about 54% (final) | 50.16% | 60.80% | r12, scripts/utilization.tcl |
+| Outline | about 1.6:1, long edge south | die 1,993.44 x 1,217.16 um, 1.64:1 | same, frozen | r12 |
+| Cells | about 28,000 (ceiling 56,000 / 60,000) | 21,717 synthesized, 25,815 placed | 29,158 synthesized, 33,803 placed | r12 |
+| Power | none | 75.43 mW | 78.77 mW | r12 |
 
 The final revision starts at 60.80%, above the 54% that the requirements
 expected from an estimate of 8% more logic. Its correction adds 21% to the cell
@@ -52,19 +53,22 @@ Closed:
   top-level testbench (ten runs on both revisions, two more on the final), the
   lane bench, the four-state reset check and the scan shift simulation.
 - The outline frozen at 1.64:1 with the ten rows taken from the south strip
-  (run r09), and the base revision laid out and signed off in it (r10, r11).
+  (run r09), and the base revision laid out and signed off in it (r10, r11, r12).
 - The final revision laid out in the same outline, pins and macro placement,
   which the sign-off command's frozen check and the floorplan check hold to
-  the base's layout (r11).
+  the base's layout (r11, r12).
 - Hand-off views of both revisions from `make handoff`: GDS, abstract LEF,
   Liberty for each corner and mode, netlists, SPEF for each corner, SDC for
   each mode and the pin order.
 
 Open:
 
-- The final revision's starting utilization is 60.80% against the expected
-  54% (see above).
-- The final revision's whole run with its record compared, and release 1.0.
+- Nothing is listed in signoff/pending. The final revision's starting
+  utilization is 60.80% against the expected 54% (see above), a figure that
+  the requirements give as an expectation, not a limit.
+- The rd_clk reset synchronizer's first stage, stuck at 1, would not be seen
+  by the bench (run r11), and four mutation survivors stand with the reasons
+  given in run r11.
 
 ## Use
 
