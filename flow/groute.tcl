@@ -165,14 +165,10 @@ close $guides
 # ---------------------------------------------------------------------------
 # A congested gcell edge counts in the region that holds its centre. The
 # router writes no report when no edge is over.
-proc region_overflow {congestion_file region_names boxes_name} {
-    upvar $boxes_name region_boxes
-    foreach name [concat $region_names other] {
-        dict set result $name 0
-    }
-    if {![file exists $congestion_file]} {
-        return $result
-    }
+foreach name [concat $region_names other] {
+    dict set over $name 0
+}
+if {[file exists $congestion_file]} {
     set report [open $congestion_file]
     set overflow 0
     foreach line [split [read $report] \n] {
@@ -190,12 +186,10 @@ proc region_overflow {congestion_file region_names boxes_name} {
             }
             if {$home ne "other"} break
         }
-        dict incr result $home $overflow
+        dict incr over $home $overflow
     }
     close $report
-    return $result
 }
-set over [region_overflow $congestion_file $region_names region_boxes]
 
 # ---------------------------------------------------------------------------
 # Report
