@@ -208,17 +208,52 @@ and is 0 after reset.
 -----------
 
 After a marker closes a subframe, the unit scans the finished banks and
-merges their peaks. This work ends at most 552 cycles after that marker. A
-marker that arrives while this work is still in progress is an overrun
-marker. The work cannot end before the 518th cycle after the marker, so a
-marker 518 to 551 cycles after the one before it may be taken either way.
-The bound is the same in both revisions. From that marker's edge on, every lane drops and counts its events,
-the gates close and the segment does not advance. The next marker that finds
-the work ended acts as a normal marker: it closes the subframe that was open
-at the first overrun marker and opens the next. Overrun markers in between
-only count. The frame whose subframe was affected has its overrun flag set in
-its result header, OVERRUN_MARKERS counts each overrun marker and
-STATUS.overrun is set.
+merges their peaks. A marker 552 or more cycles after the closing marker
+always finds this work ended, and one fewer than 518 cycles after it never
+does. From
+an overrun marker's edge on, every lane drops and counts its events, the
+gates close and the segment does not advance. The next marker that is not an
+overrun marker closes the subframe that was open at the first overrun marker
+and opens the next. Overrun markers in between only count. Each overrun
+marker is counted in OVERRUN_MARKERS, sets STATUS.overrun and sets the
+overrun flag of the frame whose subframe was affected, in bit 27 of its
+header, and is counted in bits 7:0 of its frame word (Section 8.1).
+
+Which markers are overrun markers depends on the level, as listed below. A
+marker is k cycles after the closing marker when it is sampled k rising
+edges of clk after the edge that sampled the closing marker. The released
+layouts of both revisions (levels hpu_base and hpu_final) follow the first
+rule, and ECO 1 of both revisions (levels hpu_base_eco1 and hpu_final_eco1)
+follows the second. Nothing else at the ports differs between the two.
+
+===============================  =============================================
+Levels                           Overrun marker
+===============================  =============================================
+hpu_base, hpu_final              a marker while the work is still in
+                                 progress; a marker 518 to 551 cycles after
+                                 the closing marker may be taken either way
+hpu_base_eco1, hpu_final_eco1    a marker fewer than 552 cycles after the
+                                 marker that closed the last subframe, or
+                                 while the work is still in progress
+===============================  =============================================
+
+Under ECO 1 a marker 1 to 551 cycles after the last closing marker is
+therefore always an overrun marker, and from the 552nd cycle on it is a
+normal marker, since the work has then always ended. The count is kept by a
+10-bit counter of the clk domain that is 0 after reset. It is loaded with 551
+at the edge after the one that samples a closing marker and falls by one at
+each later edge until it reaches 0. A marker that the unit samples while the
+counter is not 0 is an overrun marker. Only a marker that closes a subframe
+loads the counter. An overrun marker, START, STOP and CLEAR leave it as it
+is, and reset clears it.
+
+The marker that opens a frame's first subframe within a run is also the
+marker that closes the frame before, and follows the rule. The first marker
+after a START opens subframe 0 whatever the count, since it closes no
+subframe (Section 5.1). The count of a previous run's last closing marker
+still applies to the marker that would close that subframe 0, so a START soon
+after a run ends can give an overrun marker in the first subframe of the new
+run. Section 9 lists these cases.
 
 5.4 Ignored Markers
 -------------------
@@ -523,7 +558,14 @@ hits beyond 65535                         count stays at 65535, saturated flag
 marker and event on one edge              event counted in the new subframe
 event one to six cycles before marker     counted in the closed subframe
 marker while scan or merge runs           overrun marker (Section 5.3)
+marker 518 to 551 cycles after a close    free at hpu_base and hpu_final, overrun marker under ECO 1
+marker 552 or more cycles after a close   normal marker once the work has ended, always under ECO 1
 two markers in consecutive cycles         overrun marker, unless the first opened the first subframe
+                                          and, under ECO 1, the count is 0
+frame's subframe 0 opened by a marker     in a run it closes the frame before (Section 5.3)
+first marker after START, count running   opens subframe 0, the count is kept (ECO 1)
+START while a previous run's work ends    unit waits for its first marker, the count is kept (ECO 1)
+rst_n while the count runs                count cleared with the clk domain (ECO 1)
 merge and readout on one list memory      merge first, readout takes idle cycles, no effect
 frame complete while packet pending       frame dropped and counted (Section 8.3)
 frame complete while reply being written  frame packet follows the reply
