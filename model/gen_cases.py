@@ -13,9 +13,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from hpu_model import (  # noqa: E402
     BINS, CONFIG_BY_NAME, FLAG_FIRST, FLAG_LOST, OP_CLEAR, OP_COMMIT, OP_READ,
-    OP_START, OP_STOP, OP_WRITE, READY_HIGH, READY_LOW, READY_PATTERN, REG_AMBIENT_SCALE,
-    REG_ID, REG_STATUS, REVISIONS, STATUS_FLUSH_LOSS, Ambiguous, Scenario, clk_cycle_at,
-    command_word, evaluate, find_peaks, reset_times)
+    OP_START, OP_STOP, OP_WRITE, RD_PERIOD, READY_HIGH, READY_LOW, READY_PATTERN,
+    REG_AMBIENT_SCALE, REG_ID, REG_STATUS, REVISIONS, STATUS_FLUSH_LOSS, Ambiguous,
+    Scenario, clk_cycle_at, command_word, evaluate, find_peaks, reset_times)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
@@ -33,6 +33,7 @@ KIND_STALL = 4
 KIND_RESET = 5
 KIND_GATE = 6
 KIND_GARBAGE = 7
+KIND_CLOCK = 8
 KIND_END = 15
 
 WINDOW_SLACK = 24
@@ -74,6 +75,8 @@ def stimulus_records(scenario, expected):
         records.append((cycle, 1, record(cycle, KIND_RESET, lines, payload)))
     for cycle, mode, seed in scenario.ready:
         records.append((cycle, 2, record(cycle, KIND_READY, mode, seed & 0xFFFF)))
+    for cycle, period in scenario.rd_periods:
+        records.append((cycle, 2, record(cycle, KIND_CLOCK, 0, period)))
     for cycle, packet_type, word, until in scenario.stalls:
         records.append((cycle, 3, record(cycle, KIND_STALL, packet_type,
                                          word | (until << 32))))
@@ -565,7 +568,15 @@ def case_resets(revision):
         scenario.read(clk_cycle_at(release) + 1, REG_ID)
         scenario.read(base + 200, REG_STATUS)
         base += 400
-    scenario.end = base
+
+    # rd_rst_n alone with rd_clk at a quarter of its rate, where the reply held
+    # through the flush can reach res_valid at the earliest edge allowed
+    scenario.rd_period(base, 4 * RD_PERIOD)
+    for step in range(6):
+        cycle = base + 100 + 251 * step
+        scenario.reset(cycle, rst=False, rd=True, phase=11000 * step % 43000)
+        scenario.read(cycle + 20, REG_ID)
+    scenario.end = base + 1800
     return scenario
 
 

@@ -24,8 +24,30 @@ def clk_edge(k):
     return CLK_FIRST + k * CLK_PERIOD
 
 
-def rd_edge(j):
-    return RD_FIRST + j * RD_PERIOD
+# rd_clk may change its period part way through a run. The new period
+# starts at the first rd_clk edge after the change is applied.
+class ReadClock:
+    def __init__(self):
+        self.steps = [(0, RD_FIRST, RD_PERIOD)]
+
+    def change(self, time, period):
+        index = self.first_edge_after(time)
+        if index < self.steps[-1][0]:
+            raise ValueError("rd_clk period changes out of order")
+        self.steps.append((index, self.edge(index), period))
+
+    def edge(self, j):
+        for index, time, period in reversed(self.steps):
+            if index <= j:
+                break
+        return time + (j - index) * period
+
+    def first_edge_after(self, t):
+        if t < RD_FIRST:
+            return 0
+        for index, time, period in reversed(self.steps):
+            if time <= t:
+                return index + (t - time) // period + 1
 
 
 def clk_cycle_at(t):
@@ -36,12 +58,6 @@ def clk_cycle_at(t):
 
 def first_clk_edge_after(t):
     return clk_cycle_at(t) + 1
-
-
-def first_rd_edge_after(t):
-    if t < RD_FIRST:
-        return 0
-    return (t - RD_FIRST) // RD_PERIOD + 1
 
 
 # ---------------------------------------------------------------------------
@@ -197,6 +213,8 @@ class Scenario:
         self.ready = []
         self.stalls = []
         self.garbage = None
+        self.rd_clock = ReadClock()
+        self.rd_periods = []
         self.end = 0
         self.quiet = 1500
         self.workload = False
@@ -247,6 +265,10 @@ class Scenario:
         lines = (1 if rst else 0) | (2 if rd else 0)
         self.resets.append((cycle, lines, phase, extra_rst, extra_rd))
 
+    def rd_period(self, cycle, period):
+        self.rd_clock.change(clk_edge(cycle - 1) + DRIVE_DELAY, period)
+        self.rd_periods.append((cycle, period))
+
     def set_ready(self, cycle, mode, seed=1):
         self.ready.append((cycle, mode, seed))
 
@@ -265,14 +287,15 @@ def lfsr_step(value):
     return value >> 1
 
 
-def reset_times(cycle, phase, extra):
+def reset_times(cycle, phase, extra, rd_clock=None):
+    rd_clock = rd_clock or ReadClock()
     assert_time = clk_edge(cycle - 1) + DRIVE_DELAY + phase
     k = cycle - 1
     while True:
         k += 1
         release = clk_edge(k) + DRIVE_DELAY
         clk_count = k - cycle + 1
-        rd_count = first_rd_edge_after(release) - first_rd_edge_after(assert_time)
+        rd_count = rd_clock.first_edge_after(release) - rd_clock.first_edge_after(assert_time)
         if clk_count >= MIN_RESET_EDGES + extra and rd_count >= MIN_RESET_EDGES:
             return assert_time, release
 
@@ -292,7 +315,7 @@ class Corner:
         self.effect = 1 if fast else 5
         self.reply = 1 if fast else 3
         self.clear_lag = 0 if fast else 4
-        self.work = 517 if fast else 552
+        self.work = 518 if fast else 552
         self.own_release = 1 if fast else 3
         fast = readout_fast
         self.start = 1 if fast else 6
@@ -356,6 +379,7 @@ class Model:
         self.fields = REVISION_FIELDS[scenario.revision]
         self.readable = readable_addresses(self.fields)
         self.ident = ID_VALUES[scenario.revision]
+        self.rd_clock = scenario.rd_clock
         self.outcome = Outcome()
         self.last_edge = scenario.end + 40000
         self._prepare_resets()
@@ -364,8 +388,9 @@ class Model:
     # Reset windows seen by each side
     def _prepare_resets(self):
         corner = self.corner
+        rd = self.rd_clock
         count = self.last_edge + 4
-        rd_count = int(clk_edge(count) // RD_PERIOD) + 4
+        rd_count = rd.first_edge_after(clk_edge(count)) + 4
         self.core_reset = bytearray(count)
         self.clk_sees_rd = bytearray(count)
         self.write_hold = bytearray(count)
@@ -381,30 +406,30 @@ class Model:
             if phase >= CLK_PERIOD - DRIVE_DELAY - 30000:
                 raise ValueError("reset phase too late in the cycle")
             if lines & 1:
-                start, end = reset_times(cycle, phase, extra_rst)
+                start, end = reset_times(cycle, phase, extra_rst, rd)
                 first_rst = start if first_rst is None else first_rst
                 self.rst_assertions.append(start)
                 self._mark(self.core_reset, first_clk_edge_after(start),
                            first_clk_edge_after(end) + corner.own_release)
-                held_until = first_rd_edge_after(end) + corner.cross_release
-                self._mark(self.rd_sees_clk, first_rd_edge_after(start) + corner.cross_assert - 1,
+                held_until = rd.first_edge_after(end) + corner.cross_release
+                self._mark(self.rd_sees_clk, rd.first_edge_after(start) + corner.cross_assert - 1,
                            held_until)
                 self._mark(self.write_hold, first_clk_edge_after(start),
-                           first_clk_edge_after(rd_edge(held_until)) + corner.cross_release)
+                           first_clk_edge_after(rd.edge(held_until)) + corner.cross_release)
             if lines & 2:
-                start, end = reset_times(cycle, phase, extra_rd)
+                start, end = reset_times(cycle, phase, extra_rd, rd)
                 first_rd = start if first_rd is None else first_rd
                 self.rd_assertions.append(start)
-                held_until = first_rd_edge_after(end) + corner.own_release
-                self._mark(self.rd_reset, first_rd_edge_after(start), held_until)
+                held_until = rd.first_edge_after(end) + corner.own_release
+                self._mark(self.rd_reset, rd.first_edge_after(start), held_until)
                 self._mark(self.clk_sees_rd, first_clk_edge_after(start) + corner.cross_assert - 1,
                            first_clk_edge_after(end) + corner.cross_release)
                 self._mark(self.write_hold, first_clk_edge_after(start) + corner.cross_assert - 1,
-                           first_clk_edge_after(rd_edge(held_until)) + corner.cross_release)
+                           first_clk_edge_after(rd.edge(held_until)) + corner.cross_release)
         if first_rst is None or first_rd is None:
             raise ValueError("scenario never resets both domains")
         self._mark(self.core_reset, 0, first_clk_edge_after(first_rst))
-        self._mark(self.rd_reset, 0, first_rd_edge_after(first_rd))
+        self._mark(self.rd_reset, 0, rd.first_edge_after(first_rd))
         self.first_reset_cycle = first_clk_edge_after(min(first_rst, first_rd))
 
     @staticmethod
@@ -541,9 +566,9 @@ class Model:
         j = 0
         while True:
             t_clk = clk_edge(k)
-            t_rd = rd_edge(j)
+            t_rd = self.rd_clock.edge(j)
             if t_rd < t_clk:
-                drive = rd_edge(j - 1) + DRIVE_DELAY
+                drive = self.rd_clock.edge(j - 1) + DRIVE_DELAY
                 while rd_assertions and rd_assertions[0] < drive:
                     rd_assertions.popleft()
                     self._consumer_lost()
@@ -1011,7 +1036,7 @@ class Model:
             self.consumer_words = 0
 
     def _ready(self, j):
-        drive = rd_edge(j - 1) + DRIVE_DELAY
+        drive = self.rd_clock.edge(j - 1) + DRIVE_DELAY
         while self.controls and self.controls[0][0] < drive:
             _, kind, values = self.controls.popleft()
             if kind == 0:
@@ -1067,7 +1092,7 @@ class Model:
         return max(times) if times else 0
 
     def _rd_step(self, j, rd_assertions):
-        self.rd_time = rd_edge(j)
+        self.rd_time = self.rd_clock.edge(j)
         ready = self._ready(j)
         while rd_assertions and rd_assertions[0] < self.rd_time:
             rd_assertions.popleft()
@@ -1099,9 +1124,9 @@ class Model:
                 self.abort_pending = False
             elif not hold and self.fifo:
                 word, last, ident, pushed = self.fifo[0]
-                if j >= first_rd_edge_after(pushed) + self.corner.write_to_read - 1:
+                if j >= self.rd_clock.first_edge_after(pushed) + self.corner.write_to_read - 1:
                     self.fifo.popleft()
-                    self.removals.append(rd_edge(j))
+                    self.removals.append(self.rd_clock.edge(j))
                     self.output = (word, last, ident)
 
 

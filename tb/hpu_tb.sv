@@ -21,6 +21,7 @@ module hpu_tb;
   localparam logic [3:0] KIND_RESET = 4'd5;
   localparam logic [3:0] KIND_GATE = 4'd6;
   localparam logic [3:0] KIND_GARBAGE = 4'd7;
+  localparam logic [3:0] KIND_CLOCK = 4'd8;
   localparam logic [3:0] KIND_END = 4'd15;
 
   localparam logic [7:0] FLAG_FIRST = 8'h01;
@@ -42,7 +43,7 @@ module hpu_tb;
   localparam int VALID_EDGE = 6;
 
   localparam real RD_FIRST_NS = 2.9005;
-  localparam real RD_HALF_NS = 5.0;
+  localparam real RD_PERIOD_NS = 10.0;
   localparam real DRIVE_NS = 1.0;
   localparam real SAMPLE_NS = 0.2;
 
@@ -144,6 +145,10 @@ module hpu_tb;
   string expect_file;
 
   initial begin
+    // Assertions are held off until rst_n is first released. Until then the
+    // design runs from an unknown state and can access one bank word on both
+    // ports, and the clearing pass after reset rewrites every word.
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("revision=%s", revision)) revision = "base";
@@ -219,13 +224,18 @@ module hpu_tb;
     end
   end
 
+  // A new rd_clk period starts at the first rising edge after its record
+  real rd_period_ns = RD_PERIOD_NS;
+  real rd_period_next = RD_PERIOD_NS;
+
   initial begin
     #(RD_FIRST_NS);
     forever begin
+      rd_period_ns = rd_period_next;
       rd_clk = 1'b1;
-      #(RD_HALF_NS);
+      #(rd_period_ns / 2.0);
       rd_clk = 1'b0;
-      #(RD_HALF_NS);
+      #(rd_period_ns / 2.0);
     end
   end
 
@@ -280,6 +290,7 @@ module hpu_tb;
 
   task automatic release_resets();
     if (rst_low && rst_clk_edges >= 8 + rst_extra && rst_rd_edges >= 8) begin
+      if (rst_release_edge < 0) $asserton;
       rst_n = 1'b1;
       rst_low = 1'b0;
       rst_release_edge = cycle + 1;
@@ -363,6 +374,9 @@ module hpu_tb;
         end
         KIND_GARBAGE: begin
           garbage_remaining = int'(aux);
+        end
+        KIND_CLOCK: begin
+          rd_period_next = real'(payload[31:0]) / 10000.0;
         end
         KIND_END: ;
         default: fail($sformatf("unknown record kind %0d", kind));
@@ -718,7 +732,7 @@ module hpu_tb;
       end
       res_ready = garbage_ready ? 1'($urandom) : ready;
 
-      #(2.0 * RD_HALF_NS - DRIVE_NS - SAMPLE_NS);
+      #(rd_period_ns - DRIVE_NS - SAMPLE_NS);
       check_rd_outputs();
     end
   end
