@@ -283,7 +283,89 @@ entered once.
        the run rule and C = floor(M x S / 64).
      - commands, peaks, ambient
 
-3. Not Reached
+3. ECO 1
+========
+
+The ECO 1 change to the overrun rule (Interface Specification, Section 5.3)
+was reviewed with the requirements, the specification and the planned RTL
+patch by a reader who had no part in them. The cases are listed below. The
+run marker_timing is the ECO levels' run, which goes on after its released
+part with the ECO's markers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - Markers 551 and 552 cycles after a close: the second closes the
+       subframe, while the row for two markers in consecutive cycles gave
+       it as an overrun marker.
+     - serious
+     - Row reworded: the second is an overrun marker if the first closed a
+       subframe, else Section 5.3 decides.
+     - marker_timing
+   * - E2
+     - A marker at edge 0 or 1 after rst_n is released is neither acted on
+       nor counted, since the synchronized reset ends at edge 1. The text
+       counted every marker of the clearing pass.
+     - serious
+     - Section 3.2 states that tdc_marker is first sampled at edge 2. The
+       same at every level, so the RTL is unchanged.
+     - marker_timing (marker in the first cycle after rst_n)
+   * - E3
+     - The ten new flip-flops lengthen one scan chain, so "nothing else at
+       the ports differs" was wrong in shift mode.
+     - serious
+     - The ECO script makes them scan flip-flops on the nearest scan enable
+       net and splices them into the nearest clk chain. Section 5.3 is
+       limited to functional mode, and the integration notes list the ECO
+       levels' chain lengths.
+     - scan shift simulation and equivalence proof of each ECO layout
+   * - E4
+     - The counter sentence read two ways at 552 cycles, and did not say
+       which reset clears the count.
+     - minor
+     - The rule is given by distance, with the value that a marker k
+       cycles after the close meets. rst_n clears the count, rd_rst_n alone
+       does not.
+     - marker_timing (551 and 552), none for rd_rst_n alone
+   * - E5
+     - "1 to 551 cycles after a close is always an overrun marker" was
+       wrong for the first marker after START and for markers while idle.
+     - minor
+     - Limited to an active run whose first subframe is open.
+     - marker_timing (START while the count runs)
+   * - E6
+     - The Unit Interfaces, the Design Specification and the integration
+       notes gave the released rule only, and the notes counted from any
+       marker rather than the closing one.
+     - minor
+     - Each names the ECO 1 rule, counted from the closing marker.
+     - none
+   * - E7
+     - No existing case could tell the two rules apart, and the model's
+       fast corner ended the work at 517 cycles, where the specification
+       gives 518.
+     - minor
+     - The model takes the rule as an option and ends the work at 518 at
+       the earliest. The ECO levels' marker_timing adds markers 517, 518,
+       551, 552 and 553 cycles after a close, which fail on the released RTL.
+     - marker_timing
+   * - E8
+     - ID reads the same at the released and ECO levels, so software cannot
+       tell which rule applies.
+     - minor
+     - Kept, since the ECO changes nothing else at the ports. The
+       integration notes ask the array's controller for 552 cycles after
+       each closing marker, which works at every level.
+     - none
+
+4. Not Reached
 ==============
 
 The readers did not work through the scan shift and capture switch, malformed
@@ -291,4 +373,6 @@ command packets beyond the length rule, the final revision's ambient
 arithmetic at saturation, scan chain balance, sizing at CANDIDATES = 3,
 port hold with minimum delays, or the grid's strap pitches and IR figures in
 detail. These are covered by the designers' own checks where the runs record
-says so.
+says so. For ECO 1 the reader did not work through test mode beyond the
+scan chains, or the timing of the patched paths, which the sign-off runs
+cover.

@@ -21,21 +21,37 @@ The block is delivered in two revisions. Both have the module name
 stonechat_hpu, the same 188 port bits, the same outline, the same pin
 positions and the same macro placement, so either can take the one place
 reserved for it on the chip. Everything after the floorplan was laid out
-again for the final revision's netlist.
+again for the final revision's netlist. ECO 1 then changed the overrun rule
+of both revisions by a script on each released layout, which gives two more
+levels with the same pins.
 
 2. Revisions
 ============
 
-The two revisions are listed below. Each is built with ``make
-LEVEL=<level> handoff``, which writes its views into build/<level>/handoff.
+The levels are listed below. Each is built with ``make LEVEL=<level>
+handoff``, which writes its views into build/<level>/handoff.
 
-===========  ==========  ====================================================
-Level        ID          Content
-===========  ==========  ====================================================
-hpu_base     0x53430001  base revision, peaks ranked by count, address 0x0A
-                         is an unknown register
-hpu_final    0x53430002  ambient-corrected ranking, AMBIENT_SCALE at 0x0A
-===========  ==========  ====================================================
+==============  ==========  =================================================
+Level           ID          Content
+==============  ==========  =================================================
+hpu_base        0x53430001  base revision, peaks ranked by count, address
+                            0x0A is an unknown register, released overrun
+                            rule
+hpu_final       0x53430002  ambient-corrected ranking, AMBIENT_SCALE at
+                            0x0A, released overrun rule
+hpu_base_eco1   0x53430001  hpu_base with the ECO 1 overrun rule
+hpu_final_eco1  0x53430002  hpu_final with the ECO 1 overrun rule
+==============  ==========  =================================================
+
+Under the released rule a marker 518 to 551 cycles after the marker that
+closed a subframe may be taken as a normal or an overrun marker. Under the
+ECO 1 rule every marker fewer than 552 cycles after it is an overrun marker
+(Interface Specification, Section 5.3). ID does not tell the rules apart,
+so the TDC array's controller should leave at least 552 cycles of clk after
+each closing marker, which gives the same result at every level. ECO 1
+changes nothing at the pins, in the outline or in the macro placement, and
+in functional mode nothing else at the ports. In shift mode one chain is ten
+flip-flops longer (Section 7).
 
 In the final revision each scanner takes the four smallest counts of a zone
 as its ambient level and ranks the zone's peaks by count less a multiple of
@@ -157,22 +173,24 @@ selects the chains and also enables every clock gate. It must be low in
 functional mode and high while the chains shift. No chain mixes clocks, so the
 chains have no lockup latch. The tester drives clk and rd_clk at 25 MHz while
 shifting, with no fixed phase between them. The chains are listed below with
-their lengths in the two layouts.
+their lengths in the four layouts.
 
-=====  ========  ========  ========  ============================  ============================
-Chain  Clock     Base      Final     Input, west edge              Output, east edge
-=====  ========  ========  ========  ============================  ============================
-0      clk       679       744       scan_in[0], y = 63.00 um      scan_out[0], y = 62.16 um
-1      clk       680       745       scan_in[1], y = 64.68 um      scan_out[1], y = 63.84 um
-2      clk       680       744       scan_in[2], y = 66.36 um      scan_out[2], y = 65.52 um
-3      clk       679       745       scan_in[3], y = 68.04 um      scan_out[3], y = 67.20 um
-4      clk       680       744       scan_in[4], y = 69.72 um      scan_out[4], y = 68.88 um
-5      clk       680       745       scan_in[5], y = 71.40 um      scan_out[5], y = 70.56 um
-6      clk       680       745       scan_in[6], y = 73.08 um      scan_out[6], y = 72.24 um
-7      rd_clk    62        62        scan_in[7], y = 74.76 um      scan_out[7], y = 73.92 um
-=====  ========  ========  ========  ============================  ============================
+=====  ======  ====  =====  =========  ==========  =========================  =========================
+Chain  Clock   Base  Final  Base ECO1  Final ECO1  Input, west edge           Output, east edge
+=====  ======  ====  =====  =========  ==========  =========================  =========================
+0      clk     679   744    679        744         scan_in[0], y = 63.00 um   scan_out[0], y = 62.16 um
+1      clk     680   745    680        755         scan_in[1], y = 64.68 um   scan_out[1], y = 63.84 um
+2      clk     680   744    680        744         scan_in[2], y = 66.36 um   scan_out[2], y = 65.52 um
+3      clk     679   745    689        745         scan_in[3], y = 68.04 um   scan_out[3], y = 67.20 um
+4      clk     680   744    680        744         scan_in[4], y = 69.72 um   scan_out[4], y = 68.88 um
+5      clk     680   745    680        745         scan_in[5], y = 71.40 um   scan_out[5], y = 70.56 um
+6      clk     680   745    680        745         scan_in[6], y = 73.08 um   scan_out[6], y = 72.24 um
+7      rd_clk  62    62     62         62          scan_in[7], y = 74.76 um   scan_out[7], y = 73.92 um
+=====  ======  ====  =====  =========  ==========  =========================  =========================
 
 The base revision has 4,820 scan flip-flops and the final revision 5,274.
+ECO 1 adds the ten flip-flops of its count to each, in one chain next to
+the register nearest them.
 The chains are stitched by location in each layout, so their lengths follow
 the layout from which the views were made. scan_en lies on the west edge at
 y = 61.32 um, below the scan inputs. The scan outputs are driven by the chain
@@ -274,7 +292,7 @@ within the bounds given, and the chip's software must accept any of them.
 ==================================================  ===========================================  =======
 Case                                                Outcome                                      Section
 ==================================================  ===========================================  =======
-marker 518 to 551 cycles after the last one         normal marker or overrun marker              5.3
+marker 518 to 551 cycles after the closing marker   normal or overrun, overrun under ECO 1       5.3
 COMMIT in the five cycles before a snapshot         in that snapshot or the next                 7.1
 READ a few cycles before a FIFO flush               answered or dropped                          3.3
 packet taken up to 3 rd_clk cycles before a flush   STATUS.flush_loss set or not                 3.3
@@ -282,8 +300,9 @@ rst_n asserted during a packet                      up to four more words before
 rd_rst_n after a frame is accepted, header not out  frame sent whole or counted as dropped       9
 ==================================================  ===========================================  =======
 
-A marker is sure to be a normal marker only when it comes at least 552
-cycles of clk after the one before it. From an overrun marker on, the lanes
+A marker is sure to be a normal marker at every level only when it comes at
+least 552 cycles of clk after the marker that closed the last subframe. At
+the ECO 1 levels that bound is exact. From an overrun marker on, the lanes
 drop events until a later marker finds the scan and merge work ended
 (Interface Specification, Section 5.3). A frame that ends while the previous
 frame packet is still pending is dropped and counted (Interface

@@ -88,6 +88,11 @@ and high at edge 3, whether or not cmd_valid is asserted, and it stays high
 until a word is accepted. The first command word can therefore be accepted
 at edge 3.
 
+tdc_marker is first sampled at edge 2, once the synchronized reset has
+ended. A marker at edge 0 or 1 is neither acted on nor counted, and a marker
+from edge 2 on falls in the clearing pass and is counted in IGNORED_MARKERS
+(Section 5.4).
+
 After rst_n is released, the unit clears all eight histogram banks, which
 takes 520 cycles of clk. STATUS.clearing is high during this pass. Commands
 are accepted during it. A START received during the pass takes effect when
@@ -224,7 +229,10 @@ marker is k cycles after the closing marker when it is sampled k rising
 edges of clk after the edge that sampled the closing marker. The released
 layouts of both revisions (levels hpu_base and hpu_final) follow the first
 rule, and ECO 1 of both revisions (levels hpu_base_eco1 and hpu_final_eco1)
-follows the second. Nothing else at the ports differs between the two.
+follows the second. In functional mode nothing else at the ports differs
+between the two. ID reads the same, so software cannot tell the rules apart,
+and a controller that leaves 552 cycles or more after each closing marker
+sees no overrun under either rule.
 
 ===============================  =============================================
 Levels                           Overrun marker
@@ -237,15 +245,17 @@ hpu_base_eco1, hpu_final_eco1    a marker fewer than 552 cycles after the
                                  while the work is still in progress
 ===============================  =============================================
 
-Under ECO 1 a marker 1 to 551 cycles after the last closing marker is
-therefore always an overrun marker, and from the 552nd cycle on it is a
-normal marker, since the work has then always ended. The count is kept by a
-10-bit counter of the clk domain that is 0 after reset. It is loaded with 551
-at the edge after the one that samples a closing marker and falls by one at
-each later edge until it reaches 0. A marker that the unit samples while the
-counter is not 0 is an overrun marker. Only a marker that closes a subframe
-loads the counter. An overrun marker, START, STOP and CLEAR leave it as it
-is, and reset clears it.
+While a run is active and its first subframe is open, a marker 1 to 551
+cycles after the last closing marker is therefore an overrun marker under
+ECO 1, and a marker 552 or more cycles after it is a normal marker, since the
+work has then always ended. The count is kept by a 10-bit counter of the clk
+domain that is 0 after reset. The edge after the one that samples a closing
+marker loads it with 551, and each later edge lowers it by one until it is 0.
+A marker sampled k cycles after the closing marker thus meets the value
+552 - k for k up to 552, and 0 after that, and is an overrun marker while
+that value is not 0. Only a marker that closes a subframe loads the counter.
+An overrun marker, START, STOP and CLEAR leave it as it is. rst_n clears it,
+and rd_rst_n alone does not.
 
 The marker that opens a frame's first subframe within a run is also the
 marker that closes the frame before, and follows the rule. The first marker
@@ -253,7 +263,8 @@ after a START opens subframe 0 whatever the count, since it closes no
 subframe (Section 5.1). The count of a previous run's last closing marker
 still applies to the marker that would close that subframe 0, so a START soon
 after a run ends can give an overrun marker in the first subframe of the new
-run. Section 9 lists these cases.
+run. A marker while the unit is idle or clearing is ignored (Section 5.4)
+whatever the count. Section 9 lists these cases.
 
 5.4 Ignored Markers
 -------------------
@@ -560,8 +571,8 @@ event one to six cycles before marker     counted in the closed subframe
 marker while scan or merge runs           overrun marker (Section 5.3)
 marker 518 to 551 cycles after a close    free at hpu_base and hpu_final, overrun marker under ECO 1
 marker 552 or more cycles after a close   normal marker once the work has ended, always under ECO 1
-two markers in consecutive cycles         overrun marker, unless the first opened the first subframe
-                                          and, under ECO 1, the count is 0
+two markers in consecutive cycles         second is an overrun marker if the first closed a subframe,
+                                          else Section 5.3 decides
 frame's subframe 0 opened by a marker     in a run it closes the frame before (Section 5.3)
 first marker after START, count running   opens subframe 0, the count is kept (ECO 1)
 START while a previous run's work ends    unit waits for its first marker, the count is kept (ECO 1)

@@ -163,7 +163,10 @@ pair arrives.
 
 merge_busy is high while a slice holds a result that it has not yet written.
 The sequencer treats a marker as an overrun marker while any scan_busy or
-merge_busy is high, or while a scan_start is still due. When a slice writes
+merge_busy is high, or while a scan_start is still due. At the ECO 1 levels
+it also does so while the 10-bit counter close_holdoff is not 0. The counter
+is loaded with 551 at the edge after a closing marker and counts down to 0
+(Interface Specification, Section 5.3). When a slice writes
 the last zone of a subframe whose last flag is set, it pulses
 slice_frame_done. The readout treats the frame as complete when both slices
 have pulsed.
@@ -238,9 +241,10 @@ candidates stay in order of count. Each valid one carries its amplitude
 clamped at zero and the corrected flag when M is not 0.
 
 Since the hand-off keeps its cycle, scan_busy and merge_busy keep their
-timing. In both revisions a marker 536 cycles after the marker that closed a
-subframe is a normal marker, within the 552 cycles of the Interface
-Specification, Section 5.3.
+timing. In both revisions the work ends 536 cycles after the marker that
+closed a subframe, within the 552 cycles of the Interface Specification,
+Section 5.3. A marker 536 cycles after the closing marker is therefore a
+normal marker at the released levels and an overrun marker under ECO 1.
 
 6.3 Merge
 ---------
