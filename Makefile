@@ -2,12 +2,26 @@
 # Makefile  Build of the peak search unit
 # ---------------------------------------------------------------------------
 
+# An ECO level (LEVEL_eco1) starts from its revision's released layout. Its
+# RTL and tests are the checkout's with the ECO's patch applied, in a copy
+# in the level's folder.
 LEVELS     := hpu_base hpu_final
+ECO_LEVELS := hpu_base_eco1 hpu_final_eco1
 LEVEL      ?= hpu_base
-REV        := $(LEVEL:hpu_%=%)
+ECO        := $(if $(filter %_eco1,$(LEVEL)),eco1)
+START      := $(LEVEL:%_eco1=%)
+REV        := $(START:hpu_%=%)
 CANDIDATES ?= 3
 BUILD      ?= build/$(LEVEL)
-FILE_LIST  ?= $(if $(filter hpu_final,$(LEVEL)),rtl/files_final.f,rtl/files.f)
+SOURCE     := $(BUILD)/src
+REV_LIST   := $(if $(filter hpu_final,$(START)),rtl/files_final.f,rtl/files.f)
+
+# Cases that the ECO's model writes into the copy: all of the base's, and
+# all of the final's but ambient_saturation, which closes one subframe only
+# and takes a minute.
+ECO_CASES  := $(if $(filter final,$(REV)),workload marker_timing snapshot reset_cut resets commands \
+              peaks drops ambient random_1 random_2)
+FILE_LIST  ?= $(if $(ECO),$(SOURCE)/files.f,$(REV_LIST))
 SDC        ?= constraints/func.sdc
 OPENROAD   ?= openroad
 PYTHON_EXE ?= python3
@@ -19,11 +33,11 @@ export LEVEL REV
 export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE  := $(abspath $(SDC))
 
-RTL_FILES := $(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null)
 SETTINGS  := flow/settings.tcl
 SUMS      := $(BUILD)/sums
+RTL_FILES := $(if $(ECO),$(SUMS)/source,$(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null))
 
-.PHONY: synth floorplan place cts route eco layout groute picture utilization check early model prove test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
+.PHONY: eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -53,6 +67,10 @@ $(SUMS)/$(1): $(2) FORCE
 endef
 
 $(eval $(call inputs,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC),CANDIDATES=$(CANDIDATES)))
+ifneq ($(ECO),)
+$(eval $(call inputs,source,$(shell find rtl tb model tests -type f | sort) eco/$(ECO).patch))
+$(eval $(call inputs,eco1,build/$(START)/final.odb build/$(START)/scan_chains.txt $(BUILD)/synth.v $(SETTINGS) eco/eco1.tcl $(SDC) constraints/shift.sdc))
+endif
 $(eval $(call inputs,floorplan,$(BUILD)/synth.v $(SETTINGS) flow/floorplan.tcl flow/pins.tcl))
 $(eval $(call inputs,scan,$(BUILD)/1_floorplan.odb $(SETTINGS) flow/scan_swap.tcl))
 $(eval $(call inputs,pdn,$(BUILD)/2_scan.odb $(SETTINGS) flow/pdn.tcl))
@@ -72,9 +90,22 @@ $(eval $(call inputs,handoff,$(BUILD)/final.odb $(BUILD)/final.gds $(FILE_LIST) 
 FORCE:
 
 # ---------------------------------------------------------------------------
+# ECO sources
+# ---------------------------------------------------------------------------
+# The copy takes the patch, its file list names the copy's RTL, and the
+# model writes the ECO's test cases into it.
+$(SOURCE)/files.f: $(SUMS)/source
+	rm -rf $(SOURCE)
+	mkdir -p $(SOURCE)
+	cp -r rtl tb model tests $(SOURCE)/
+	patch -s -p1 -d $(SOURCE) < eco/$(ECO).patch
+	cd $(SOURCE) && python3 model/gen_cases.py --rule $(ECO) --revision $(REV) $(ECO_CASES)
+	sed -e 's|^rtl/|$(SOURCE)/rtl/|' $(REV_LIST) > $@
+
+# ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-$(BUILD)/synth.v: $(SUMS)/synth
+$(BUILD)/synth.v: $(SUMS)/synth $(if $(ECO),$(SOURCE)/files.f)
 	$(call synthesize,$(BUILD),$(FILE_LIST),$(SDC),$(CANDIDATES))
 
 # ---------------------------------------------------------------------------
@@ -112,8 +143,19 @@ $(BUILD)/9_route.odb $(BUILD)/9_route_slow.spef $(BUILD)/9_route_fast.spef: expo
 $(BUILD)/9_route.odb $(BUILD)/9_route_slow.spef $(BUILD)/9_route_fast.spef &: $(SUMS)/detail_route
 	$(call layout,flow/route.tcl,$(BUILD)/9_route.log)
 
+ifeq ($(ECO),)
 $(BUILD)/10_eco.odb: $(SUMS)/eco
 	$(call layout,flow/eco.tcl,$(BUILD)/10_eco.log)
+else
+# The ECO script works on the released layout of its revision, which make
+# rebuilds from the released RTL and scripts.
+build/$(START)/final.odb build/$(START)/final.def build/$(START)/scan_chains.txt &: FORCE
+	$(MAKE) LEVEL=$(START) layout
+
+$(BUILD)/10_eco.odb $(BUILD)/10_eco_slow.spef $(BUILD)/10_eco_fast.spef $(BUILD)/eco_patch.txt \
+$(BUILD)/scan_chains.txt $(BUILD)/pin_order.csv &: $(SUMS)/eco1
+	$(call layout,eco/eco1.tcl,$(BUILD)/10_eco.log)
+endif
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(SUMS)/finish
 	$(call layout,flow/finish.tcl,$(BUILD)/final.log)
@@ -164,9 +206,9 @@ $(BUILD)/utilization.rpt: $(SUMS)/utilization
 	$(call layout,scripts/utilization.tcl,$(BUILD)/utilization.log)
 	grep '^utilization:' $(BUILD)/utilization.log > $@
 
-# The final revision keeps the base's outline, pins and macros, so its
-# checks read the base's layout, which is made first.
-ifeq ($(LEVEL),hpu_final)
+# The final revision and the ECO levels keep the base's outline, pins and
+# macros, so their checks read the base's layout, which is made first.
+ifneq ($(LEVEL),hpu_base)
 BASE_BUILD  := build/hpu_base
 BASE_PLACED := $(BASE_BUILD)/6_place.def
 BASE_FINAL  := $(BASE_BUILD)/final.def
@@ -174,14 +216,25 @@ check: export BASE_DEF := $(BASE_PLACED)
 
 $(BASE_PLACED): FORCE
 	$(MAKE) LEVEL=hpu_base place
-
+endif
+ifeq ($(LEVEL),hpu_final)
 $(BASE_FINAL): FORCE
 	$(MAKE) LEVEL=hpu_base layout
 endif
 
-# The check reads the DEF in OpenROAD, apart from the tool that made it.
-check: $(BUILD)/6_place.def $(BUILD)/utilization.rpt $(BASE_PLACED)
-	CHECK_DEF=$(BUILD)/6_place.def UTIL_REPORT=$(BUILD)/utilization.rpt $(OPENROAD) -exit -no_splash \
+# The check reads the DEF in OpenROAD, apart from the tool that made it. An
+# ECO level is checked on its final layout, with the starting utilization of
+# the layout that it starts from.
+CHECK_DEF   := $(if $(ECO),$(BUILD)/final.def,$(BUILD)/6_place.def)
+UTIL_REPORT := build/$(START)/utilization.rpt
+
+ifneq ($(ECO),)
+$(UTIL_REPORT): FORCE
+	$(MAKE) LEVEL=$(START) utilization
+endif
+
+check: $(CHECK_DEF) $(UTIL_REPORT) $(BASE_PLACED)
+	CHECK_DEF=$(CHECK_DEF) UTIL_REPORT=$(UTIL_REPORT) $(OPENROAD) -exit -no_splash \
 	    scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
 	    status=$$?; grep '^check_floorplan:' $(BUILD)/check_floorplan.log; \
 	    [ $$status -eq 0 ] && grep -q ' 0 failed$$' $(BUILD)/check_floorplan.log
@@ -196,8 +249,12 @@ model:
 	command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	protocol/run_models.sh
 
-prove: $(BUILD)/6_place.odb
-	$(call prove,$(BUILD)/eq,$(FILE_LIST),$(CANDIDATES),$(BUILD)/6_place.odb,$(BUILD)/synth_hints)
+# CI proves the placed netlist of a released level, and an ECO level's
+# sign-off the netlist that the ECO script wrote.
+PROVE_DB := $(if $(ECO),$(BUILD)/10_eco.odb,$(BUILD)/6_place.odb)
+
+prove: $(PROVE_DB)
+	$(call prove,$(BUILD)/eq,$(FILE_LIST),$(CANDIDATES),$(PROVE_DB),$(BUILD)/synth_hints)
 
 # ---------------------------------------------------------------------------
 # Tests
@@ -205,10 +262,10 @@ prove: $(BUILD)/6_place.odb
 lane-test:
 	scripts/check_latency.sh
 
-xprop:
+xprop: $(if $(ECO),$(SOURCE)/files.f)
 	XPROP_BUILD=$(BUILD)/xprop scripts/xprop_sim.sh $(FILE_LIST)
 
-test: lane-test xprop
+test: lane-test xprop $(if $(ECO),$(SOURCE)/files.f)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
 
 # Scan shift through every chain of the last layout
@@ -232,21 +289,30 @@ pin-table: $(BUILD)/1_floorplan.odb
 tm2-check: $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/check_tm2.py $(BUILD)/final.gds
 
+# ECO targets: what the patch changed against its patch list, and the list
+# of changed cells that the sign-off configuration's frozen table excepts
+eco-compare: $(BUILD)/final.def build/$(START)/final.def
+	python3 scripts/eco_compare.py build/$(START)/final.def $(BUILD)/final.def $(BUILD)/eco_patch.txt
+
+eco-except: $(BUILD)/eco_patch.txt
+	python3 scripts/eco_except.py $(BUILD)/eco_patch.txt signoff/$(LEVEL).except.toml
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 # Run as make -k signoff, so that the project's own checks run and report
 # even where the sign-off command fails. RELEASE=1 applies the release bars,
 # under which nothing may be open.
-sign-off-run: $(BUILD)/final.gds $(BASE_FINAL)
+sign-off-run: $(BUILD)/final.gds $(if $(ECO),build/$(START)/final.def,$(BASE_FINAL))
 	signoff run signoff/$(LEVEL).toml -j 8 $(if $(RELEASE),--release)
 
-signoff-level: sign-off-run scan-shift port-skew tm2-check check lane-test xprop handoff
+signoff-level: sign-off-run scan-shift port-skew tm2-check check lane-test xprop handoff \
+    $(if $(ECO),eco-compare prove)
 
-# Both levels, one after the other, the base first
+# Every level, one after the other, the released ones first
 signoff:
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO_LEVELS); do \
 	    $(MAKE) LEVEL=$$level signoff-level || status=1; \
 	done; \
 	exit $$status
@@ -258,10 +324,18 @@ tools-present:
 
 ci-level: test place check early prove
 
+# An ECO level's function checks, and its constraints on the synthesized
+# netlist of the patched RTL
+ci-eco-level: test $(BUILD)/synth.v
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/synth.v
+
 ci:
 	status=0; \
 	for level in $(LEVELS); do \
 	    $(MAKE) LEVEL=$$level ci-level || status=1; \
+	done; \
+	for level in $(ECO_LEVELS); do \
+	    $(MAKE) LEVEL=$$level ci-eco-level || status=1; \
 	done; \
 	exit $$status
 

@@ -91,8 +91,10 @@ close $channel
 if {!$found} {
     error "check_floorplan: no starting utilization in $utilization_file"
 }
-if {[info exists utilization_band($level)]} {
-    lassign $utilization_band($level) low high
+# An ECO level starts from its revision's placed netlist and keeps its band.
+regsub {_eco1$} $level {} revision
+if {[info exists utilization_band($revision)]} {
+    lassign $utilization_band($revision) low high
     judge utilization [expr {$utilization >= $low && $utilization <= $high}] \
         [format "%.2f %%, %.0f to %.0f %% allowed" $utilization $low $high]
 } else {
@@ -379,9 +381,9 @@ proc clock_root {net} {
     return ""
 }
 
-# Next scan flop or scan output on a chain net, searched through the buffers
-# and inverters that repair may have put on it. Other ports are passed over,
-# since a flop inside a chain may also drive one.
+# Next scan flop or scan output on a chain net, searched through the buffers,
+# inverters and delay cells that repair may have put on it. Other ports are
+# passed over, since a flop inside a chain may also drive one.
 proc chain_next {net} {
     set front [list $net]
     for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
@@ -399,7 +401,7 @@ proc chain_next {net} {
             }
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
+                if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]]} continue
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend next [$output getNet]
