@@ -48,7 +48,7 @@ for lef in os.listdir(sram):
         sizes[found.group(1)] = (float(found.group(2)), float(found.group(3)))
 
 patch = []
-for name, master, x, y, orient in re.findall(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", section):
+for name, master, x, y, orient in re.findall(r"-\s+(\S+)\s+(\S+)\s+[^;]*?\+\s+(?:PLACED|FIXED|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", section):
     x, y = int(x), int(y)
     if master in sizes:
         w, h = sizes[master]
