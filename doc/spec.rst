@@ -401,3 +401,28 @@ about 10,500 um2 in each scanner and the sum, product and clamp about 10,700
 um2 more (review case F2). The final revision still fits the frozen outline,
 and its floorplan check allows 51% to 62%.
 
+
+10. ECO 1
+=========
+
+ECO 1 fixes the overrun bound at 552 cycles after the marker that closed the
+last subframe (Interface Specification, Section 5.3) in both revisions. It
+was asked for after release 1.0, so it is made as a script on each released
+layout, and the released RTL and scripts stay as they are. The RTL and test
+change is the patch eco/eco1.patch, which make applies to a copy of rtl, tb,
+model and tests in the ECO level's folder (build/hpu_base_eco1 and
+build/hpu_final_eco1). The patch adds a 10-bit count to the sequencer, which
+makes a marker an overrun marker while it is not 0.
+
+The script, eco/eco1.tcl, opens the revision's released routed database and
+reads the synthesized netlist of the patched copy. The new registers are the
+only new state, so a register whose next state changed must read one of
+them, and the changed registers are the ends of their fan-out cones. The
+fan-in cones of those register inputs are copied into the database, the
+registers keep their names, and the cells that then drive nothing are
+removed. The patch is placed in free sites with every released cell locked,
+the new registers are made scan flops, hung on new leaf buffers of the
+ungated clk tree and spliced into the nearest clk chain, the patch alone is
+repaired, and the nets whose pins changed are routed again. The main flow's
+finishing stage then fills the rows and writes the database, DEF and GDS.
+The results of both ECO levels are recorded in run r13.

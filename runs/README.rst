@@ -33,6 +33,8 @@ r11_both_revisions base    f26bbc1    sign-off     +1.012   0         +0.091   5
 r11_both_revisions final   f26bbc1    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
 r12_release base           e283514    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
 r12_release final          e283514    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
+r13_eco1 base              78b36c0    sign-off     +1.010   0         +0.091   4          0      500,270    25,949
+r13_eco1 final             78b36c0    sign-off     +0.403   0         +0.117   212        0      600,748    33,893
 =========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures
@@ -46,3 +48,9 @@ records. Run r09 lists seven trials to global route, without repair, and its
 area and cells are the base netlist's before repair. hpu_base_place.png and
 hpu_base_route.png show the layout of r10 and r11, and hpu_final_place.png
 and hpu_final_route.png the final revision's layout of r11.
+
+The r13 rows are the ECO levels hpu_base_eco1 and hpu_final_eco1. Their
+overflow is that of the incremental global route of the nets that the ECO
+touched, against the reserves, with every track within the layers' real
+capacity. hpu_base_eco1_patch.png and hpu_final_eco1_patch.png show the
+patch cells in red over the released cells.
