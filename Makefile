@@ -324,10 +324,11 @@ tools-present:
 
 ci-level: test place check early prove
 
-# An ECO level's function checks, and its constraints on the synthesized
-# netlist of the patched RTL
-ci-eco-level: test $(BUILD)/synth.v
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/synth.v
+# An ECO level's function checks, and its constraints on the layout that
+# the ECO places. Its synthesized netlist has no scan chains, so the scan
+# outputs' exceptions would match no path there.
+ci-eco-level: test $(BUILD)/final.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/final.def
 
 ci:
 	status=0; \
