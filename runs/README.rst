@@ -35,6 +35,10 @@ r12_release base           e283514    sign-off     +1.012   0         +0.091   5
 r12_release final          e283514    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
 r13_eco1 base              78b36c0    sign-off     +1.010   0         +0.091   4          0      500,270    25,949
 r13_eco1 final             78b36c0    sign-off     +0.403   0         +0.117   212        0      600,748    33,893
+r14_release base           bdac5ca    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
+r14_release final          bdac5ca    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
+r14_release base_eco1      bdac5ca    sign-off     +1.010   0         +0.091   4          0      500,270    25,949
+r14_release final_eco1     bdac5ca    sign-off     +0.403   0         +0.117   212        0      600,748    33,893
 =========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures
@@ -49,8 +53,9 @@ area and cells are the base netlist's before repair. hpu_base_place.png and
 hpu_base_route.png show the layout of r10 and r11, and hpu_final_place.png
 and hpu_final_route.png the final revision's layout of r11.
 
-The r13 rows are the ECO levels hpu_base_eco1 and hpu_final_eco1. Their
-overflow is that of the incremental global route of the nets that the ECO
-touched, against the reserves, with every track within the layers' real
-capacity. hpu_base_eco1_patch.png and hpu_final_eco1_patch.png show the
-patch cells in red over the released cells.
+The r13 rows and the r14 rows base_eco1 and final_eco1 are the ECO levels
+hpu_base_eco1 and hpu_final_eco1. Their overflow is that of the incremental
+global route of the nets that the ECO touched, against the reserves, with
+every track within the layers' real capacity. hpu_base_eco1_patch.png and
+hpu_final_eco1_patch.png show the patch cells in red over the released
+cells.
