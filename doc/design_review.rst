@@ -333,7 +333,7 @@ part with the ECO's markers.
      - The rule is given by distance, with the value that a marker k
        cycles after the close meets. rst_n clears the count, rd_rst_n alone
        does not.
-     - marker_timing (551 and 552), none for rd_rst_n alone
+     - marker_timing (551 and 552, and rd_rst_n alone during the count)
    * - E5
      - "1 to 551 cycles after a close is always an overrun marker" was
        wrong for the first marker after START and for markers while idle.

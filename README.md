@@ -68,7 +68,10 @@ Closed:
   shift simulation.
 - Both revisions laid out in the frozen outline and signed off (r10 to r12).
 - ECO 1 on both released layouts (eco/, run r13), signed off at its two
-  levels. Its bench run marker_timing fails on the released sequencer.
+  levels. Its bench run marker_timing fails on the released sequencer. After
+  release 1.1 the run gained a case of rd_rst_n alone during the count, which
+  changes no RTL or layout (bench, coverage and mutants rerun at both ECO
+  levels, and CI).
 - The resets run now passes under both simulators: the bank wrapper's
   assertions wait for the first reset, and nothing written before it survives
   the clearing pass. The run also catches the rd_clk reset synchronizer's
@@ -87,8 +90,7 @@ Open:
   scanner's multiple load). The sign-off command's draw does not contain the
   rd_clk synchronizer fault, which only the planted copy shows.
 - The ECO script's antenna repair branch after the detailed route was never
-  taken, since neither ECO route broke an antenna rule. No bench run holds a
-  marker during the count with rd_rst_n alone asserted.
+  taken, since neither ECO route broke an antenna rule.
 - ID reads the same at a revision's released and ECO levels, so software
   cannot tell the overrun rules apart. The integration notes ask the TDC
   array's controller for 552 cycles after each closing marker.
