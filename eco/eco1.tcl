@@ -288,18 +288,23 @@ proc net_loads {net} {
     return $count
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 set removed {}
 while {[llength $swept_candidates]} {
     set net [$block findNet [lindex $swept_candidates end]]
     set swept_candidates [lrange $swept_candidates 0 end-1]
     if {$net eq "NULL" || [net_loads $net]} continue
-    set source NULL
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set source [$iterm getInst]
-        }
-    }
-    if {$source eq "NULL"} continue
+    set driving [net_driver $net]
+    if {$driving eq "NULL"} continue
+    set source [$driving getInst]
     set master [[$source getMaster] getName]
     if {[is_sequential $master] || [string match clkbuf* [$source getName]]} continue
     set busy 0
@@ -436,15 +441,6 @@ foreach kind {sg13g2_tiehi sg13g2_tielo} {
 # of the ungated clk tree that has room under the fanout limit. Where no leaf
 # within 60 um has room, a new leaf buffer like its neighbours' is driven
 # from the nearest branch of the tree that has room.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 proc clock_root {net} {
     for {set depth 0} {$depth < 40} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -567,9 +563,13 @@ dict for {name entry} $cells_before {
 }
 puts "eco1: [llength $fillers] fillers taken out"
 
+set in_patch [dict create]
+foreach inst $patch_cells {
+    dict set in_patch $inst 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $patch_cells $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $in_patch $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -606,15 +606,16 @@ foreach flop $new_flops {
 }
 
 set chain_list [open $start_dir/scan_chains.txt]
+set chain_lines [split [string trimright [read $chain_list] \n] \n]
+close $chain_list
 set chain_of [dict create]
-foreach line [split [read $chain_list] \n] {
+foreach line $chain_lines {
     if {[string match #* $line] || [llength $line] != 4} continue
     lassign $line chain position clock name
     if {$clock eq "clk"} {
         dict set chain_of [string map {[ \\[ ] \\]} $name] $chain
     }
 }
-close $chain_list
 
 set centre [centre_of $new_flops]
 set anchor NULL
@@ -686,12 +687,9 @@ $successor connect $link
 puts "eco1: new registers stitched after [$anchor getName] in chain [dict get $chain_of [$anchor getName]]"
 
 # Chain list: the released one with the new registers after the anchor
-set chain_list [open $start_dir/scan_chains.txt]
-set lines [split [string trimright [read $chain_list] \n] \n]
-close $chain_list
 set chain_file [open $build_dir/scan_chains.txt w]
 set shift 0
-foreach line $lines {
+foreach line $chain_lines {
     if {[string match #* $line] || [llength $line] != 4} {
         puts $chain_file $line
         continue
@@ -800,7 +798,6 @@ repair_patch "global route"
 set touched [route_touched]
 puts "eco1: [llength $touched] nets routed anew"
 
-
 # Cells that the repairs added take the prefix too.
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -897,7 +894,7 @@ dict for {name entry} $start_cells {
         puts $patch "removed\t$name\t[lindex $entry 0]"
     }
 }
-foreach name $touched {
+foreach name [touched_nets] {
     puts $patch "net\t$name"
 }
 dict for {name shape} $start_nets {
