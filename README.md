@@ -71,7 +71,9 @@ Closed:
   levels. Its bench run marker_timing fails on the released sequencer. After
   release 1.1 the run gained a case of rd_rst_n alone during the count, which
   changes no RTL or layout (bench, coverage and mutants rerun at both ECO
-  levels, and CI at commit 14e0a57 passed in 12 min 49 s).
+  levels, and CI at commit 14e0a57 passed in 12 min 49 s). A later tidy of
+  the ECO script (commit a42b8d1) rebuilds both ECO layouts, patch lists and
+  chain lists byte for byte as run r14 made them.
 - The resets run now passes under both simulators: the bank wrapper's
   assertions wait for the first reset, and nothing written before it survives
   the clearing pass. The run also catches the rd_clk reset synchronizer's
