@@ -307,6 +307,7 @@ while {[llength $swept_candidates]} {
     set source [$driving getInst]
     set master [[$source getMaster] getName]
     if {[is_sequential $master] || [string match clkbuf* [$source getName]]} continue
+    if {[$source isDoNotTouch] || [string match spare_* [$source getName]]} continue
     set busy 0
     set inputs {}
     foreach iterm [$source getITerms] {

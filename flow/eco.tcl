@@ -8,8 +8,10 @@ set diode_cell   sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Extracted hold slack under 30 ps is mended here too, since the sign-off
-# extraction is a separate run and may read a few picoseconds worse.
-set setup_margin 0.0
+# extraction is a separate run and may read a few picoseconds worse. Setup
+# is mended up to 0.15 ns: with no margin the final revision's register read
+# path left this round at +0.03 ns, closer than the two extractions agree.
+set setup_margin 0.15
 set hold_margin  0.03
 
 # ---------------------------------------------------------------------------
@@ -80,8 +82,11 @@ if {$late < $setup_margin || $early < $hold_margin || $limit_faults || $antenna_
     remove_fillers
     global_route -start_incremental
 
+    # Repair aims 10% inside the slew and capacitance limits, since the
+    # repaired nets are judged again on new wires. Without the margin one
+    # bank address pin of the final revision stayed 20 ps over.
     if {$limit_faults} {
-        repair_design
+        repair_design -slew_margin 10 -cap_margin 10
     }
     if {$late < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin
@@ -159,3 +164,9 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_cl
     > $build_dir/10_eco_hold.rpt
 report_check_types -violators -max_slew -max_capacitance -max_fanout \
     > $build_dir/10_eco_limits.rpt
+set report [open $build_dir/10_eco_limits.rpt]
+set limit_faults [regexp -all -line {VIOLATED} [read $report]]
+close $report
+if {$limit_faults} {
+    error "eco: $limit_faults slew, capacitance or fanout faults left, see 10_eco_limits.rpt"
+}

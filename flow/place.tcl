@@ -5,7 +5,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # The global step reads 3_pdn and writes 4_gpl, the detail step reads
-# 5_stitch and writes 6_place. The scan chains are stitched in between.
+# 5_spares and writes 6_place. The scan chains are stitched and the spare
+# islands made in between.
 set step $env(PLACE_STEP)
 if {$step ni {global detail}} {
     error "place: PLACE_STEP must be global or detail, not '$step'"
@@ -68,7 +69,7 @@ if {$step eq "global"} {
 # Repair and detailed placement
 # ---------------------------------------------------------------------------
 } else {
-    open_stage 5_stitch
+    open_stage 5_spares
     read_timing
 
     # Gaps in the constraints stop the flow here, after the chains are stitched

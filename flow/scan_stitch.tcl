@@ -12,52 +12,6 @@ set dbu   [$block getDbUnitsPerMicron]
 set clk_chains   {0 1 2 3 4 5 6}
 set rd_clk_chain 7
 
-# ---------------------------------------------------------------------------
-# Netlist tracing
-# ---------------------------------------------------------------------------
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc input_port_of {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return [$bterm getName]
-        }
-    }
-    return ""
-}
-
-# The input port at the root of a clock or reset net, through buffers,
-# inverters and clock gates.
-proc root_port {net} {
-    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-        set port [input_port_of $net]
-        if {$port ne ""} {
-            return $port
-        }
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst   [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_*lgcp_* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
-
 # Flops whose D input reaches, within a few gates, a flop of another clock.
 # Those are the first stages of synchronizers and FIFO read registers.
 proc reads_other_clock {inst domain_of} {

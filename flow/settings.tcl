@@ -186,6 +186,52 @@ proc open_timed_stage {name tree_built} {
     set_routing_layers -signal [lindex $::signal_layers 0]-[lindex $::signal_layers end]
 }
 
+# ---------------------------------------------------------------------------
+# Netlist tracing, for the scan stitch, the spares and the checks
+# ---------------------------------------------------------------------------
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc input_port_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+        }
+    }
+    return ""
+}
+
+# The input port at the root of a clock or reset net, through buffers,
+# inverters and clock gates.
+proc root_port {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set port [input_port_of $net]
+        if {$port ne ""} {
+            return $port
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
 # Bank or list number of a macro from its instance path, 5 for u_bank_5/u_sram,
 # u_bank_5.u_sram or u_lane_2/u_bank_1/u_sram, and -1 if none is found
 proc macro_number {name kind} {

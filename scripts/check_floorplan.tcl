@@ -347,40 +347,6 @@ judge pin_sides [expr {[llength $pin_faults] == 0}] \
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-# Input port behind a clock net, through buffers, inverters and clock gates
-proc clock_root {net} {
-    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_*lgcp_* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
-
 # Next scan flop or scan output on a chain net, searched through the buffers,
 # inverters and delay cells that repair may have put on it. Other ports are
 # passed over, since a flop inside a chain may also drive one.
@@ -418,7 +384,7 @@ set flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_sdf} $master]} {
+    if {[regexp {^sg13g2_sdf} $master] && ![string match spare_* [$inst getName]]} {
         lappend flops $inst
     } elseif {[regexp {^sg13g2_(dfrbp|dlh|dll)} $master]} {
         lappend plain_flops [$inst getName]
@@ -447,7 +413,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         dict set on_chain $inst $chain
         incr length
-        set clock [clock_root [[$inst findITerm CLK] getNet]]
+        set clock [root_port [[$inst findITerm CLK] getNet]]
         if {$clock ne $want_clock} {
             lappend faults "[$inst getName] on '$clock'"
         }
@@ -465,6 +431,131 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set off_chain [expr {[llength $flops] - [dict size $on_chain]}]
 judge chains_cover [expr {$off_chain == 0}] "$off_chain scan flops on no chain"
+
+# ---------------------------------------------------------------------------
+# Spare islands
+# ---------------------------------------------------------------------------
+# Every island that the spare stage planned stands with its whole mix, every
+# logic cell lies within reach of one, and spare flops are clocked and on no
+# chain. Spares stay unused up to ECO 2, whose levels may use them.
+set island_plan  [file join $build_dir spare_islands.txt]
+if {[regexp {_eco\d+$} $level]} {
+    set island_plan [file join $root build [regsub {_eco\d+$} $level {}] spare_islands.txt]
+}
+set spare_reach  160.0
+set spare_kinds  {nand2_1 nor2_1 and2_1 or2_1 a21oi_1 o21ai_1 xor2_1 mux2_1 inv_1 sdfrbpq_1 tielo tiehi}
+set spare_pattern "^spare_(.+?)_([join $spare_kinds |])_\\w+\$"
+
+set planned {}
+if {[file exists $island_plan]} {
+    set channel [open $island_plan]
+    foreach line [split [read $channel] \n] {
+        if {$line ne "" && ![string match #* $line]} {
+            lappend planned [lindex $line 0]
+        }
+    }
+    close $channel
+}
+
+set island_cells [dict create]
+set island_faults {}
+set used {}
+set logic_points {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$inst getName]
+    if {[string match spare_* $name]} {
+        if {![regexp $spare_pattern $name -> island kind]} {
+            lappend island_faults "$name is no spare kind"
+            continue
+        }
+        dict lappend island_cells $island [list $kind $inst]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match tie* $kind]
+                    && [llength [[$iterm getNet] getITerms]] > 1} {
+                lappend used $name
+            }
+        }
+        continue
+    }
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    if {[regexp {^sg13g2_(fill|decap)} [$master getName]]} continue
+    set box [$inst getBBox]
+    lappend logic_points [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set centres {}
+set rd_clk_flops 0
+dict for {island entries} $island_cells {
+    set counts [dict create]
+    set xs {}
+    set ys {}
+    foreach entry $entries {
+        lassign $entry kind inst
+        dict incr counts $kind
+        set box [$inst getBBox]
+        lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$kind eq "sdfrbpq_1"} {
+            set clock [root_port [[$inst findITerm CLK] getNet]]
+            if {$clock ni {clk rd_clk}} {
+                lappend island_faults "[$inst getName] clocked from '$clock'"
+            }
+            if {$clock eq "rd_clk"} {
+                incr rd_clk_flops
+            }
+            set scan_input [[$inst findITerm SCD] getNet]
+            if {$scan_input eq "NULL" || ![string match spare_* [$scan_input getName]]} {
+                lappend island_faults "[$inst getName] on a scan chain"
+            }
+        }
+    }
+    foreach kind $spare_kinds {
+        if {![dict exists $counts $kind]} {
+            lappend island_faults "island $island lacks $kind"
+        }
+    }
+    lappend centres [list $island [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set found [lsort [dict keys $island_cells]]
+foreach island $planned {
+    if {$island ni $found} {
+        lappend island_faults "island $island missing"
+    }
+}
+foreach island $found {
+    if {$island ni $planned} {
+        lappend island_faults "island $island not planned"
+    }
+}
+judge spare_islands [expr {[llength $planned] > 0 && $found eq [lsort $planned] && [llength $island_faults] == 0 && $rd_clk_flops > 0}] \
+    [expr {[llength $island_faults] ? [join [lrange $island_faults 0 3] "; "] :
+        "[llength $found] islands of [llength $planned] planned, each with the whole mix, $rd_clk_flops spare flop(s) on rd_clk"}]
+
+# reach, straight line from each logic cell to the nearest island's centre
+set farthest 0.0
+set farthest_at {}
+foreach point $logic_points {
+    lassign $point x y
+    set best 1e9
+    foreach centre $centres {
+        set distance [expr {hypot($x - [lindex $centre 1], $y - [lindex $centre 2])}]
+        if {$distance < $best} {
+            set best $distance
+        }
+    }
+    if {$best > $farthest} {
+        set farthest $best
+        set farthest_at $point
+    }
+}
+judge spare_reach [expr {[llength $centres] > 0 && $farthest <= $spare_reach}] \
+    [format "largest distance from a logic cell to an island %.1f um at (%.1f, %.1f), limit %.0f um, %d logic cells" \
+        $farthest {*}[expr {[llength $farthest_at] ? $farthest_at : {0 0}}] $spare_reach [llength $logic_points]]
+
+set spare_use_allowed [string match *_eco2 $level]
+judge spare_use [expr {$spare_use_allowed || [llength $used] == 0}] \
+    [expr {[llength $used] ? "[llength $used] spares in use: [join [lrange $used 0 5] {, }]" : "no spare in use"}]
 
 # ---------------------------------------------------------------------------
 # Layers

@@ -107,7 +107,8 @@ case $source in
 esac
 [ -s "$netlist" ] || fail "no netlist from $source"
 
-# Every flip-flop and latch of the netlist must be a scan flop in a chain.
+# Every flip-flop and latch of the netlist must be a scan flop in a chain,
+# but for the spare flops, which join no chain.
 grep -o -E '^\s*(sg13g2|RM_IHPSG13)_[A-Za-z0-9_]+\s' "$netlist" | tr -d ' \t' | sort | uniq -c > "$build/masters.txt"
 read -r scan_flops other_flops < <(awk '
   NR == FNR && /^ *cell *\(/ { cell = $0; gsub(/.*\(|\).*|"/, "", cell) }
@@ -116,10 +117,12 @@ read -r scan_flops other_flops < <(awk '
   $2 ~ /^sg13g2_sdf/ { scan += $1; next }
   $2 in sequential { other += $1 }
   END { print scan + 0, other + 0 }' "$liberty" "$build/masters.txt")
+spare_flops=$(grep -c -E '^\s*sg13g2_sdf[A-Za-z0-9_]+\s+\\?spare_' "$netlist")
 chain_flops=$(awk '{total += $3} END {print total + 0}' "$build/lengths.txt")
 [ "$other_flops" -eq 0 ] || fail "the netlist holds $other_flops flip-flops or latches without scan"
-[ "$scan_flops" -eq "$chain_flops" ] ||
-    fail "the netlist holds $scan_flops scan flops and the chain list $chain_flops"
+[ $((scan_flops - spare_flops)) -eq "$chain_flops" ] ||
+    fail "the netlist holds $scan_flops scan flops, $spare_flops of them spares, and the chain list $chain_flops"
+echo "scan_shift: $scan_flops scan flops, $spare_flops of them spares on no chain"
 
 # ---------------------------------------------------------------------------
 # Cell models
