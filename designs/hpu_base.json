@@ -57,6 +57,7 @@
       "+test=reset_cut",
       "+test=resets",
       "+test=commands",
+      "+test=id +id=53430001",
       "+test=peaks",
       "+test=drops",
       "+test=random +seed=1",

@@ -57,6 +57,7 @@
       "+test=reset_cut +cases=build/hpu_base_eco1/src/tests/cases",
       "+test=resets +cases=build/hpu_base_eco1/src/tests/cases",
       "+test=commands +cases=build/hpu_base_eco1/src/tests/cases",
+      "+test=id +id=53430001 +cases=build/hpu_base_eco1/src/tests/cases",
       "+test=peaks +cases=build/hpu_base_eco1/src/tests/cases",
       "+test=drops +cases=build/hpu_base_eco1/src/tests/cases",
       "+test=random +seed=1 +cases=build/hpu_base_eco1/src/tests/cases",

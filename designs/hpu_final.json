@@ -56,7 +56,7 @@
       "+revision=final +test=snapshot",
       "+revision=final +test=reset_cut",
       "+revision=final +test=resets",
-      "+revision=final +test=commands",
+      "+revision=final +test=commands +id=53430002",
       "+revision=final +test=peaks",
       "+revision=final +test=drops",
       "+revision=final +test=random +seed=1",

@@ -56,7 +56,7 @@
       "+revision=final +test=snapshot +cases=build/hpu_final_eco1/src/tests/cases",
       "+revision=final +test=reset_cut +cases=build/hpu_final_eco1/src/tests/cases",
       "+revision=final +test=resets +cases=build/hpu_final_eco1/src/tests/cases",
-      "+revision=final +test=commands +cases=build/hpu_final_eco1/src/tests/cases",
+      "+revision=final +test=commands +id=53430002 +cases=build/hpu_final_eco1/src/tests/cases",
       "+revision=final +test=peaks +cases=build/hpu_final_eco1/src/tests/cases",
       "+revision=final +test=drops +cases=build/hpu_final_eco1/src/tests/cases",
       "+revision=final +test=random +seed=1 +cases=build/hpu_final_eco1/src/tests/cases",

@@ -708,6 +708,101 @@ def case_commands(revision):
 
 
 # ---------------------------------------------------------------------------
+# ID register
+# ---------------------------------------------------------------------------
+
+ID_FILLERS = [REG_STATUS, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09, REG_SENT]
+
+
+def case_id(revision):
+    scenario = Scenario("id", revision)
+
+    # First command after reset, taken at edge 3, and a second READ right
+    # behind it. Both replies wait for the end of the FIFO's flush.
+    scenario.reset(1)
+    scenario.read(1, REG_ID)
+    scenario.read(1, REG_ID)
+
+    # Back to back with other registers during the clearing pass, and a
+    # WRITE to ID refused with code 5
+    for address in (REG_STATUS, REG_ID, CONFIG_BY_NAME["step"], REG_ID, REG_IGNORED, REG_ID,
+                    REG_AMBIENT_SCALE, REG_ID, REG_WRONG_ZONE, REG_ID):
+        scenario.read(100, address)
+    scenario.command(300, [(command_word(OP_WRITE, REG_ID), 0), (0xFFFFFFFF, 1)])
+    scenario.read(300, REG_ID)
+    scenario.read(300, CONFIG_BY_NAME["threshold"])
+
+    # Consumer stopped behind six replies, which leaves the reply of the
+    # first of two READs of ID held in the released design, so that the
+    # second waits until the consumer takes words again
+    scenario.set_ready(700, READY_LOW)
+    for address in ID_FILLERS[:6]:
+        scenario.read(710, address)
+    scenario.read(710, REG_ID)
+    scenario.read(710, REG_ID)
+    scenario.read(710, REG_STATUS)
+    scenario.set_ready(1100, READY_HIGH)
+
+    # Stopped behind eight replies, which fill the FIFO, the readout and the
+    # decoder at every latency that the model allows. Both READs then wait,
+    # and the second one again behind the first one's reply.
+    scenario.set_ready(1300, READY_LOW)
+    for address in ID_FILLERS:
+        scenario.read(1310, address)
+    scenario.read(1310, REG_ID)
+    scenario.read(1310, REG_ID)
+    scenario.read(1310, REG_STATUS)
+    scenario.set_ready(1700, READY_HIGH)
+
+    # rst_n alone, so that the next READ is the first word after it and is
+    # taken at the edge at which it is offered. It comes at edge 20, beyond
+    # the 8 edges of each clock that must pass before the next reset.
+    scenario.reset(2000, rst=True, rd=False, phase=15000)
+    _, release = reset_times(2000, 15000, 0, scenario.rd_clock)
+    taken = clk_cycle_at(release) + 1 + 20
+
+    # READ taken at the edge before rst_n falls, and one offered while rst_n
+    # is low, taken at edge 3 after it
+    scenario.id_lost = scenario.read(taken, REG_ID)
+    scenario.reset(taken + 1, rst=True, rd=False, phase=20000)
+    scenario.read(taken + 2, REG_ID)
+    scenario.read(taken + 2, REG_STATUS)
+    scenario.read(taken + 200, REG_ID)
+    scenario.read(taken + 200, REG_STATUS)
+
+    # Both resets, with a READ offered in the cycles of the release
+    cycle = taken + 400
+    scenario.reset(cycle, phase=5000)
+    _, release = reset_times(cycle, 5000, 0, scenario.rd_clock)
+    scenario.read(clk_cycle_at(release) + 2, REG_ID)
+    scenario.read(clk_cycle_at(release) + 2, REG_STATUS)
+    scenario.read(cycle + 300, REG_ID)
+    scenario.end = cycle + 320
+    return scenario
+
+
+def check_id(scenario, expected):
+    # The READ taken at the edge before rst_n falls has no reply held then,
+    # so the reply is lost with the decoder's state (Interface
+    # Specification, Sections 3.2 and 3.3). The model's slower corners take
+    # that word only after the reset and answer it, so the model leaves the
+    # reply optional. It is removed, and every other packet must come.
+    lost = [p for p in expected.packets if p["ident"] == ("cmd", scenario.id_lost.index)][0]
+    assert lost["flags"] & FLAG_LOST, lost["flags"]
+    expected.packets.remove(lost)
+    assert all(p["flags"] == 0 for p in expected.packets)
+
+    # Unit code and revision of every ID reply, and no ID in other replies
+    revision = {"base": 0x01, "final": 0x02}[scenario.revision]
+    for packet in expected.packets:
+        header, value = packet["words"][:2]
+        if header == (2 << 28) | REG_ID:
+            assert value >> 16 == 0x5343 and value & 0xFF == revision, hex(value)
+        elif header >> 28 == 2:
+            assert value >> 16 != 0x5343, hex(value)
+
+
+# ---------------------------------------------------------------------------
 # Local peaks, lists and saturation
 # ---------------------------------------------------------------------------
 
@@ -1347,6 +1442,7 @@ CASES = {
     "reset_cut": (case_reset_cut, None, REVISIONS),
     "resets": (case_resets, None, REVISIONS),
     "commands": (case_commands, None, REVISIONS),
+    "id": (case_id, check_id, REVISIONS),
     "peaks": (case_peaks, check_peaks_case, REVISIONS),
     "drops": (case_drops, check_drops, REVISIONS),
     "ambient": (case_ambient, check_ambient, ("final",)),

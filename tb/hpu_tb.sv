@@ -32,6 +32,7 @@ module hpu_tb;
 
   localparam logic [31:0] STATUS_WORD = 32'hF000_0000;
   localparam logic [31:0] ABORT_WORD = 32'hF000_0001;
+  localparam logic [31:0] REPLY_ID = 32'h2000_0000;
 
   // Words that may leave after rst_n, beyond the one offered then, before the abort word
   localparam int CUT_ALLOWANCE = 4;
@@ -127,6 +128,12 @@ module hpu_tb;
   longint verified_increments = 0;
   int event_cycles = 0;
 
+  // Level's ID from the run list, checked in every reply of ID
+  logic [31:0] id_value;
+  bit id_given;
+  int id_required = 0;
+  int id_checked = 0;
+
   task automatic fail(input string message);
     $display("BENCH FAIL cycle %0d rd_cycle %0d: %s", cycle, rd_cycle, message);
     errors++;
@@ -197,6 +204,12 @@ module hpu_tb;
       packet_length[packet_count - 1]++;
       if (index == EXPECT_DEPTH - 1) $fatal(1, "BENCH FAIL %s has no END line", expect_file);
     end
+    id_given = $value$plusargs("id=%h", id_value);
+    if (test_name == "id" && !id_given)
+      $fatal(1, "BENCH FAIL +test=id needs the level's ID as +id=HEX");
+    for (int packet = 0; packet < packet_count; packet++)
+      if (expect_mem[packet_start[packet]][31:0] == REPLY_ID && !packet_flags[packet][1])
+        id_required++;
     $display("hpu_tb: %s, %s revision, %0d records, %0d packets, clk %.3f ns", test_name,
              revision, stim_count, packet_count, clk_period_ns);
 
@@ -636,8 +649,23 @@ module hpu_tb;
     if (last && rst_n) cut_open = 1'b0;
   endtask
 
+  // Every other register is at most 16 bits wide, so the ID value in its
+  // reply is a fault. WORDS counts the header and the words after it that
+  // are not the status word.
+  task automatic check_id_reply(input int words);
+    if (!id_given || words < 2 || buffer[0][31:28] != 4'd2) return;
+    if (buffer[0][7:0] == REPLY_ID[7:0]) begin
+      id_checked++;
+      if (buffer[1] !== id_value)
+        fail($sformatf("ID reads %h, the level's ID is %h", buffer[1], id_value));
+    end else if (buffer[1] == id_value) begin
+      fail($sformatf("reply of register %h carries the ID value %h", buffer[0][7:0], buffer[1]));
+    end
+  endtask
+
   task automatic consumer_reset_rd();
     rd_reset_since = 1'b1;
+    if (in_packet && !skipping) check_id_reply(buffer_count);
     if (in_packet && !skipping) match_packet(1'b1);
     in_packet = 1'b0;
     skipping = 1'b0;
@@ -699,7 +727,10 @@ module hpu_tb;
       in_packet = 1'b0;
       consumer_words = 0;
       if (buffer_count > BUFFER_DEPTH) fail($sformatf("packet %h too long", buffer[0]));
-      else match_packet(1'b0);
+      else begin
+        check_id_reply(buffer_count - 1);
+        match_packet(1'b0);
+      end
     end
   endtask
 
@@ -803,6 +834,12 @@ module hpu_tb;
     $display("FIGURE cycles %0d", cycle);
     if (workload)
       $display("FIGURE increments_per_cycle %.3f", real'(verified_increments) / real'(event_cycles));
+    if (id_given) begin
+      if (id_checked == 0 || id_checked < id_required)
+        fail($sformatf("%0d replies of ID checked against +id, %0d expected", id_checked,
+                       id_required));
+      $display("hpu_tb: %0d replies of ID read %h", id_checked, id_value);
+    end
     $display("hpu_tb: %0d packets checked, %0d errors", packets_seen, errors);
     if (errors != 0) $fatal(1, "BENCH FAIL %s", test_name);
     $display("BENCH PASS");
