@@ -2,25 +2,28 @@
 # Makefile  Build of the peak search unit
 # ---------------------------------------------------------------------------
 
-# An ECO level (LEVEL_eco1) starts from its revision's released layout. Its
-# RTL and tests are the checkout's with the ECO's patch applied, in a copy
-# in the level's folder.
+# An ECO level starts from a layout of its revision: ECO 1 (LEVEL_eco1)
+# from the released one, ECO 2 (LEVEL_eco2), a change in metal alone, from
+# ECO 1's. Its RTL and tests are the checkout's with the ECO's patches
+# applied in order, in a copy in the level's folder.
 LEVELS     := hpu_base hpu_final
-ECO_LEVELS := hpu_base_eco1 hpu_final_eco1
+ECO_LEVELS := hpu_base_eco1 hpu_final_eco1 hpu_base_eco2 hpu_final_eco2
 LEVEL      ?= hpu_base
-ECO        := $(if $(filter %_eco1,$(LEVEL)),eco1)
-START      := $(LEVEL:%_eco1=%)
-REV        := $(START:hpu_%=%)
+ECO        := $(if $(filter %_eco1,$(LEVEL)),eco1,$(if $(filter %_eco2,$(LEVEL)),eco2))
+PATCHES    := $(if $(ECO),eco/eco1.patch) $(if $(filter eco2,$(ECO)),eco/eco2.patch)
+REVISION   := $(firstword $(subst _eco, ,$(LEVEL)))
+START      := $(if $(filter eco2,$(ECO)),$(REVISION)_eco1,$(REVISION))
+REV        := $(REVISION:hpu_%=%)
 CANDIDATES ?= 3
 BUILD      ?= build/$(LEVEL)
 SOURCE     := $(BUILD)/src
-REV_LIST   := $(if $(filter hpu_final,$(START)),rtl/files_final.f,rtl/files.f)
+REV_LIST   := $(if $(filter hpu_final,$(REVISION)),rtl/files_final.f,rtl/files.f)
 
 # Cases that the ECO's model writes into the copy: all of the base's, and
 # all of the final's but ambient_saturation, which closes one subframe only
 # and takes a minute.
 ECO_CASES  := $(if $(filter final,$(REV)),workload marker_timing snapshot reset_cut resets commands \
-              peaks drops ambient random_1 random_2)
+              peaks drops ambient random_1 random_2 id)
 FILE_LIST  ?= $(if $(ECO),$(SOURCE)/files.f,$(REV_LIST))
 SDC        ?= constraints/func.sdc
 OPENROAD   ?= openroad
@@ -68,15 +71,17 @@ endef
 
 $(eval $(call inputs,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC),CANDIDATES=$(CANDIDATES)))
 ifneq ($(ECO),)
-$(eval $(call inputs,source,$(shell find rtl tb model tests -type f | sort) eco/$(ECO).patch))
+$(eval $(call inputs,source,$(shell find rtl tb model tests -type f | sort) $(PATCHES)))
 $(eval $(call inputs,eco1,build/$(START)/final.odb build/$(START)/scan_chains.txt $(BUILD)/synth.v $(SETTINGS) eco/eco1.tcl $(SDC) constraints/shift.sdc))
+$(eval $(call inputs,eco2,build/$(START)/final.odb build/$(START)/scan_chains.txt build/$(START)/pin_order.csv $(SETTINGS) eco/eco2.tcl $(SDC) constraints/shift.sdc))
 endif
 $(eval $(call inputs,floorplan,$(BUILD)/synth.v $(SETTINGS) flow/floorplan.tcl flow/pins.tcl))
 $(eval $(call inputs,scan,$(BUILD)/1_floorplan.odb $(SETTINGS) flow/scan_swap.tcl))
 $(eval $(call inputs,pdn,$(BUILD)/2_scan.odb $(SETTINGS) flow/pdn.tcl))
 $(eval $(call inputs,gpl,$(BUILD)/3_pdn.odb $(SETTINGS) flow/place.tcl $(SDC)))
 $(eval $(call inputs,stitch,$(BUILD)/4_gpl.odb $(SETTINGS) flow/scan_stitch.tcl))
-$(eval $(call inputs,place,$(BUILD)/5_stitch.odb $(SETTINGS) flow/place.tcl $(SDC)))
+$(eval $(call inputs,spares,$(BUILD)/5_stitch.odb $(SETTINGS) flow/spares.tcl flow/spare_sites.py))
+$(eval $(call inputs,place,$(BUILD)/5_spares.odb $(SETTINGS) flow/place.tcl $(SDC)))
 $(eval $(call inputs,cts,$(BUILD)/6_place.odb $(SETTINGS) flow/cts.tcl $(SDC) constraints/shift.sdc))
 $(eval $(call inputs,global_route,$(BUILD)/7_cts.odb $(SETTINGS) flow/route.tcl $(SDC) constraints/shift.sdc))
 $(eval $(call inputs,detail_route,$(BUILD)/8_groute.odb $(SETTINGS) flow/route.tcl $(SDC) constraints/shift.sdc))
@@ -98,7 +103,7 @@ $(SOURCE)/files.f: $(SUMS)/source
 	rm -rf $(SOURCE)
 	mkdir -p $(SOURCE)
 	cp -r rtl tb model tests $(SOURCE)/
-	patch -s -p1 -d $(SOURCE) < eco/$(ECO).patch
+	for patch in $(PATCHES); do patch -s -p1 -d $(SOURCE) < $$patch || exit 1; done
 	cd $(SOURCE) && python3 model/gen_cases.py --rule $(ECO) --revision $(REV) $(ECO_CASES)
 	sed -e 's|^rtl/|$(SOURCE)/rtl/|' $(REV_LIST) > $@
 
@@ -127,6 +132,10 @@ $(BUILD)/4_gpl.odb: $(SUMS)/gpl
 $(BUILD)/5_stitch.odb: $(SUMS)/stitch
 	$(call layout,flow/scan_stitch.tcl,$(BUILD)/5_stitch.log)
 
+# Spare islands, placed from the globally placed logic
+$(BUILD)/5_spares.odb: $(SUMS)/spares
+	$(call layout,flow/spares.tcl,$(BUILD)/5_spares.log)
+
 $(BUILD)/6_place.odb $(BUILD)/6_place.def: export PLACE_STEP := detail
 $(BUILD)/6_place.odb $(BUILD)/6_place.def &: $(SUMS)/place
 	$(call layout,flow/place.tcl,$(BUILD)/6_place.log)
@@ -149,12 +158,29 @@ $(BUILD)/10_eco.odb: $(SUMS)/eco
 else
 # The ECO script works on the released layout of its revision, which make
 # rebuilds from the released RTL and scripts.
-build/$(START)/final.odb build/$(START)/final.def build/$(START)/scan_chains.txt &: FORCE
+build/$(START)/final.odb build/$(START)/final.def build/$(START)/scan_chains.txt build/$(START)/pin_order.csv &: FORCE
 	$(MAKE) LEVEL=$(START) layout
 
+ifeq ($(ECO),eco1)
 $(BUILD)/10_eco.odb $(BUILD)/10_eco_slow.spef $(BUILD)/10_eco_fast.spef $(BUILD)/eco_patch.txt \
 $(BUILD)/scan_chains.txt $(BUILD)/pin_order.csv &: $(SUMS)/eco1
 	$(call layout,eco/eco1.tcl,$(BUILD)/10_eco.log)
+else
+# ECO 2 edits, routes the touched nets in a scratch session, and writes
+# the result, each step in a session of its own. A change in metal alone
+# must start from the base layers that were signed off, so the digest of
+# the start's components, fill included, must be the one in
+# eco/eco2_start.txt.
+START_DIGEST = sed -n '/^COMPONENTS/,/^END COMPONENTS/p' build/$(START)/final.def | sha256sum | cut -d' ' -f1
+
+$(BUILD)/10_eco.odb $(BUILD)/10_eco_slow.spef $(BUILD)/10_eco_fast.spef $(BUILD)/eco_patch.txt \
+$(BUILD)/scan_chains.txt $(BUILD)/pin_order.csv &: $(SUMS)/eco2
+	@digest=$$($(START_DIGEST)); grep -q -x "$(START) $$digest" eco/eco2_start.txt || \
+	    { echo "eco2: $(START) components $$digest, not those of eco/eco2_start.txt"; exit 1; }
+	ECO2_STEP=edit $(call layout,eco/eco2.tcl,$(BUILD)/10_eco_edit.log)
+	ECO2_STEP=route $(call layout,eco/eco2.tcl,$(BUILD)/10_eco_route.log)
+	ECO2_STEP=result $(call layout,eco/eco2.tcl,$(BUILD)/10_eco.log)
+endif
 endif
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(SUMS)/finish
@@ -226,11 +252,11 @@ endif
 # ECO level is checked on its final layout, with the starting utilization of
 # the layout that it starts from.
 CHECK_DEF   := $(if $(ECO),$(BUILD)/final.def,$(BUILD)/6_place.def)
-UTIL_REPORT := build/$(START)/utilization.rpt
+UTIL_REPORT := build/$(REVISION)/utilization.rpt
 
 ifneq ($(ECO),)
 $(UTIL_REPORT): FORCE
-	$(MAKE) LEVEL=$(START) utilization
+	$(MAKE) LEVEL=$(REVISION) utilization
 endif
 
 check: $(CHECK_DEF) $(UTIL_REPORT) $(BASE_PLACED)
@@ -263,7 +289,8 @@ lane-test:
 	scripts/check_latency.sh
 
 xprop: $(if $(ECO),$(SOURCE)/files.f)
-	XPROP_BUILD=$(BUILD)/xprop scripts/xprop_sim.sh $(FILE_LIST)
+	XPROP_BUILD=$(BUILD)/xprop XPROP_BENCH=$(if $(ECO),$(SOURCE)/tb/hpu_xprop_tb.sv,tb/hpu_xprop_tb.sv) \
+	    scripts/xprop_sim.sh $(FILE_LIST)
 
 test: lane-test xprop $(if $(ECO),$(SOURCE)/files.f)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
@@ -292,7 +319,8 @@ tm2-check: $(BUILD)/final.gds
 # ECO targets: what the patch changed against its patch list, and the list
 # of changed cells that the sign-off configuration's frozen table excepts
 eco-compare: $(BUILD)/final.def build/$(START)/final.def
-	python3 scripts/eco_compare.py build/$(START)/final.def $(BUILD)/final.def $(BUILD)/eco_patch.txt
+	python3 scripts/eco_compare.py $(if $(filter eco2,$(ECO)),--metal-only) \
+	    build/$(START)/final.def $(BUILD)/final.def $(BUILD)/eco_patch.txt
 
 eco-except: $(BUILD)/eco_patch.txt
 	python3 scripts/eco_except.py $(BUILD)/eco_patch.txt signoff/$(LEVEL).except.toml

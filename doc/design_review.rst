@@ -365,7 +365,101 @@ part with the ECO's markers.
        each closing marker, which works at every level.
      - none
 
-4. Not Reached
+4. ECO 2
+========
+
+The ECO 2 change (the fix field of ID, made with a spare gate in metal
+alone) was reviewed with the requirements, both specifications, the spare
+cell section and the planned mapping, routing and sign-off table by a reader
+who had no part in them. The reader timed the planned taps on the release
+1.2 layouts by estimate. The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - The plan took nsel from bit 30's OAI21. The final revision splits
+       the reply register across the bank row, so that copy lies 800 um
+       from bit 8, and the estimate lost 1.5 ns on bit 8 and 0.9 ns on the
+       other ID bits.
+     - serious
+     - The script collects every copy of nsel and its inverse through
+       buffers and inverters and takes the spare and copy with the least
+       wire. A unit split far apart gets a spare island at each group, so
+       the final takes the copy beside bit 8 and a spare 28 um from it.
+     - paths through the patch in run r16, sign-off setup at both ECO 2
+       levels, eqcheck
+   * - G2
+     - The scratch route held only the nets near the change and dropped the
+       rest, so a detour could cross wires that the router could not see.
+     - moderate
+     - Every other net is held as special shapes. The first trial, with
+       nets dropped, gave 14 shorts at extraction.
+     - DRC of the finishing stage, metal-only compare, sign-off DRC and LVS
+   * - G3
+     - An antenna fault on a long rerouted net cannot be repaired by a
+       diode in a metal-only change.
+     - moderate
+     - The least-wire choice keeps the new nets short, and the script calls
+       no antenna repair. A fault stops the finishing stage.
+     - antenna check of the finishing stage and sign-off
+   * - G4
+     - The frozen table did not name the masks, and a layer comparison
+       cannot see an untouched net moved on a changed layer.
+     - moderate
+     - The table keeps pins, pin order, outline, base layers and the clock
+       tree, lists Via3 to TopMetal2 as unchanged, and holds the figures of
+       added, removed, resized and moved cells at 0. The ECO compare in
+       metal-only mode fails on any unlisted net whose wires moved. The
+       changed masks are Metal1 to Metal3 with Via1 and Via2.
+     - sign-off frozen check, ECO compare
+   * - G5
+     - The start is a rebuild of ECO 1, and a metal-only change is valid
+       only on the base layers that were signed off.
+     - moderate
+     - make stops the ECO 2 build unless the digest of each start's
+       components, fill included, matches eco/eco2_start.txt. The release
+       run signs off the ECO 1 levels before the ECO 2 levels.
+     - digest check in every ECO 2 build
+   * - G6
+     - The model and the four-state bench held the released IDs, and the
+       four-state script read its bench from the checkout.
+     - moderate
+     - The patch gives the model a rule eco2 and the four-state bench the
+       ECO 2 IDs, and the script reads the bench of the level's copy.
+     - run id (base) and commands with +id (final) at every level,
+       four-state check at both ECO 2 levels
+   * - G7
+     - The ID text left later fixes and whole-word compares open, and
+       Section 9, the integration notes and the Design Specification named
+       ECO 1 only.
+     - minor
+     - Interface Specification, Section 7.3, makes the fix field a level
+       and identifies the unit by bits 31:16 and 7:0. Section 9 names both
+       ECOs. The notes and Design Specification, Section 11, describe ECO 2.
+     - reading
+   * - G8
+     - A DEF carries no dont_touch, so the ECO 2 database lost it on every
+       spare.
+     - minor
+     - The script sets it again on the spares and their tie nets and stops
+       unless the count matches ECO 1's database.
+     - count in the ECO 2 log (782 base, 872 final)
+
+The reader also checked the mapping for a READ of another register, an
+error reply, no command and a held reply, a READ completing as rst_n is
+asserted (its reply is lost at every level, as Section 3.3 states), the
+unknown states after reset, scan shift and capture (only bit 8's captured
+function changes), and hold (every changed path gets longer), and found no
+fault there.
+
+5. Not Reached
 ==============
 
 The readers did not work through the scan shift and capture switch, malformed
@@ -375,4 +469,5 @@ port hold with minimum delays, or the grid's strap pitches and IR figures in
 detail. These are covered by the designers' own checks where the runs record
 says so. For ECO 1 the reader did not work through test mode beyond the
 scan chains, or the timing of the patched paths, which the sign-off runs
-cover.
+cover. For ECO 2 the reader did not read the testbench, the ECO 1 patch or
+the integration notes in full, and timed the change by estimate only.

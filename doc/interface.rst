@@ -230,9 +230,12 @@ edges of clk after the edge that sampled the closing marker. The released
 layouts of both revisions (levels hpu_base and hpu_final) follow the first
 rule, and ECO 1 of both revisions (levels hpu_base_eco1 and hpu_final_eco1)
 follows the second. In functional mode nothing else at the ports differs
-between the two. ID reads the same, so software cannot tell the rules apart,
-and a controller that leaves 552 cycles or more after each closing marker
-sees no overrun under either rule.
+between the two. ID reads the same at a revision's released and ECO 1
+levels, so software cannot tell those two rules apart, and a controller that
+leaves 552 cycles or more after each closing marker sees no overrun under
+either rule. ECO 2 of both revisions (levels hpu_base_eco2 and
+hpu_final_eco2) follows the ECO 1 rule and sets the fix field of ID
+(Section 7.3), by which software can tell it apart.
 
 ===============================  =============================================
 Levels                           Overrun marker
@@ -240,8 +243,8 @@ Levels                           Overrun marker
 hpu_base, hpu_final              a marker while the work is still in
                                  progress; a marker 518 to 551 cycles after
                                  the closing marker may be taken either way
-hpu_base_eco1, hpu_final_eco1    a marker fewer than 552 cycles after the
-                                 marker that closed the last subframe, or
+hpu_base_eco1, hpu_final_eco1,   a marker fewer than 552 cycles after the
+hpu_base_eco2, hpu_final_eco2    marker that closed the last subframe, or
                                  while the work is still in progress
 ===============================  =============================================
 
@@ -445,9 +448,29 @@ Addr     Name               Access  Reset       Function
 0x1F     SENT_FRAMES        R       0           frame packets written completely
 =======  =================  ======  ==========  ===========================================
 
-Counters are 16 bits wide and saturate at 65535. ID reads 0x53430001 in the
-base revision and 0x53430002 in the final revision. In the base revision 0x0A is an unknown register, like
-every address not listed.
+Counters are 16 bits wide and saturate at 65535. In the base revision 0x0A
+is an unknown register, like every address not listed.
+
+ID is a constant of three fields: bits 31:16 hold the unit code 0x5343,
+bits 15:8 the fix field, which is 0x01 at the ECO 2 levels and 0x00 at every
+other level, and bits 7:0 the revision, 0x01 for the base and 0x02 for the
+final revision. A set fix field also tells software that the overrun rule is
+ECO 1's (Section 5.3). A later fix that software must see will take the next
+value of the fix field, so software should compare bits 31:16 and 7:0 to
+identify the unit and treat the fix field as a level. A read of ID is a read
+like any other (Section 7.2), and its reply carries the level's value from
+the first command after reset. The levels and their IDs are listed below.
+
+==============  ===========  ======================================
+Level           ID           Overrun rule (Section 5.3)
+==============  ===========  ======================================
+hpu_base        0x53430001   released
+hpu_final       0x53430002   released
+hpu_base_eco1   0x53430001   ECO 1
+hpu_final_eco1  0x53430002   ECO 1
+hpu_base_eco2   0x53430101   ECO 1
+hpu_final_eco2  0x53430102   ECO 1
+==============  ===========  ======================================
 
 The STATUS bits are listed below. Sticky flags stay set until CLEAR or reset.
 A flag that is set in the same cycle as a CLEAR stays set, while a counter
@@ -569,14 +592,14 @@ hits beyond 65535                         count stays at 65535, saturated flag
 marker and event on one edge              event counted in the new subframe
 event one to six cycles before marker     counted in the closed subframe
 marker while scan or merge runs           overrun marker (Section 5.3)
-marker 518 to 551 cycles after a close    free at hpu_base and hpu_final, overrun marker under ECO 1
-marker 552 or more cycles after a close   normal marker once the work has ended, always under ECO 1
+marker 518 to 551 cycles after a close    free at hpu_base and hpu_final, overrun marker under ECO 1 and 2
+marker 552 or more cycles after a close   normal marker once the work has ended, always under ECO 1 and 2
 two markers in consecutive cycles         second is an overrun marker if the first closed a subframe,
                                           else Section 5.3 decides
 frame's subframe 0 opened by a marker     in a run it closes the frame before (Section 5.3)
-first marker after START, count running   opens subframe 0, the count is kept (ECO 1)
-START while a previous run's work ends    unit waits for its first marker, the count is kept (ECO 1)
-rst_n while the count runs                count cleared with the clk domain (ECO 1)
+first marker after START, count running   opens subframe 0, the count is kept (ECO 1 and 2)
+START while a previous run's work ends    unit waits for its first marker, the count is kept (ECO 1 and 2)
+rst_n while the count runs                count cleared with the clk domain (ECO 1 and 2)
 merge and readout on one list memory      merge first, readout takes idle cycles, no effect
 frame complete while packet pending       frame dropped and counted (Section 8.3)
 frame complete while reply being written  frame packet follows the reply

@@ -300,6 +300,76 @@ res\_ pins, rd_clk and rd_rst_n lie on the north edge between the list
 memories. scan_en and scan_in lie on the west edge and scan_out on the east,
 on Metal3. The full order is listed in the Pin Order document.
 
+5.4 Spare Cells
+---------------
+
+Both revisions carry islands of spare cells, so that a late fix can be made
+in metal alone. An island holds the gates that a fix of a few gates needs, a
+scan flop with reset, and its own tie cells, since a metal-only change can
+add no cell and a new constant must come from a tie cell already placed. An
+AND2 or OR2 with its inputs joined serves as a buffer. The mix of one island
+is given below.
+
+================  =====  ==========  =======================================
+Cell              Count  Area um2    Use
+================  =====  ==========  =======================================
+sg13g2_nand2_1    1      7.26        NAND, inverter with inputs joined
+sg13g2_nor2_1     1      7.26        NOR
+sg13g2_and2_1     1      9.07        AND, buffer
+sg13g2_or2_1      1      9.07        OR, buffer
+sg13g2_a21oi_1    1      9.07        AND-OR-invert
+sg13g2_o21ai_1    1      9.07        OR-AND-invert
+sg13g2_xor2_1     1      14.52       compare, conditional invert
+sg13g2_mux2_1     1      18.14       select
+sg13g2_inv_1      1      5.44        invert
+sg13g2_sdfrbpq_1  1      63.50       register with reset
+sg13g2_tielo      2      14.52       ties, constants for a fix
+sg13g2_tiehi      1      7.26        ties, constants for a fix
+================  =====  ==========  =======================================
+
+The kit limits every output, tie cells included, to a fanout of 8. The 23
+spare inputs of an island therefore need three tie cells. The flop's D, SCD
+and SCE and 13 gate inputs go to the two tie-low cells, and its RESET_B and
+the other gate inputs to the tie-high cell. An island takes 174.2 um2, and
+the rd_clk island, with its second flop and a fourth tie cell, 244.9 um2.
+
+The islands are made after global placement and the scan stitch, from the
+placed logic, and the starting utilization (Section 5.1) is measured before
+them. Islands stand first where late changes are likely: at the register
+centre of the sequencer, the command decoder, the reply register at the end
+of the register read path, the readout and each merge, where the lanes'
+registers meet each bank's pin edge, and at the rd_clk registers. The last
+island has a second flop on rd_clk. Placement splits some of these units
+into two groups of registers, such as the final revision's reply register,
+whose low half lies in the south strip and high half in the north region.
+A unit whose two groups lie more than 300 um apart gets an island at each.
+More islands are added where the logic is dense, one for every 700 logic
+cells, and moved by k-medians with the first ones held. Islands are then
+added where a logic cell would otherwise lie more than 150 um from every
+island. Each centre is moved onto the nearest logic cell, so that no island
+stands in a macro, a halo or an empty channel. The counts for the layouts
+of release 1.2 are given below.
+
+=========  =======  ==========  =====  =====  ============  ==============
+Revision   Islands  Where late  Dense  Reach  Spare area    Logic cells
+=========  =======  ==========  =====  =====  ============  ==============
+Base       52       17          13     22     9,128 um2     449,679 um2
+Final      58       20          20     18     10,173 um2    545,069 um2
+=========  =======  ==========  =====  =====  ============  ==============
+
+The spare area is 2.03% of the base's logic cell area and 1.87% of the
+final's, both measured before repair. Detailed placement makes the islands
+legal, and the floorplan check then allows 160 um from any logic cell to the
+nearest island's centre.
+
+Spare gates and tie cells, with the tie nets, are dont_touch, so that no
+repair sizes, buffers or removes them. The spare flops are left free, since
+the clock tree builder refuses a dont_touch flop. They are sinks of the clk
+or rd_clk tree like any flop, so that a fix that uses one needs no new
+clock wiring and meets the tree's skew. They join no scan chain, because
+their outputs are open and a chain would have to be stitched again when a
+fix uses one. Their D input holds 0, so they hold 0 after the first edge.
+
 6. Power Grid
 =============
 
@@ -426,3 +496,45 @@ ungated clk tree and spliced into the nearest clk chain, the patch alone is
 repaired, and the nets whose pins changed are routed again. The main flow's
 finishing stage then fills the rows and writes the database, DEF and GDS.
 The results of both ECO levels are recorded in run r13.
+
+11. ECO 2
+=========
+
+ECO 2 sets the fix field of ID, bits 15:8, to 0x01 (Interface
+Specification, Section 7.3), so that software can tell a part with the ECO 1
+overrun rule from a released part. It is a change in metal alone on the
+ECO 1 layout of each revision, made with the spare cells of Section 5.4. The
+RTL and test change is the patch eco/eco2.patch, which make applies after
+eco/eco1.patch to the copy in the ECO level's folder (build/hpu_base_eco2
+and build/hpu_final_eco2).
+
+The reply register loads bit 8 through an inverter, D8 = INV(n8), where n8
+is an AOI22 output. Bit 30, which ID already sets, loads through an OAI21
+whose B1 input is nsel, the NAND of the reply's load enable and the decode
+of address 0x00. The new bit 8 is D8 | (load & address is ID), which is
+NAND2(n8, nsel). One spare NAND2 therefore takes n8 and a copy of nsel and
+drives bit 8 in place of the inverter, whose output is left open. The data
+path keeps its depth, so only the wire to the spare is added to it. A copy of
+nsel's inverse can reach the NAND2 through the island's spare inverter.
+
+The script eco/eco2.tcl finds every object by query on ECO 1's routed
+database. It checks that bit 8 is loaded through an inverter and bit 30
+through an OAI21, and stops otherwise. It collects the copies of nsel back
+through buffers and inverters to the gate that makes it and forward from
+there, and takes the free spare NAND2 and copy with the least wire. The
+final revision splits the reply register across the bank row, and bit 30's
+own copy of nsel lies 800 um from bit 8 there, so the copy made beside bit 8
+is taken. The spare's inputs leave their tie cells, and the nets that change
+are unrouted. In a scratch session read from the DEF, every other net
+becomes a special net with its wires and vias as special shapes, which the
+router cannot move, and only the changed nets are routed, on Metal2 and
+Metal3. Their new wires are spliced into the edited DEF, and the main flow's
+finishing stage writes the database, DEF and GDS. No cell is added, removed,
+resized or moved, and the fill is not touched.
+
+The changed masks are Metal1, Via1, Metal2, Via2 and Metal3, since a Via1
+sits on every cell pin. The sign-off configurations hold pins, pin order,
+outline, base layers and the clock tree to ECO 1's layout, and every layer
+from Via3 up to TopMetal2. The project's ECO compare holds the change to
+spare pins, the one listed inverter output and the listed nets. The results
+of both ECO 2 levels are recorded in run r16.

@@ -105,7 +105,7 @@ def read_patch(path):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split("\t")
-            sizes = {"added": 3, "removed": 3, "resized": 4, "net": 2}
+            sizes = {"added": 3, "removed": 3, "resized": 4, "net": 2, "pin": 3, "spare": 3}
             if sizes.get(fields[0]) != len(fields) or not all(fields):
                 raise DefError(f"{path}:{number}: bad entry '{line}'")
             entries.append(fields)
@@ -116,7 +116,27 @@ def master_of(cells, name):
     return cells[name][0] if name in cells else "absent"
 
 
-def compare(start_path, eco_path, patch_path):
+def layers_of(pieces):
+    """Routing and via layers of wire pieces, vias named by their cut."""
+    layers = set()
+    for piece in pieces:
+        tokens = piece.split()
+        for token in tokens:
+            if re.match(r"^(Metal\d|TopMetal\d)$", token):
+                layers.add(token)
+            match = re.match(r"^(Via\d|TopVia\d)_", token)
+            if match:
+                layers.add(match.group(1))
+    return layers
+
+
+def connection_changes(before, after):
+    """Instance pins whose net changed, as (instance, pin)."""
+    changed = set(before or ()) ^ set(after or ())
+    return {tuple(c.split()[:2]) for c in changed if len(c.split()) >= 2}
+
+
+def compare(start_path, eco_path, patch_path, metal_only=False):
     start_cells, start_nets = read_def(start_path)
     eco_cells, eco_nets = read_def(eco_path)
     entries = read_patch(patch_path)
@@ -130,6 +150,9 @@ def compare(start_path, eco_path, patch_path):
     removed = {e[1]: e[2] for e in entries if e[0] == "removed"}
     resized = {e[1]: e[2:] for e in entries if e[0] == "resized"}
     listed_nets = {e[1] for e in entries if e[0] == "net"}
+    listed_pins = {(e[1], e[2]) for e in entries if e[0] == "pin"}
+    listed_spares = {e[1]: e[2] for e in entries if e[0] == "spare"}
+    spares_reconnected = set()
     seen = set()
     for kind, name, *_ in entries:
         if (kind, name) in seen or (kind in ("added", "removed") and name in resized):
@@ -161,6 +184,10 @@ def compare(start_path, eco_path, patch_path):
             if before[1] != after[1]:
                 figures["cells moved"][unlisted] += 1
 
+        if metal_only:
+            failures.append(f"metal-only change, but cell {name} differs: "
+                            f"{' '.join(map(str, before or ('absent',)))} -> {' '.join(map(str, after or ('absent',)))}")
+            continue
         if listed:
             continue
         if before is None:
@@ -174,6 +201,8 @@ def compare(start_path, eco_path, patch_path):
                 failures.append(f"moved {name} {' '.join(before[1])} -> {' '.join(after[1])} not listed")
 
     # Listed cells
+    if metal_only and (added or removed or resized):
+        failures.append("metal-only change, but the patch list adds, removes or resizes cells")
     for name, master in added.items():
         was, now = master_of(start_cells, name), master_of(eco_cells, name)
         if now == master and (was == "absent" or was == removed.get(name)):
@@ -194,7 +223,10 @@ def compare(start_path, eco_path, patch_path):
             failures.append(f"resized {name} {old} -> {new} does not match: start {was}, eco {now}")
 
     # Nets
+    # A metal-only change may reconnect spare cells' pins and the pins that
+    # its patch list names, and reroute only listed nets.
     wires_only = []
+    masks = set()
     for name in sorted(start_nets.keys() | eco_nets.keys()):
         before = start_nets.get(name)
         after = eco_nets.get(name)
@@ -204,6 +236,15 @@ def compare(start_path, eco_path, patch_path):
             after_connections, after_wires = split_net(after) if after else (None, None)
             reconnected = before_connections != after_connections
             rerouted = reconnected or before_wires != after_wires
+            if before_wires != after_wires:
+                masks |= layers_of(set(before_wires or ()) ^ set(after_wires or ()))
+            if metal_only and reconnected:
+                for inst, pin in sorted(connection_changes(before_connections, after_connections)):
+                    if inst.startswith("spare_"):
+                        spares_reconnected.add(inst)
+                    elif (inst, pin) not in listed_pins:
+                        failures.append(f"pin {inst} {pin} of net {name} reconnected, "
+                                        f"neither a spare's nor listed")
 
         listed = name in listed_nets
         if listed and reconnected:
@@ -214,12 +255,30 @@ def compare(start_path, eco_path, patch_path):
             failures.append(f"net {name} connections changed, not listed")
         elif rerouted:
             wires_only.append(name)
+            if metal_only:
+                failures.append(f"net {name} wires moved, not listed")
         if rerouted:
             figures["nets rerouted"][int(not listed)] += 1
         if reconnected:
             figures["nets reconnected"][int(not listed)] += 1
     for name in sorted(listed_nets - start_nets.keys() - eco_nets.keys()):
         failures.append(f"net {name} does not match: in neither layout")
+
+    # Spares used
+    # Each spare whose pins changed must be listed with its master, and each
+    # listed one must have changed.
+    if metal_only:
+        for name in sorted(spares_reconnected | listed_spares.keys()):
+            master = master_of(eco_cells, name)
+            if name not in listed_spares:
+                failures.append(f"spare {name} reconnected, not listed")
+            elif name not in spares_reconnected:
+                failures.append(f"spare {name} listed, but none of its pins changed")
+            elif master != listed_spares[name]:
+                failures.append(f"spare {name} is {master}, listed as {listed_spares[name]}")
+            else:
+                passed += 1
+        figures["spares used"] = [len(listed_spares), len(spares_reconnected - listed_spares.keys())]
 
     # Report
     print(f"eco_compare: start {start_path}  {len(start_cells)} cells  {len(start_nets)} nets")
@@ -229,17 +288,22 @@ def compare(start_path, eco_path, patch_path):
         print(f"eco_compare: {label:18}{listed:>8}{unlisted:>10}")
     for name in wires_only:
         print(f"eco_compare: wires moved, not listed  {name}")
+    print(f"eco_compare: layers with changed wires or vias  {' '.join(sorted(masks)) or 'none'}")
     for line in failures:
         print(f"eco_compare: FAIL {line}")
     return passed, len(failures)
 
 
-if len(sys.argv) != 4:
-    sys.exit("usage: eco_compare.py START.def ECO.def PATCH_LIST")
+arguments = sys.argv[1:]
+metal_only = "--metal-only" in arguments
+if metal_only:
+    arguments.remove("--metal-only")
+if len(arguments) != 3:
+    sys.exit("usage: eco_compare.py [--metal-only] START.def ECO.def PATCH_LIST")
 
 began = time.time()
 try:
-    passed, failed = compare(*sys.argv[1:])
+    passed, failed = compare(*arguments, metal_only=metal_only)
 except (OSError, UnicodeDecodeError, DefError) as error:
     print(f"eco_compare: ERROR {error}")
     sys.exit(2)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# eco_picture.py  Picture of an ECO layout with its patch cells
+# eco_picture.py  Picture of a layout, its spares and patch cells
 # ---------------------------------------------------------------------------
 import os
 import re
@@ -8,24 +8,30 @@ import struct
 import sys
 import zlib
 
-if len(sys.argv) != 4:
-    sys.exit("usage: eco_picture.py ECO.def PATCH_LIST IMAGE.png")
-def_file, patch_list, image = sys.argv[1:]
+if len(sys.argv) not in (3, 4):
+    sys.exit("usage: eco_picture.py LAYOUT.def [PATCH_LIST] IMAGE.png")
+def_file, image = sys.argv[1], sys.argv[-1]
+patch_list = sys.argv[2] if len(sys.argv) == 4 else None
 
-# Cells that the patch added
+# Cells that the patch added, and spares that it used
 added = set()
-with open(patch_list) as lines:
-    for line in lines:
-        fields = line.rstrip("\n").split("\t")
-        if fields[0] == "added" and not fields[2].startswith(("sg13g2_fill_", "sg13g2_decap_")):
-            added.add(fields[1])
+used = set()
+if patch_list:
+    with open(patch_list) as lines:
+        for line in lines:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "added" and not fields[2].startswith(("sg13g2_fill_", "sg13g2_decap_")):
+                added.add(fields[1])
+            elif fields[0] == "spare":
+                used.add(fields[1])
 
 text = open(def_file).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 x0, y0, x1, y1 = map(int, re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
 section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 
-# Raster of 800 pixels across, white die, grey cells, blue macros, red patch
+# Raster of 800 pixels across, white die, grey cells, blue macros, green
+# spare islands, red patch cells and used spares
 width = 800
 scale = width / (x1 - x0)
 height = int((y1 - y0) * scale) + 1
@@ -48,6 +54,7 @@ for lef in os.listdir(sram):
         sizes[found.group(1)] = (float(found.group(2)), float(found.group(3)))
 
 patch = []
+spares = []
 for name, master, x, y, orient in re.findall(r"-\s+(\S+)\s+(\S+)\s+[^;]*?\+\s+(?:PLACED|FIXED|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", section):
     x, y = int(x), int(y)
     if master in sizes:
@@ -55,12 +62,16 @@ for name, master, x, y, orient in re.findall(r"-\s+(\S+)\s+(\S+)\s+[^;]*?\+\s+(?
         if orient in ("W", "E", "FW", "FE"):
             w, h = h, w
         paint(x, y, w * units, h * units, (150, 170, 220))
-    elif name in added:
+    elif name in added or name in used:
         patch.append((x, y))
+    elif name.startswith("spare_"):
+        spares.append((x, y))
     elif not master.startswith(("sg13g2_fill_", "sg13g2_decap_")):
         paint(x, y, 2 * units, 3.78 * units, (200, 200, 200))
+for x, y in spares:
+    paint(x - 2 * units, y - 2 * units, 6 * units, 7.78 * units, (20, 150, 40))
 for x, y in patch:
-    paint(x - units, y - units, 4 * units, 5.78 * units, (220, 30, 30))
+    paint(x - 3 * units, y - 3 * units, 8 * units, 9.78 * units, (220, 30, 30))
 
 raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 def chunk(kind, data):
@@ -70,4 +81,4 @@ with open(image, "wb") as png:
     png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
     png.write(chunk(b"IEND", b""))
-print("eco_picture: %d patch cells drawn in %s" % (len(patch), image))
+print("eco_picture: %d spare and %d patch cells drawn in %s" % (len(spares), len(patch), image))

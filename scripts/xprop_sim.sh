@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 
 file_list=${1:-rtl/files.f}
 build=${XPROP_BUILD:-build/xprop}
+bench=${XPROP_BENCH:-tb/hpu_xprop_tb.sv}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
 fail() {
@@ -15,6 +16,7 @@ fail() {
 }
 
 [ -r "$file_list" ] || fail "cannot read $file_list"
+[ -r "$bench" ] || fail "cannot read $bench"
 mkdir -p "$build"
 rm -f "$build/xprop.log"
 
@@ -29,7 +31,7 @@ rm -f "$build/xprop.log"
   echo "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  echo "tb/hpu_xprop_tb.sv"
+  echo "$bench"
 } > "$build/files.f"
 
 # ---------------------------------------------------------------------------
