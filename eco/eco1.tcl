@@ -868,7 +868,10 @@ if {$antenna_faults} {
 save_stage 10_eco
 
 # The pins are the released ones, and so is their order for the hand-off.
+# The copy takes the stage's time, since make judges the stage by its
+# outputs' dates and a copy keeps the original's.
 file copy -force $start_dir/pin_order.csv $build_dir/pin_order.csv
+file mtime $build_dir/pin_order.csv [clock seconds]
 
 # ---------------------------------------------------------------------------
 # Changes

@@ -421,9 +421,12 @@ if {$step eq "edit"} {
     puts "eco2: $held spare cells and tie nets dont_touch, as in ECO 1's database"
     save_stage 10_eco
 
-    # Pins, their order and the chains are ECO 1's.
-    file copy -force $start_dir/pin_order.csv $build_dir/pin_order.csv
-    file copy -force $start_dir/scan_chains.txt $build_dir/scan_chains.txt
+    # Pins, their order and the chains are ECO 1's. The copies take the
+    # stage's time, since make judges the stage by its outputs' dates.
+    foreach name {pin_order.csv scan_chains.txt} {
+        file copy -force $start_dir/$name $build_dir/$name
+        file mtime $build_dir/$name [clock seconds]
+    }
 
     # Patch list
     set patch [open $build_dir/eco_patch.txt w]
