@@ -22,8 +22,9 @@ stonechat_hpu, the same 188 port bits, the same outline, the same pin
 positions and the same macro placement, so either can take the one place
 reserved for it on the chip. Everything after the floorplan was laid out
 again for the final revision's netlist. ECO 1 then changed the overrun rule
-of both revisions by a script on each released layout, which gives two more
-levels with the same pins.
+of both revisions by a script on each released layout, and ECO 2 set a fix
+field in ID by a change in metal alone on each ECO 1 layout, which gives
+four more levels with the same pins.
 
 2. Revisions
 ============
@@ -41,17 +42,26 @@ hpu_final       0x53430002  ambient-corrected ranking, AMBIENT_SCALE at
                             0x0A, released overrun rule
 hpu_base_eco1   0x53430001  hpu_base with the ECO 1 overrun rule
 hpu_final_eco1  0x53430002  hpu_final with the ECO 1 overrun rule
+hpu_base_eco2   0x53430101  hpu_base_eco1 with the fix field of ID set, made
+                            in metal alone
+hpu_final_eco2  0x53430102  hpu_final_eco1 with the fix field of ID set, made
+                            in metal alone
 ==============  ==========  =================================================
 
 Under the released rule a marker 518 to 551 cycles after the marker that
 closed a subframe may be taken as a normal or an overrun marker. Under the
 ECO 1 rule every marker fewer than 552 cycles after it is an overrun marker
-(Interface Specification, Section 5.3). ID does not tell the rules apart,
-so the TDC array's controller should leave at least 552 cycles of clk after
-each closing marker, which gives the same result at every level. ECO 1
-changes nothing at the pins, in the outline or in the macro placement, and
-in functional mode nothing else at the ports. In shift mode one chain is ten
-flip-flops longer (Section 7).
+(Interface Specification, Section 5.3). ID does not tell the released rule
+from ECO 1's, so the TDC array's controller should leave at least 552 cycles
+of clk after each closing marker, which gives the same result at every
+level. ECO 1 changes nothing at the pins, in the outline or in the macro
+placement, and in functional mode nothing else at the ports. In shift mode
+one chain is ten flip-flops longer (Section 7). ECO 2 keeps ECO 1's rule and
+sets bits 15:8 of ID to 0x01, by which software can tell it apart. Software
+should identify the unit and revision by bits 31:16 and 7:0 and read bits
+15:8 as the fix level. ECO 2 changes the Metal1, Via1, Metal2, Via2 and
+Metal3 masks of the ECO 1 layout and no other, and its scan chains are
+ECO 1's.
 
 In the final revision each scanner takes the four smallest counts of a zone
 as its ambient level and ranks the zone's peaks by count less a multiple of
@@ -86,6 +96,13 @@ given in the Pin Order document. The eight banks stand in one row above a
 north-east corners (Design Specification, Section 5). The abstract blocks
 Metal1 to Metal5 over the whole outline, so the chip cannot route across the
 block below TopMetal1.
+
+Both revisions hold islands of spare cells for later fixes in metal alone,
+52 in the base and 58 in the final revision, about 2% of the cell area
+(Design Specification, Section 5.4). Their cells are named spare_ISLAND_CELL
+and their tie nets spare_ISLAND_tieVALUE_N_net. A chip-level ECO may use
+them only through the block's own layout, since the abstract covers them.
+ECO 2 uses one spare NAND2 in each revision.
 
 4. Supply
 =========
@@ -190,7 +207,8 @@ Chain  Clock   Base  Final  Base ECO1  Final ECO1  Input, west edge           Ou
 
 The base revision has 4,820 scan flip-flops and the final revision 5,274.
 ECO 1 adds the ten flip-flops of its count to each, in one chain next to
-the register nearest them.
+the register nearest them. ECO 2 leaves the chains as ECO 1 has them. The
+spare flip-flops (Section 3) are on no chain.
 The chains are stitched by location in each layout, so their lengths follow
 the layout from which the views were made. scan_en lies on the west edge at
 y = 61.32 um, below the scan inputs. The scan outputs are driven by the chain

@@ -70,8 +70,10 @@ for name, master, x, y, orient in re.findall(r"-\s+(\S+)\s+(\S+)\s+[^;]*?\+\s+(?
         paint(x, y, 2 * units, 3.78 * units, (200, 200, 200))
 for x, y in spares:
     paint(x - 2 * units, y - 2 * units, 6 * units, 7.78 * units, (20, 150, 40))
+# A patch of a few cells is drawn larger, so that it shows.
+mark = 3 if len(patch) > 10 else 15
 for x, y in patch:
-    paint(x - 3 * units, y - 3 * units, 8 * units, 9.78 * units, (220, 30, 30))
+    paint(x - mark * units, y - mark * units, (2 * mark + 2) * units, (2 * mark + 3.78) * units, (220, 30, 30))
 
 raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 def chunk(kind, data):
