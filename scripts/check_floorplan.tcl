@@ -92,7 +92,7 @@ if {!$found} {
     error "check_floorplan: no starting utilization in $utilization_file"
 }
 # An ECO level starts from its revision's placed netlist and keeps its band.
-regsub {_eco1$} $level {} revision
+regsub {_eco\d+$} $level {} revision
 if {[info exists utilization_band($revision)]} {
     lassign $utilization_band($revision) low high
     judge utilization [expr {$utilization >= $low && $utilization <= $high}] \
