@@ -409,6 +409,8 @@ snapshot            offset and threshold changed mid-frame, staging and COMMIT
 reset_cut           rst_n alone at several points of a packet under backpressure
 resets              each reset alone and both together, at minimum length
 commands            every opcode, every register, every error code
+id                  ID first after reset, behind a held reply, around rst_n and
+                    between other registers, against the level's +id value
 peaks               plateau rule, ties, thresholds, edge peaks, saturation
 drops               dropped frames under a stalled packet, rd_rst_n mid-packet
 random              mixed traffic against the model, two seeds
@@ -418,8 +420,11 @@ ambient_saturation  final revision: saturated zone and the widest sums at M = 25
 ==================  ==============================================================
 
 Every run takes +revision=base or +revision=final, which selects that
-revision's expected results. The first ten runs run on both revisions and
-the last two on the final revision.
+revision's expected results. The first eleven runs run on both revisions and
+the last two on the final revision. The sign-off command takes at most 12
+runs of a level, so the final levels leave the run id out and check ID
+through the run commands, which reads it four times and takes the level's
++id value too.
 
 The lane bench drives one lane and its two banks through every bypass
 distance and measures the event-to-write latency at port B. The four-state

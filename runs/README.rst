@@ -49,13 +49,16 @@ script counts. Run r03 is the last of a series described in its record.
 
 The placed layout of r04 and the routed layout of r05 are shown in their
 records. Run r09 lists seven trials to global route, without repair, and its
-area and cells are the base netlist's before repair. hpu_base_place.png and
-hpu_base_route.png show the layout of r10 and r11, and hpu_final_place.png
-and hpu_final_route.png the final revision's layout of r11.
+area and cells are the base netlist's before repair. hpu_base_place.png,
+hpu_base_route.png, hpu_final_place.png and hpu_final_route.png show the
+layouts of r15, which carry spare islands, and hpu_base_spares.png and
+hpu_final_spares.png mark the islands in green.
 
-The r13 rows and the r14 rows base_eco1 and final_eco1 are the ECO levels
-hpu_base_eco1 and hpu_final_eco1. Their overflow is that of the incremental
+The rows named base_eco1 and final_eco1 are the ECO levels hpu_base_eco1
+and hpu_final_eco1, and those named base_eco2 and final_eco2 the levels
+hpu_base_eco2 and hpu_final_eco2. Their overflow is that of the incremental
 global route of the nets that the ECO touched, against the reserves, with
 every track within the layers' real capacity. hpu_base_eco1_patch.png and
-hpu_final_eco1_patch.png show the patch cells in red over the released
-cells.
+hpu_final_eco1_patch.png show ECO 1's patch cells of r15 in red over the
+released cells, and hpu_base_eco2_patch.png and hpu_final_eco2_patch.png the
+spare gate that ECO 2 uses.
