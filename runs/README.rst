@@ -39,6 +39,12 @@ r14_release base           bdac5ca    sign-off     +1.012   0         +0.091   5
 r14_release final          bdac5ca    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
 r14_release base_eco1      bdac5ca    sign-off     +1.010   0         +0.091   4          0      500,270    25,949
 r14_release final_eco1     bdac5ca    sign-off     +0.403   0         +0.117   212        0      600,748    33,893
+r15_spares base            566926f    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
+r15_spares final           566926f    sign-off     +0.405   0         +0.100   784        0      612,405    34,719
+r15_spares base_eco1       566926f    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
+r15_spares final_eco1      566926f    sign-off     +0.268   0         +0.108   212        0      613,657    34,811
+r16_eco2 base_eco2         566926f    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
+r16_eco2 final_eco2        566926f    sign-off     +0.268   0         +0.108   0          0      613,657    34,811
 =========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures

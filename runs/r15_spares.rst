@@ -97,6 +97,10 @@ ones it routes, and at least one net of this path (the output of _44682_)
 was among them. The cause of the whole 0.57 ns was not traced further. Both
 levels stay positive at sign-off.
 
+The final revision's repaired global route was 784 tracks over the routing
+reserves, against 155 in run r14, with every track within the layers' real
+capacity, and its detailed route ended without a violation.
+
 The starting utilization is measured after the scan stitch, before the
 islands, so it is the netlist's figure. Power rises by 0.4 mW in each
 revision, which includes the clock power of the 53 and 59 spare flops.

@@ -9,45 +9,56 @@ list memories, which leave as result packets on a 100 MHz readout clock. The
 block is flat, with ten SRAM macros, and comes in two revisions in one
 outline: the base revision (hpu_base) and the final revision (hpu_final),
 which ranks peaks by count less a programmable multiple of the zone's ambient
-level. ECO 1 fixes the overrun bound of both at 552 cycles, as a script on
-each released layout (levels hpu_base_eco1 and hpu_final_eco1).
+level. Both carry islands of spare cells for fixes in metal alone. ECO 1
+fixes the overrun bound of both at 552 cycles, as a script on each released
+layout (levels hpu_base_eco1 and hpu_final_eco1), and ECO 2 sets a fix field
+in ID with one spare gate per revision, in metal alone on the ECO 1 layouts
+(levels hpu_base_eco2 and hpu_final_eco2).
 
 ![Routed layout of hpu_base](runs/hpu_base_route.png)
 
 ## Targets and results
 
-Release 1.1 is commit bdac5ca. All four levels are signed off: `make -k
-signoff RELEASE=1` in a clean checkout at that commit (run r14) built every
-level to GDS, ECOs included, ran the sign-off command with the release bars
-and ended in SIGNOFF PASS at hpu_base, hpu_final, hpu_base_eco1 and
-hpu_final_eco1, with every project check and the hand-off checks passing at
-each. The figures below come from that run. Runs r12 (release 1.0, commit
-e283514) and r13 (the ECO levels, commit 78b36c0) gave the same. CI passed at
-the same commit in 14 minutes. Run records are in runs/.
+Release 1.1 (commit bdac5ca, run r14) signed off four levels. For release
+1.2 all six levels were laid out again from the files of commit 566926f and
+signed off one at a time with --record: SIGNOFF PASS at hpu_base, hpu_final,
+hpu_base_eco1, hpu_final_eco1 (run r15), hpu_base_eco2 and hpu_final_eco2
+(run r16), with the project's checks passing at each. The figures below come
+from those runs. CI passed at commit fb72876 in 17 min 15 s while the
+sign-off runs loaded the machine. Run records are in runs/.
 
-| Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 |
-|---|---|---|---|---|---|
-| Increments per cycle | 4, same-bin repeats included | 4.000 | 4.000 | 4.000 | 4.000 |
-| Event-to-write latency | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +1.012 ns | +0.386 ns | +1.010 ns | +0.403 ns |
-| Hold, every corner and mode, 50 ps | slack >= 0 | +0.091 ns | +0.114 ns | +0.091 ns | +0.117 ns |
-| TDC 5.4 ns, command 3.7 ns, result 4.0 ns | met at the mean clock arrival | met | met | met | met |
-| Scan shift, 25 MHz | both clocks | 8 chains | 8 chains | 8 chains | 8 chains |
-| Static IR drop | within 3% per rail | 0.34% | 0.33% | 0.34% | 0.33% |
-| DRC and LVS | no error, no waiver | pass | pass | pass | pass |
-| Starting utilization | 50% (base), about 54% (final) | 50.16% | 60.80% | as released | as released |
-| Outline | about 1.6:1, long edge south | 1,993.44 x 1,217.16 um | frozen | frozen | frozen |
-| Cells | about 28,000 | 25,815 placed | 33,803 placed | 25,949 placed | 33,893 placed |
-| ECO changes | released cells unmoved | n/a | n/a | 976 added, 842 removed | 1,005 added, 915 removed |
-| Power | none | 75.43 mW | 78.77 mW | 75.51 mW | 78.87 mW |
+| Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 | hpu_base_eco2 | hpu_final_eco2 |
+|---|---|---|---|---|---|---|---|
+| Increments per cycle | 4, same-bin repeats included | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 |
+| Event-to-write latency | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
+| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +0.995 ns | +0.405 ns | +0.870 ns | +0.268 ns | +0.870 ns | +0.268 ns |
+| Hold, every corner and mode, 50 ps | slack >= 0 | +0.099 ns | +0.100 ns | +0.097 ns | +0.108 ns | +0.097 ns | +0.108 ns |
+| TDC 5.4 ns, command 3.7 ns, result 4.0 ns | met at the mean clock arrival | met | met | met | met | met | met |
+| Scan shift, 25 MHz | both clocks | 8 chains | 8 chains | 8 chains | 8 chains | 8 chains | 8 chains |
+| Static IR drop | within 3% per rail | 0.33% | 0.32% | 0.33% | 0.32% | 0.33% | 0.32% |
+| DRC and LVS | no error, no waiver | pass | pass | pass | pass | pass | pass |
+| Starting utilization | 50% (base), about 54% (final) | 50.16% | 60.80% | as released | as released | as released | as released |
+| Spare islands | about 1 to 2% of the cell area, every cell within about 150 um | 52, 9,128 um2, 153 um | 58, 10,173 um2, 142 um | unused | unused | one NAND2 used | one NAND2 used |
+| Outline | about 1.6:1, long edge south | 1,993.44 x 1,217.16 um | frozen | frozen | frozen | frozen | frozen |
+| Cells | about 28,000 | 26,578 placed | 34,719 placed | 26,701 placed | 34,811 placed | 26,701 placed | 34,811 placed |
+| ECO changes | released cells unmoved; metal only at ECO 2 | n/a | n/a | 969 added, 846 removed | 1,005 added, 913 removed | no cell changed, 4 nets, 5 masks | no cell changed, 4 nets, 5 masks |
+| Power | none | 75.84 mW | 79.15 mW | 75.94 mW | 79.27 mW | 75.94 mW | 79.27 mW |
 
 The levels differ in their overrun rule only where the Interface
 Specification, Section 5.3, says so: under ECO 1 a marker fewer than 552
-cycles after the last closing marker is always an overrun marker. The ECO
-levels keep the released pins, outline, macros, placement and clock tree,
-which the sign-off command's frozen check holds with only the patch's cells
-excepted. eqcheck proves each ECO netlist equal to the patched RTL, and the
-project's ECO compare finds no released cell moved or resized.
+cycles after the last closing marker is always an overrun marker. ID tells
+the revision and, from ECO 2 on, the fix level (Section 7.3). The ECO levels
+keep the released pins, outline, macros, placement and clock tree, which the
+sign-off command's frozen check holds, with only ECO 1's patch cells
+excepted and nothing excepted at ECO 2, whose base layers and every layer
+from Via3 up it holds too. eqcheck proves each ECO netlist equal to its
+patched RTL, and the project's ECO compare finds no released cell moved or
+resized, and at ECO 2 no cell changed at all and no unlisted net moved.
+
+The spare islands hold NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, MUX2,
+INV, a scan flop with reset and three tie cells each, where late changes are
+likely and where the logic is dense (Design Specification, Section 5.4).
+The starting utilization is the netlist's, measured before them.
 
 The final revision starts at 60.80%, above the 54% that the requirements
 expected from an estimate of 8% more logic. Its correction adds 21% to the cell
@@ -59,26 +70,24 @@ without a violation and signs off in the frozen outline.
 Closed:
 
 - Specification, interface, unit interfaces, pin order, review record with
-  the final revision's review (F1 to F10) and ECO 1's (E1 to E8), and
-  integration notes (doc/).
+  the final revision's review (F1 to F10), ECO 1's (E1 to E8) and ECO 2's
+  (G1 to G8), and integration notes (doc/).
 - Protocol models of bank ownership and of the lane pipeline (`make model`).
 - Both revisions' RTL, the reference model with a revision and an overrun
-  rule switch, the top-level testbench (ten runs on both revisions, two more
-  on the final), the lane bench, the four-state reset check and the scan
-  shift simulation.
-- Both revisions laid out in the frozen outline and signed off (r10 to r12).
-- ECO 1 on both released layouts (eco/, run r13), signed off at its two
-  levels. Its bench run marker_timing fails on the released sequencer. After
-  release 1.1 the run gained a case of rd_rst_n alone during the count, which
-  changes no RTL or layout (bench, coverage and mutants rerun at both ECO
-  levels, and CI at commit 14e0a57 passed in 12 min 49 s). A later tidy of
-  the ECO script (commit a42b8d1) rebuilds both ECO layouts, patch lists and
-  chain lists byte for byte as run r14 made them.
-- The resets run now passes under both simulators: the bank wrapper's
-  assertions wait for the first reset, and nothing written before it survives
-  the clearing pass. The run also catches the rd_clk reset synchronizer's
-  first stage stuck at 1 in a planted copy.
-- Hand-off views of all four levels from `make handoff`: GDS, abstract LEF,
+  rule switch, the top-level testbench (eleven runs on both revisions, two
+  more on the final, among them the directed run id against each level's
+  ID), the lane bench, the four-state reset check and the scan shift
+  simulation.
+- Both revisions laid out in the frozen outline with spare islands and
+  signed off (r15), and the floorplan check's spare checks (island count,
+  mix, reach, use), seen to fail on a layout with one island removed.
+- ECO 1 on both released layouts (eco/eco1.tcl), made again on the layouts
+  with spares (r15), the spares locked and unused.
+- ECO 2 in metal alone on both ECO 1 layouts (eco/eco2.tcl, run r16): one
+  spare NAND2 each, four nets routed again, the Metal1 to Metal3 and Via1
+  and Via2 masks changed, no cell added, removed, resized or moved. The ID
+  check fails on the ECO 1 RTL.
+- Hand-off views of all six levels from `make handoff`: GDS, abstract LEF,
   Liberty for each corner and mode, netlists, SPEF for each corner, SDC for
   each mode and the pin order.
 
@@ -91,11 +100,19 @@ Open:
   gate inversion, merge range-bin tie, readout entry count, the final
   scanner's multiple load). The sign-off command's draw does not contain the
   rd_clk synchronizer fault, which only the planted copy shows.
-- The ECO script's antenna repair branch after the detailed route was never
-  taken, since neither ECO route broke an antenna rule.
-- ID reads the same at a revision's released and ECO levels, so software
-  cannot tell the overrun rules apart. The integration notes ask the TDC
-  array's controller for 552 cycles after each closing marker.
+- ECO 1's detailed route moves wires of nets beside the patch. In the final
+  revision a lane 1 increment path none of whose cells changed lost 0.57 ns
+  to it (+0.848 to +0.268 ns at sign-off), and the cause was not traced
+  further. ECO 1's antenna repair branch was never taken.
+- The ECO stages' own extraction reads the final revision's lane 1 path at
+  -0.09 ns, where sign-off reads +0.27 ns, and the base's ECO 1 patch at
+  +0.47 ns against +0.87 ns. On the released layouts the two agree within
+  0.13 ns. Sign-off is the judge, and the difference is not explained.
+- The final levels run the directed ID run only outside sign-off, which
+  allows 12 runs a level. There ID is checked through the run commands with
+  the level's +id.
+- ECO 2's script stops if bit 8 is not loaded through an inverter or bit 30
+  not through an OAI21, and has no other mapping.
 
 ## Use
 
@@ -104,7 +121,7 @@ command's lock, design, bench, coverage and mutant checks, the lane bench
 with its latency check, the four-state reset check, the flow through detailed
 placement, the floorplan check, the early sign-off check on the placed DEF and
 the equivalence proof. For each ECO level it runs the same function checks on
-the patched copy, builds the released layout and the ECO on it, and runs the
+the patched copy, builds the layouts that it starts from and the ECO on them, and runs the
 early check on the ECO's layout. `.ci/run` installs what it needs and calls
 it.
 
@@ -114,15 +131,16 @@ it.
 | `make groute` | a trial global route with usage and overflow by region |
 | `make check`, `early`, `prove` | floorplan check, early sign-off check, equivalence |
 | `make test` | benches and the sign-off command's function checks |
-| `make layout` | the flow on to the routed, filled layout and its GDS, or at an ECO level the ECO on the released layout |
+| `make layout` | the flow on to the routed, filled layout and its GDS, or at an ECO level the ECO on its start: the released layout for ECO 1, ECO 1's for ECO 2 |
 | `make eco-compare`, `eco-except` | an ECO level's changes against its patch list, and the frozen table's exceptions from that list |
 | `make handoff` | GDS, LEF, Liberty per corner and mode, SPEF per corner, netlists, SDC per mode, pin order |
 | `make pin-table` | doc/pin_order.rst from the floorplan's pin list |
 | `make -k signoff` | every level: layout, the whole sign-off command and the project's own checks |
 | `make model` | the protocol models (needs Debian's rumur, installs it) |
 
-LEVEL selects the level (hpu_base by default, hpu_final, hpu_base_eco1 or
-hpu_final_eco1) for every target but `ci` and `signoff`, which run all four.
+LEVEL selects the level (hpu_base by default, hpu_final, hpu_base_eco1,
+hpu_final_eco1, hpu_base_eco2 or hpu_final_eco2) for every target but `ci`
+and `signoff`, which run all six.
 The sign-off command `signoff` is a tool the project needs; its checks are
 configured in signoff/. The design tools and their versions, and which one
 runs each step, are listed in tools/README.rst. The flow needs the IHP SG13G2
