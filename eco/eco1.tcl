@@ -911,23 +911,8 @@ close $patch
 # ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------
-# As in the main flow, extraction follows the saved stage, and each corner's
-# parasitics scale the extracted capacitance.
-set rc_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/10_eco.spef
-set spef [open $build_dir/10_eco.spef]
-set text [read $spef]
-close $spef
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set copy [open $build_dir/10_eco_$corner.spef w]
-    puts -nonewline $copy [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $copy
-}
-file delete $build_dir/10_eco.spef
-foreach scene $scenes {
-    read_spef -corner $scene $build_dir/10_eco_[lindex [split $scene _] 1].spef
-}
+write_corner_parasitics 10_eco
+read_corner_parasitics 10_eco
 
 report_patch extracted
 report_tns -digits 3

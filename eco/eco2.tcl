@@ -440,8 +440,6 @@ if {$step eq "edit"} {
     close $patch
 
     # Timing, extracted
-    # As in the main flow, each corner's parasitics scale the extracted
-    # capacitance.
     read_libraries slow
     read_libraries fast
     set clock_tree_built 1
@@ -456,21 +454,8 @@ if {$step eq "edit"} {
     set_mode func
     source $platform/setRC.tcl
 
-    set rc_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $build_dir/10_eco.spef
-    set spef [open $build_dir/10_eco.spef]
-    set text [read $spef]
-    close $spef
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set copy [open $build_dir/10_eco_$corner.spef w]
-        puts -nonewline $copy [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-        close $copy
-    }
-    file delete $build_dir/10_eco.spef
-    foreach scene $scenes {
-        read_spef -corner $scene $build_dir/10_eco_[lindex [split $scene _] 1].spef
-    }
+    write_corner_parasitics 10_eco
+    read_corner_parasitics 10_eco
 
     foreach scene $scenes {
         foreach delay {max min} {

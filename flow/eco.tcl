@@ -24,9 +24,7 @@ open_timed_stage 9_route 1
 foreach layer $signal_layers {
     set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
-foreach scene $scenes {
-    read_spef -corner $scene $build_dir/9_route_[lindex [split $scene _] 1].spef
-}
+read_corner_parasitics 9_route
 
 set block [ord::get_db_block]
 
@@ -130,22 +128,8 @@ save_stage 10_eco
 # ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------
-# Extraction drops the router's patches, so it follows the saved stage.
-set rc_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/10_eco.spef
-set spef [open $build_dir/10_eco.spef]
-set text [read $spef]
-close $spef
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set copy [open $build_dir/10_eco_$corner.spef w]
-    puts -nonewline $copy [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $copy
-}
-file delete $build_dir/10_eco.spef
-foreach scene $scenes {
-    read_spef -corner $scene $build_dir/10_eco_[lindex [split $scene _] 1].spef
-}
+write_corner_parasitics 10_eco
+read_corner_parasitics 10_eco
 
 set report [open $build_dir/10_eco_timing.rpt w]
 foreach scene $scenes {

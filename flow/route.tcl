@@ -14,7 +14,6 @@ if {$step ni {global detail}} {
 set diode_cell   sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin  0.10
-set rc_rules     $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
 # Modes and corners
@@ -126,19 +125,5 @@ if {$step eq "global"} {
     save_stage 9_route
 
     # Parasitics for the ECO stage
-    # Extraction drops the router's patches, so it follows the saved stage.
-    # The kit's other extraction rule sets lie about 12% either side of the
-    # nominal one in capacitance, so each corner gets a copy of the file with
-    # its capacitance unit scaled.
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $build_dir/9_route.spef
-    set spef [open $build_dir/9_route.spef]
-    set text [read $spef]
-    close $spef
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set copy [open $build_dir/9_route_$corner.spef w]
-        puts -nonewline $copy [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-        close $copy
-    }
-    file delete $build_dir/9_route.spef
+    write_corner_parasitics 9_route
 }

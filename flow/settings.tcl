@@ -149,6 +149,15 @@ array set route_adjustment {
 }
 
 # ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+# The rules hold one nominal model. The kit's other rule sets lie about 12%
+# either side of it in capacitance, so each corner's file is the nominal
+# extraction with its capacitance unit scaled.
+set rc_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+array set corner_scale {slow 1.12 fast 0.88}
+
+# ---------------------------------------------------------------------------
 # Stage helpers
 # ---------------------------------------------------------------------------
 proc read_libraries {corner} {
@@ -326,6 +335,31 @@ proc tie_count {block masters} {
         }
     }
     return $count
+}
+
+# Extraction drops the router's patches, so it follows the saved stage.
+proc write_corner_parasitics {stage} {
+    extract_parasitics -ext_model_file $::rc_rules
+    set nominal $::build_dir/$stage.spef
+    write_spef $nominal
+    set source [open $nominal]
+    set text [read $source]
+    close $source
+    foreach corner {slow fast} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::corner_scale($corner) PF" scaled]} {
+            error "no capacitance unit of 1 PF in $nominal"
+        }
+        set target [open $::build_dir/${stage}_$corner.spef w]
+        puts -nonewline $target $scaled
+        close $target
+    }
+    file delete $nominal
+}
+
+proc read_corner_parasitics {stage} {
+    foreach scene $::scenes {
+        read_spef -corner $scene $::build_dir/${stage}_[lindex [split $scene _] 1].spef
+    }
 }
 
 proc save_stage {name} {
