@@ -23,21 +23,7 @@ set hold_margin  0.10
 # ---------------------------------------------------------------------------
 # Both modes at the slow and fast corners, with the tree's clocks propagated
 read_db $start_dir/final.odb
-read_libraries slow
-read_libraries fast
-set clock_tree_built 1
-foreach mode {func shift} {
-    read_sdc -mode $mode $mode_sdc($mode)
-    foreach corner {slow fast} {
-        define_scene ${mode}_$corner -mode $mode -liberty $lib_files($corner)
-    }
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
+time_stage 1
 foreach layer $signal_layers {
     set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
@@ -917,9 +903,4 @@ read_corner_parasitics 10_eco
 report_patch extracted
 report_tns -digits 3
 report_tns -min -digits 3
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-    > $build_dir/10_eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-    > $build_dir/10_eco_hold.rpt
-report_check_types -violators -max_slew -max_capacitance -max_fanout \
-    > $build_dir/10_eco_limits.rpt
+write_stage_reports 10_eco

@@ -440,20 +440,7 @@ if {$step eq "edit"} {
     close $patch
 
     # Timing, extracted
-    read_libraries slow
-    read_libraries fast
-    set clock_tree_built 1
-    foreach mode {func shift} {
-        read_sdc -mode $mode $mode_sdc($mode)
-        foreach corner {slow fast} {
-            define_scene ${mode}_$corner -mode $mode -liberty $lib_files($corner)
-        }
-        set_mode $mode
-        set_propagated_clock [all_clocks]
-    }
-    set_mode func
-    source $platform/setRC.tcl
-
+    time_stage 1
     write_corner_parasitics 10_eco
     read_corner_parasitics 10_eco
 
@@ -481,12 +468,7 @@ if {$step eq "edit"} {
         close $channel
         puts "eco2: $kind through the patch, slack [lindex $slacks 1]"
     }
-    report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-        > $build_dir/10_eco_setup.rpt
-    report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-        > $build_dir/10_eco_hold.rpt
-    report_check_types -violators -max_slew -max_capacitance -max_fanout \
-        > $build_dir/10_eco_limits.rpt
+    write_stage_reports 10_eco
 } else {
     error "eco2: ECO2_STEP must be edit, route or result, not '$step'"
 }

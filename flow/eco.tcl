@@ -142,12 +142,7 @@ foreach scene $scenes {
 close $report
 report_tns -digits 3
 report_tns -min -digits 3
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-    > $build_dir/10_eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-    > $build_dir/10_eco_hold.rpt
-report_check_types -violators -max_slew -max_capacitance -max_fanout \
-    > $build_dir/10_eco_limits.rpt
+write_stage_reports 10_eco
 set report [open $build_dir/10_eco_limits.rpt]
 set limit_faults [regexp -all -line {VIOLATED} [read $report]]
 close $report

@@ -176,6 +176,11 @@ proc open_stage {name} {
 # arrival.
 proc open_timed_stage {name tree_built} {
     read_db $::build_dir/$name.odb
+    time_stage $tree_built
+}
+
+# The same for a layout already read
+proc time_stage {tree_built} {
     read_libraries slow
     read_libraries fast
     set ::clock_tree_built $tree_built
@@ -360,6 +365,16 @@ proc read_corner_parasitics {stage} {
     foreach scene $::scenes {
         read_spef -corner $scene $::build_dir/${stage}_[lindex [split $scene _] 1].spef
     }
+}
+
+# Worst paths of both kinds and the limit faults of a stage
+proc write_stage_reports {stage} {
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+        > $::build_dir/${stage}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+        > $::build_dir/${stage}_hold.rpt
+    report_check_types -violators -max_slew -max_capacitance -max_fanout \
+        > $::build_dir/${stage}_limits.rpt
 }
 
 proc save_stage {name} {

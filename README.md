@@ -106,7 +106,7 @@ Open:
   further. ECO 1's antenna repair branch was never taken.
 - The ECO stages' own extraction reads the final revision's lane 1 path at
   -0.09 ns, where sign-off reads +0.27 ns, and the base's ECO 1 patch at
-  +0.47 ns against +0.87 ns. On the released layouts the two agree within
+  +0.58 ns against +0.87 ns. On the released layouts the two agree within
   0.13 ns. Sign-off is the judge, and the difference is not explained.
 - The final levels run the directed ID run only outside sign-off, which
   allows 12 runs a level. There ID is checked through the run commands with
