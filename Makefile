@@ -279,7 +279,7 @@ model:
 # sign-off the netlist that the ECO script wrote.
 PROVE_DB := $(if $(ECO),$(BUILD)/10_eco.odb,$(BUILD)/6_place.odb)
 
-prove: $(PROVE_DB)
+prove: $(PROVE_DB) $(if $(ECO),$(SOURCE)/files.f)
 	$(call prove,$(BUILD)/eq,$(FILE_LIST),$(CANDIDATES),$(PROVE_DB),$(BUILD)/synth_hints)
 
 # ---------------------------------------------------------------------------
@@ -331,7 +331,7 @@ eco-except: $(BUILD)/eco_patch.txt
 # Run as make -k signoff, so that the project's own checks run and report
 # even where the sign-off command fails. RELEASE=1 applies the release bars,
 # under which nothing may be open.
-sign-off-run: $(BUILD)/final.gds $(if $(ECO),build/$(START)/final.def,$(BASE_FINAL))
+sign-off-run: $(BUILD)/final.gds $(if $(ECO),build/$(START)/final.def $(BUILD)/synth.v,$(BASE_FINAL))
 	signoff run signoff/$(LEVEL).toml -j 8 $(if $(RELEASE),--release)
 
 signoff-level: sign-off-run scan-shift port-skew tm2-check check lane-test xprop handoff \
