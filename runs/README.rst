@@ -45,6 +45,12 @@ r15_spares base_eco1       566926f    sign-off     +0.870   0         +0.097   2
 r15_spares final_eco1      566926f    sign-off     +0.268   0         +0.108   212        0      613,657    34,811
 r16_eco2 base_eco2         566926f    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
 r16_eco2 final_eco2        566926f    sign-off     +0.268   0         +0.108   0          0      613,657    34,811
+r17_release base           09d0f72    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
+r17_release final          09d0f72    sign-off     +0.405   0         +0.100   784        0      612,405    34,719
+r17_release base_eco1      09d0f72    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
+r17_release final_eco1     09d0f72    sign-off     +0.268   0         +0.108   212        0      613,657    34,811
+r17_release base_eco2      09d0f72    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
+r17_release final_eco2     09d0f72    sign-off     +0.268   0         +0.108   0          0      613,657    34,811
 =========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures

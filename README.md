@@ -19,13 +19,16 @@ in ID with one spare gate per revision, in metal alone on the ECO 1 layouts
 
 ## Targets and results
 
-Release 1.1 (commit bdac5ca, run r14) signed off four levels. For release
-1.2 all six levels were laid out again from the files of commit 566926f and
-signed off one at a time with --record: SIGNOFF PASS at hpu_base, hpu_final,
-hpu_base_eco1, hpu_final_eco1 (run r15), hpu_base_eco2 and hpu_final_eco2
-(run r16), with the project's checks passing at each. The figures below come
-from those runs. CI passed at commit fb72876 in 17 min 15 s while the
-sign-off runs loaded the machine. Run records are in runs/.
+Release 1.2 is commit 09d0f72. All six levels are signed off: `make -k
+signoff RELEASE=1` in a clean checkout at that commit (run r17, 63 minutes)
+built every level to GDS, ECOs included, ran the sign-off command with the
+release bars and ended in SIGNOFF PASS at hpu_base, hpu_final,
+hpu_base_eco1, hpu_final_eco1, hpu_base_eco2 and hpu_final_eco2, records
+compared, with every project check and the hand-off checks passing at each.
+The figures below come from that run, and runs r15 and r16 gave the same.
+CI passed at that commit in 20 min 42 s while the release run loaded the
+machine (17 min 15 s at commit fb72876 beside lighter load). Release 1.1 is
+commit bdac5ca (run r14). Run records are in runs/.
 
 | Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 | hpu_base_eco2 | hpu_final_eco2 |
 |---|---|---|---|---|---|---|---|
