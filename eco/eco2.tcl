@@ -6,7 +6,7 @@
 #   edit    reconnects one spare NAND2 on ECO 1's database and unroutes the
 #           touched nets
 #   route   routes only the touched nets, in a scratch session read from the
-#           DEF, with every nearby net's wires made special so that the
+#           DEF, with every other net's wires made special so that the
 #           router cannot move them
 #   result  splices the new wires into the edited DEF and writes the stage
 #           database, parasitics and patch list
@@ -14,9 +14,8 @@
 # ID bit 8 becomes 1 for a read of ID. The reply register loads
 # D8 = INV(n8) today, and bit 30, which ID already sets, loads through an
 # OAI21 whose B1 input is nsel = NAND(load, address is ID). The new bit 8 is
-# D8 | (load & address is ID), which one spare gate makes: NAND2(n8, nsel)
-# in place of the inverter, whose output is left open, or OR2(D8, ~nsel)
-# behind it, whichever needs less new wire.
+# D8 | (load & address is ID) = NAND2(n8, nsel), so a spare NAND2 takes the
+# inverter's place, whose output is left open.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
