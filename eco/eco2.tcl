@@ -31,11 +31,6 @@ proc um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc distance {a b} {
     lassign [centre $a] ax ay
     lassign [centre $b] bx by
@@ -47,6 +42,14 @@ proc read_list {path} {
     set lines [split [string trim [read $channel]] \n]
     close $channel
     return $lines
+}
+
+proc dont_touch_count {block} {
+    set count 0
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        incr count [$object isDoNotTouch]
+    }
+    return $count
 }
 
 proc read_views {} {
@@ -263,12 +266,8 @@ if {$step eq "edit"} {
     }
     close $channel
 
-    set held 0
-    foreach object [concat [$block getInsts] [$block getNets]] {
-        incr held [$object isDoNotTouch]
-    }
     set channel [open $build_dir/10_eco_held.txt w]
-    puts $channel $held
+    puts $channel [dont_touch_count $block]
     close $channel
 
     set channel [open $build_dir/10_eco_edit.txt w]
@@ -288,7 +287,6 @@ if {$step eq "edit"} {
     set block [ord::get_db_block]
     set touched [read_list $touched_file]
 
-    # Branch of the copy of nsel, from its nearest pin to the spare's
     # Held nets
     # Every other net becomes special, with its wires and vias as special
     # shapes, which the router treats as fixed. Dropping the nets far from
@@ -409,10 +407,7 @@ if {$step eq "edit"} {
             $net setDoNotTouch 1
         }
     }
-    set held 0
-    foreach object [concat [$block getInsts] [$block getNets]] {
-        incr held [$object isDoNotTouch]
-    }
+    set held [dont_touch_count $block]
     set start_held [lindex [read_list $build_dir/10_eco_held.txt] 0]
     if {$held != $start_held} {
         error "eco2: $held objects dont_touch again, $start_held in ECO 1's database"

@@ -88,11 +88,6 @@ puts "scan_stitch: [llength $inner_only] flops may not end a chain"
 # ---------------------------------------------------------------------------
 # Chain order
 # ---------------------------------------------------------------------------
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # A serpentine through vertical columns from west to east, so that each chain
 # starts at the west scan inputs and ends at the east scan outputs. The column
 # width follows the density of the chain's flops.

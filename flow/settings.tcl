@@ -246,6 +246,12 @@ proc root_port {net} {
     return ""
 }
 
+# Centre of an instance, in database units
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Bank or list number of a macro from its instance path, 5 for u_bank_5/u_sram,
 # u_bank_5.u_sram or u_lane_2/u_bank_1/u_sram, and -1 if none is found
 proc macro_number {name kind} {

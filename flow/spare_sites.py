@@ -81,8 +81,8 @@ def euclid(points, centres):
 
 def split_unit(points):
     """One centre for a unit's registers, or two where placement has split
-    the unit into groups more than SPLIT_UM apart (two rounds of 2-medians
-    from its two farthest registers)."""
+    the unit into groups more than SPLIT_UM apart (ROUNDS rounds of
+    2-medians from its two farthest registers)."""
     centre = np.median(points, axis=0)
     first = points[np.argmax(np.abs(points - centre).sum(axis=1))]
     second = points[np.argmax(np.abs(points - first).sum(axis=1))]

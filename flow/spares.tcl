@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
         error "spares: [$inst getName] exists before this stage"
     }
     set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight]}]
-    set box [$inst getBBox]
+    lassign [centre $inst] x y
     set unit  -
     set clock -
     if {[$inst findITerm CLK] ne "NULL" && [regexp {^sg13g2_s?dfrbp} [$master getName]]} {
@@ -75,9 +75,7 @@ foreach inst [$block getInsts] {
             set clock -
         }
     }
-    puts $table [format "cell %.2f %.2f %s %s" \
-        [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] \
-        $unit $clock]
+    puts $table [format "cell %.2f %.2f %s %s" [um $x] [um $y] $unit $clock]
 }
 close $table
 

@@ -480,8 +480,8 @@ foreach inst [$block getInsts] {
     }
     if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
     if {[regexp {^sg13g2_(fill|decap)} [$master getName]]} continue
-    set box [$inst getBBox]
-    lappend logic_points [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    lassign [centre $inst] x y
+    lappend logic_points [list [um $x] [um $y]]
 }
 
 set centres {}
@@ -493,9 +493,9 @@ dict for {island entries} $island_cells {
     foreach entry $entries {
         lassign $entry kind inst
         dict incr counts $kind
-        set box [$inst getBBox]
-        lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-        lappend ys [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lassign [centre $inst] x y
+        lappend xs [um $x]
+        lappend ys [um $y]
         if {$kind eq "sdfrbpq_1"} {
             set clock [root_port [[$inst findITerm CLK] getNet]]
             if {$clock ni {clk rd_clk}} {
