@@ -29,7 +29,9 @@ The figures below come from that run, and runs r15 and r16 gave the same.
 CI passed at that commit in 20 min 42 s while the release run loaded the
 machine, and at commit dadd87f, which changes only documents, in 20 min 1 s
 alone, at the 20 minutes that CI aims for (six levels, against four and
-12.5 minutes at release 1.1). Release 1.1 is
+12.5 minutes at release 1.1). After a review mend that shares the instance
+centre procedure (commit 83e0807, every layout rebuilt unchanged), CI passed
+in 18 min 18 s alone. Release 1.1 is
 commit bdac5ca (run r14). Run records are in runs/.
 
 | Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 | hpu_base_eco2 | hpu_final_eco2 |
