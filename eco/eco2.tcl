@@ -1,16 +1,6 @@
 # ---------------------------------------------------------------------------
 # eco2.tcl  ECO 2, metal only, on an ECO 1 routed layout
 # ---------------------------------------------------------------------------
-# Three steps, each a session of its own (ECO2_STEP):
-#
-#   edit    reconnects one spare NAND2 on ECO 1's database and unroutes the
-#           touched nets
-#   route   routes only the touched nets, in a scratch session read from the
-#           DEF, with every other net's wires made special so that the
-#           router cannot move them
-#   result  splices the new wires into the edited DEF and writes the stage
-#           database, parasitics and patch list
-#
 # ID bit 8 becomes 1 for a read of ID. The reply register loads
 # D8 = INV(n8) today, and bit 30, which ID already sets, loads through an
 # OAI21 whose B1 input is nsel = NAND(load, address is ID). The new bit 8 is
