@@ -2,11 +2,18 @@
 # eq_job.tcl  Equivalence job of RTL against a layout netlist
 # ---------------------------------------------------------------------------
 
-if {[llength $argv] != 6} {
-    puts stderr "eq_job.tcl: expected WORK_FOLDER FILE_LIST CANDIDATES NETLIST HINTS THREADS, got: $argv"
+# With a seventh argument the golden is the RTL of that file list, an earlier
+# release, and every clock gate of the netlist is read as the enable of its
+# registers. The hints then belong to another RTL and are left out.
+if {[llength $argv] ni {6 7}} {
+    puts stderr "eq_job.tcl: expected WORK_FOLDER FILE_LIST CANDIDATES NETLIST HINTS THREADS ?GOLDEN_FILE_LIST?, got: $argv"
     exit 4
 }
-lassign $argv work_dir file_list candidates netlist hints threads
+lassign $argv work_dir file_list candidates netlist hints threads golden_list
+set against_release [expr {$golden_list ne ""}]
+if {$against_release} {
+    set file_list $golden_list
+}
 
 set top     stonechat_hpu
 set pdk     $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -94,7 +101,9 @@ run gatesyn ref --top $top {*}$library_words -G CANDIDATES=$candidates \
     --remove-port scan_out --threads $threads \
     --findings $in_dir/reference.found -o $in_dir/reference.v -f $file_list
 
-file copy $hints $in_dir/hints
+if {!$against_release} {
+    file copy $hints $in_dir/hints
+}
 
 # An x, an undriven net or a full_case in the RTL lets any value pass there.
 set golden_x free
@@ -126,7 +135,11 @@ puts $channel "coarse_cells: true"
 puts $channel "clock: [quoted $clocks]"
 puts $channel "control_rule: off"
 puts $channel "constants: {scan_en: 0}"
-puts $channel "hints: [quoted in/hints]"
+if {$against_release} {
+    puts $channel "clock_gates: as_enables"
+} else {
+    puts $channel "hints: [quoted in/hints]"
+}
 puts $channel "threads: $threads"
 puts $channel "budget_wall_s: 3600"
 puts $channel "report_json: report.json"

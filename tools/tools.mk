@@ -33,6 +33,10 @@ simulate = poppy sim --threads $(THREADS) $(1)
 # result exits 0.
 prove = tclsh tools/eq_job.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS)
 
+# $(call prove_release,FOLDER,FILE_LIST,CANDIDATES,NETLIST,HINTS,GOLDEN_FILE_LIST)
+# The golden is an earlier release's RTL, and clock gates count as enables.
+prove_release = tclsh tools/eq_job.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS) $(6)
+
 # Four-state simulation of the top after reset, sources in XPROP_FILES
 XPROP_SIM = $(call simulate,-nospecify -f $(XPROP_FILES) --top hpu_xprop_tb --seed 1)
 
