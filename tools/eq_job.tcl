@@ -4,7 +4,8 @@
 
 # With a seventh argument the golden is the RTL of that file list, an earlier
 # release, and every clock gate of the netlist is read as the enable of its
-# registers. The hints then belong to another RTL and are left out.
+# registers. Registers are paired one to one, so the proof holds register by
+# register, and the hints, which belong to another RTL, are left out.
 if {[llength $argv] ni {6 7}} {
     puts stderr "eq_job.tcl: expected WORK_FOLDER FILE_LIST CANDIDATES NETLIST HINTS THREADS ?GOLDEN_FILE_LIST?, got: $argv"
     exit 4
@@ -129,8 +130,13 @@ puts $channel "  - [quoted {in/layout.v in/reference.v.boxes}]"
 puts $channel "verilog_design1_top: '$top'"
 puts $channel "verilog_design2_top: '$top'"
 puts $channel "liberty_files: [quoted $libraries]"
-puts $channel "mode: replace"
-puts $channel "golden_x: $golden_x"
+if {$against_release} {
+    puts $channel "registers: paired"
+    puts $channel "golden_x: free"
+} else {
+    puts $channel "mode: replace"
+    puts $channel "golden_x: $golden_x"
+}
 puts $channel "coarse_cells: true"
 puts $channel "clock: [quoted $clocks]"
 puts $channel "control_rule: off"
