@@ -459,7 +459,110 @@ unknown states after reset, scan shift and capture (only bit 8's captured
 function changes), and hold (every changed path gets longer), and found no
 fault there.
 
-5. Not Reached
+5. Clock Gating
+===============
+
+The clock gating of the final revision (Design Specification, Section 4.4)
+was reviewed with the requirements, both specifications, the integration
+notes, the released final RTL and the gated RTL as it was being written, by
+a reader who had no part in them. The reader worked the gating rules through
+the release 1.2 layout, its register activity at the workload and the
+sign-off configuration, and ran a four-state simulation of the kit's gate
+model. The cases are listed below, with what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - The saving reached the goal only with groups that the first draft of
+       Section 4.4 did not admit. At the workload's duties and 5.0 uW
+       against 0.32 uW a register, the groups with a released load
+       condition saved about 8.1 mW, and the RTL reached an estimated
+       11.5 mW only by also gating the scanners' candidates and peak entry,
+       which load in every cycle as released, and the drop, marker and frame
+       counters, against a need of 11.15 mW.
+     - serious
+     - Section 4.4 admits a load condition derived from the released logic
+       where it is exact for every register value (a register that loads
+       its own value or an empty entry holds), and counters of rare events.
+       The goal is measured at sign-off, where the clock tree below closed
+       gates saves as much again.
+     - power goal (power_mw at most 68.0) at the three final levels,
+       gating report
+   * - H2
+     - The proof against the release freed the registers (mode replace), so
+       a group that lost an inner load condition could pass wherever no
+       port shows the difference (the reply value, loaded in a cycle with a
+       held word and no reply waiting).
+     - serious
+     - The job against the release pairs registers one to one, with clock
+       gates read as enables. The select copies of H4 were dropped for it.
+     - make prove-release (strict, register by register); fails on a copy
+       whose status gate lost word_full
+   * - H3
+     - The proof against the release, run at an ECO level, compares ECO RTL
+       with released RTL and fails by design.
+     - minor
+     - The target refuses every level but hpu_final. The ECO levels are
+       proved against their own patched RTL.
+     - make prove at each ECO level
+   * - H4
+     - Four copies of bank_select in each scanner, added to steer the read
+       data by byte, are new state that a paired proof cannot pair.
+     - minor
+     - The copies were dropped. The slow path they served is mended by the
+       final revision's repair margin of 0.3 ns instead.
+     - make prove-release, sign-off setup
+   * - H5
+     - The reply register and the sequencer's close group span the bank row
+       (bits at y 50 to 100 um and 850 to 900 um), so their gates cannot
+       stand beside every register and their branches cross about 750 um.
+     - minor
+     - None in the RTL. The tree builder buffers each branch below its gate,
+       and the branches are held to the clock slew limit.
+     - sign-off clocks and electrical checks, gating report
+   * - H6
+     - Gated nets of ten registers or fewer may be left without a tree,
+       which the sign-off clocks check fails.
+     - minor
+     - None needed: every gated net of the built layout has a tree and the
+       clocks check passes.
+     - sign-off clocks check
+   * - H7
+     - The peak gate has no reset term and its enable reads peak_entry,
+       which has no reset. The four-state simulation clocks a register
+       behind a gate with an unknown enable as if the gate were open, so it
+       cannot show a gate that never resolves.
+     - minor
+     - None. The gate opens in the first cycle in which the entry holds a
+       bit other than bit 0, which clears it. The four-state testbench is
+       locked in this release and cannot read the gates' latches.
+     - none (listed as open)
+   * - H8
+     - eco/eco2_start.txt held the digest of release 1.2's hpu_final_eco1,
+       so make stops ECO 2 once ECO 1 is made again.
+     - minor
+     - The hpu_final_eco1 line holds the new ECO 1 layout's digest. The
+       base line is unchanged.
+     - make at hpu_final_eco2
+
+The reader also checked, and found no fault in, the enables against every
+released load condition, the groups with a reset, the registers that load in
+reset or in the first cycle after it, the lanes and bank wrappers (not
+gated, so the bypass, the in-flight compare and the path to the written
+count are unchanged), the readout's flush clear, scan shift and capture and
+the change from shift to functional mode, the port registers (none is
+gated), the enable budget at both corners, and ECO 1 and ECO 2 on the gated
+RTL (both patches apply, and the conditions that ECO 1 changes stay inside
+the gated groups).
+
+6. Not Reached
 ==============
 
 The readers did not work through the scan shift and capture switch, malformed
@@ -471,3 +574,6 @@ says so. For ECO 1 the reader did not work through test mode beyond the
 scan chains, or the timing of the patched paths, which the sign-off runs
 cover. For ECO 2 the reader did not read the testbench, the ECO 1 patch or
 the integration notes in full, and timed the change by estimate only.
+For the clock gating the reader did not place or route a layout, run the
+ECO scripts or a proof, or read the merge beyond its gates, which the runs
+record covers.

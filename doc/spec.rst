@@ -205,6 +205,106 @@ and chain 7 holds rd_clk registers, so no chain mixes clocks and no lockup
 latch is needed. No chain ends on a synchronizer's first stage. scan_en is
 buffered as a tree.
 
+4.4 Clock Gating in the Final Revision
+--------------------------------------
+
+In the final revision every group of clk registers that holds its value in
+most cycles is clocked through a clock gate of its own (hpu_clock_gate). The
+gate passes the clock only in cycles in which the group loads, so a closed
+group draws no clock power and needs no hold multiplexer. The base revision
+keeps one clock for all its registers but the result FIFO's storage, as
+released. The final revision therefore takes its own copy of the readout, as
+it does of its other gated units.
+
+A gate's enable is the load condition of its group, the condition under
+which any register of the group can change. A group whose registers have a
+reset also takes the domain's reset, so that the enable is forced high while
+the domain is in reset and the synchronous reset reaches every register.
+Registers without a reset are always written before they are read and are
+not clocked in reset. Inside the group the registers load their next value
+without a hold branch, except where a register must hold in a cycle in which
+its group's enable is high. The result FIFO's storage gates stay as they are
+(Section 4.1).
+
+A gate is worth its area and its own clock pin from four registers on, so a
+smaller group keeps the free clock and its enable. Registers that load in
+most cycles keep the free clock as well: the scanners' address counters and
+compare pipeline, the merge step, the synchronizers and every register of
+the lanes and bank wrappers. A lane loads each of its registers in every
+cycle, and a bank's read capture takes DOUT in every cycle while port A
+reads in about half of them, so neither unit has a group to gate. The gates,
+their groups and their enables are listed below.
+
+=============  =====================  =========  ==============================================
+Unit           Gate                   Registers  Enable
+=============  =====================  =========  ==============================================
+hpu_command    u_write_address_gate   8          header of a WRITE
+hpu_command    u_check_gate           49         start of the COMMIT range check, or checking
+hpu_command    u_staging_gate         76         WRITE data word held, or reset
+hpu_command    u_active_gate          76         range check done, or reset
+hpu_command    u_status_gate          4          word held, status event or CLEAR, or reset
+hpu_command    u_drop_counter_gate    192        any lane drop or CLEAR, or reset
+hpu_command    u_reply_header_gate    32         word held while no reply is held
+hpu_sequencer  u_snapshot_gate        96         marker, START or START pending, or reset
+hpu_sequencer  u_segment_gate         38         marker, START or START pending, or reset
+hpu_sequencer  u_frame_gate           41         marker, START or START pending, or reset
+hpu_sequencer  u_close_gate           72         marker
+hpu_sequencer  u_counter_gate         32         marker or CLEAR, or reset
+hpu_readout    u_completion_gate      18         frame complete or discarded, or reset
+hpu_readout    u_frame_header_gate    64         frame accepted for readout
+hpu_readout    g_slot[i].u_slot_gate  4 x 64     list word landing in slot i
+hpu_readout    u_counter_gate         32         frame lost, status pushed or CLEAR, or reset
+hpu_scanner    u_context_gate         37         scan start
+hpu_scanner    u_peak_gate            31         peak found, or entry holding a peak
+hpu_scanner    u_candidate_gate       93         zone offered or entry holding a peak, or reset
+hpu_scanner    u_ambient_gate         18         last word of a zone
+hpu_scanner    u_zone_gate            6 or 7     scan start or zone offered, or reset
+hpu_merge      u_lower_gate           102        zone result of the lower scanner
+hpu_merge      u_upper_gate           103        zone result of the upper scanner
+hpu_merge      u_capture_gate         64         step 3 (first list word read)
+hpu_merge      u_compare_gate         79         step 4 (second list word read)
+=============  =====================  =========  ==============================================
+
+Each scanner and each merge slice has its own copies of its unit's gates, so
+the final revision has 47 new gates over 2,524 registers, beside the result
+FIFO's 16 gates over 528. The counts are those of the synthesized netlist,
+in which each scanner's peak entry keeps 31 of its 32 bits and two zone
+groups 6 of their 7. Where the enable is coarser than the exact load
+condition, which passes through the range check's 19-bit compare or
+through work_busy from the scanners and merges, the exact condition stays
+inside the group. The scanners' candidate list and peak entry load in every
+cycle as released, but only change when a zone is offered or a peak is held,
+so they are gated on those conditions, which are exact for every register
+value.
+
+The gate's clock pin sees the clock earlier than its registers, by the
+insertion delay of the branch below it, so its enable must settle earlier
+by that delay plus the gate's own setup. At the slow corner a branch of up
+to 64 registers has about 0.5 ns of insertion and the gate about 0.1 to
+0.4 ns of setup, which leaves about 7.2 ns of the 8.333 ns period, less the
+250 ps uncertainty, for the enable. Every enable is therefore made from
+registered state through a few gates. Where a group's exact load condition
+comes from a long path, such as a compare result, the gate takes a coarser
+enable that covers it (a state flag of its unit), and the exact condition
+stays inside the group. No enable is taken from a memory's read data or from
+a TDC input.
+
+scan_en is every gate's test enable. It opens every gate in scan shift, so
+the chains shift through gated registers as through free ones, and in
+capture, with scan_en low, each gate follows its functional enable. A gate
+whose enable is unknown after power-up is opened by the reset or by scan_en
+before its registers are read, since every enable of a group with a reset
+includes the reset.
+
+The expected saving follows from the release's sign-off power at the
+workload, where a register that holds draws about 5.0 uW against 0.32 uW
+behind a closed gate. The 2,524 gated registers, whose enables are high in a
+few percent of the cycles, therefore save about 2,524 x 4.7 uW = 11.9 mW,
+the 47 gates' own clock pins cost about 0.2 mW, and the tree buffers below
+closed gates save more. The goal is at most 68.0 mW, which needs 11.15 mW
+of the release's 79.15 mW. The measured figures are given in the runs
+record.
+
 5. Floorplan
 ============
 
@@ -458,23 +558,28 @@ macros, and the floorplan check holds every macro's place and orientation
 to the base revision's layout. Everything after the floorplan is redone for
 the final netlist.
 
-The sizes of the two netlists are listed below, by the same scripts.
+The sizes of the netlists are listed below, by the same scripts. The final
+revision is given as released in 1.2 and with the clock gates of Section 4.4
+(release 1.3).
 
-===============================  ==============  ==============
-Figure                           base            final
-===============================  ==============  ==============
-cells after synthesis            21,717          29,158
-registers                        4,820           5,274
-cell area with scan flops        0.4497 mm2      0.5451 mm2
-starting utilization             50.16%          60.80%
-===============================  ==============  ==============
+===============================  ==============  ==============  ==============
+Figure                           base            final, 1.2      final, 1.3
+===============================  ==============  ==============  ==============
+cells after synthesis            21,717          29,158          26,887
+registers                        4,820           5,274           5,274
+clock gates                      16              16              63
+cell area with scan flops        0.4497 mm2      0.5451 mm2      0.5286 mm2
+starting utilization             50.16%          60.80%          58.96%
+===============================  ==============  ==============  ==============
 
 The requirements expected the final revision at about 54%, from an estimate
 of 8% more logic. The ambient correction adds 21% to the cell area, since the
 tracker of the four smallest counts, which takes two counts a cycle, needs
 about 10,500 um2 in each scanner and the sum, product and clamp about 10,700
-um2 more (review case F2). The final revision still fits the frozen outline,
-and its floorplan check allows 51% to 62%.
+um2 more (review case F2). The clock gates take 1,450 um2 of gates and remove
+the hold multiplexers of their registers, which brings the final revision
+down to 58.96%. It fits the frozen outline, and its floorplan check allows
+51% to 62%.
 
 
 10. ECO 1
@@ -500,7 +605,9 @@ the new registers are made scan flops, hung on new leaf buffers of the
 ungated clk tree and spliced into the nearest clk chain, the patch alone is
 repaired, and the nets whose pins changed are routed again. The main flow's
 finishing stage then fills the rows and writes the database, DEF and GDS.
-The results of both ECO levels are recorded in run r13.
+The results of both ECO levels are recorded in run r13. Release 1.3 made
+ECO 1 of the final revision again by the same script on the gated layout of
+Section 4.4, with the patch's rules unchanged (run r18).
 
 11. ECO 2
 =========
@@ -514,22 +621,23 @@ eco/eco1.patch to the copy in the ECO level's folder (build/hpu_base_eco2
 and build/hpu_final_eco2).
 
 The reply register loads bit 8 through an inverter, D8 = INV(n8), where n8
-is an AOI22 output. Bit 30, which ID already sets, loads through an OAI21
-whose B1 input is nsel, the NAND of the reply's load enable and the decode
-of address 0x00. The new bit 8 is D8 | (load & address is ID), which is
-NAND2(n8, nsel). One spare NAND2 therefore takes n8 and a copy of nsel and
-drives bit 8 in place of the inverter, whose output is left open. The data
+is an AOI22 output. Bit 30, which ID already sets, loads in the base
+revision through an OAI21 whose B1 input is nsel, the NAND of the reply's
+load enable and the decode of address 0x00. In the final revision of
+release 1.3 it loads through an A21O whose B1 input is the inverse of nsel.
+The new bit 8 is D8 | (load & address is ID), which is NAND2(n8, nsel).
+One spare NAND2 therefore takes n8 and a copy of nsel and drives bit 8 in place of the inverter, whose output is left open. The data
 path keeps its depth, so only the wire to the spare is added to it. A copy of
 nsel's inverse can reach the NAND2 through the island's spare inverter.
 
 The script eco/eco2.tcl finds every object by query on ECO 1's routed
-database. It checks that bit 8 is loaded through an inverter and bit 30
-through an OAI21, and stops otherwise. It collects the copies of nsel back
+database. It checks that bit 8 is loaded through an inverter, and takes
+nsel or its inverse from bit 30's gate, an OAI21, an A21O or a NAND2 beside
+the hold term, and stops otherwise. It collects the copies of nsel back
 through buffers and inverters to the gate that makes it and forward from
-there, and takes the free spare NAND2 and copy with the least wire. The
-final revision splits the reply register across the bank row, and bit 30's
-own copy of nsel lies 800 um from bit 8 there, so the copy made beside bit 8
-is taken. The spare's inputs leave their tie cells, and the nets that change
+there, and takes the free spare NAND2 and copy with the least wire, since
+the reply register can lie on both sides of the bank row (in release 1.2
+bit 30's own copy of nsel lay 800 um from bit 8). The spare's inputs leave their tie cells, and the nets that change
 are unrouted. In a scratch session read from the DEF, every other net
 becomes a special net with its wires and vias as special shapes, which the
 router cannot move, and only the changed nets are routed, on Metal2 and
@@ -542,4 +650,5 @@ sits on every cell pin. The sign-off configurations hold pins, pin order,
 outline, base layers and the clock tree to ECO 1's layout, and every layer
 from Via3 up to TopMetal2. The project's ECO compare holds the change to
 spare pins, the one listed inverter output and the listed nets. The results
-of both ECO 2 levels are recorded in run r16.
+of both ECO 2 levels are recorded in run r16, and the final revision's ECO 2
+made again on the gated layout in run r18.
