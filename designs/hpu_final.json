@@ -11,7 +11,7 @@
     "rtl/final/hpu_merge.v",
     "rtl/final/hpu_sequencer.v",
     "rtl/final/hpu_command.v",
-    "rtl/hpu_readout.v",
+    "rtl/final/hpu_readout.v",
     "rtl/hpu_result_fifo.v",
     "rtl/final/stonechat_hpu.v"
   ],

@@ -11,7 +11,7 @@
     "build/hpu_final_eco2/src/rtl/final/hpu_merge.v",
     "build/hpu_final_eco2/src/rtl/final/hpu_sequencer.v",
     "build/hpu_final_eco2/src/rtl/final/hpu_command.v",
-    "build/hpu_final_eco2/src/rtl/hpu_readout.v",
+    "build/hpu_final_eco2/src/rtl/final/hpu_readout.v",
     "build/hpu_final_eco2/src/rtl/hpu_result_fifo.v",
     "build/hpu_final_eco2/src/rtl/final/stonechat_hpu.v"
   ],

@@ -8,6 +8,6 @@ rtl/hpu_list_ram.v
 rtl/final/hpu_merge.v
 rtl/final/hpu_sequencer.v
 rtl/final/hpu_command.v
-rtl/hpu_readout.v
+rtl/final/hpu_readout.v
 rtl/hpu_result_fifo.v
 rtl/final/stonechat_hpu.v

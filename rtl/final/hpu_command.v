@@ -5,6 +5,7 @@
 
 module hpu_command (
   input  wire        clk,
+  input  wire        scan_en,
   input  wire        rst_sync_n,            // clk domain reset, synchronized
 
   // Command stream
@@ -184,13 +185,14 @@ module hpu_command (
   reg        check_ranges;
 
   wire [6:0] multiplier_start = staged_subframes[6:0] - 7'd1;
+  wire       check_start      = commit_request & ~checking & ~check_done;
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       checking   <= 1'b0;
       check_done <= 1'b0;
     end else begin
-      if (commit_request & ~checking & ~check_done)
+      if (check_start)
         checking <= 1'b1;
       else if (checking & (check_count == 3'd6))
         checking <= 1'b0;
@@ -202,15 +204,24 @@ module hpu_command (
     end
   end
 
-  always @(posedge clk) begin
-    if (commit_request & ~checking & ~check_done) begin
+  wire check_clk;
+
+  hpu_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_start | checking),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always @(posedge check_clk) begin
+    if (check_start) begin
       check_count      <= 3'd0;
       check_sum        <= {7'd0, staged_first_offset};
       check_addend     <= {7'd0, staged_step};
       check_multiplier <= multiplier_start;
       check_ranges     <= (staged_step >= 12'd32) & (staged_subframes != 8'd0)
                         & (staged_subframes <= 8'd128);
-    end else if (checking) begin
+    end else begin
       check_count      <= check_count + 3'd1;
       if (check_multiplier[0])
         check_sum      <= check_sum + check_addend;
@@ -243,9 +254,17 @@ module hpu_command (
     end
   end
 
-  always @(posedge clk) begin
-    if (header_write)
-      write_address <= address;
+  wire write_address_clk;
+
+  hpu_clock_gate u_write_address_gate (
+    .clk         (clk),
+    .enable      (header_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  always @(posedge write_address_clk) begin
+    write_address <= address;
   end
 
   // ---------------------------------------------------------------------------
@@ -254,7 +273,27 @@ module hpu_command (
 
   wire staging_write = word_done & data_write;
 
-  always @(posedge clk) begin
+  // The gates open on registered state that covers the load, a held WRITE
+  // data word or a finished check. word_done and commit_legal end in the
+  // 19-bit range compare, too late for a gate enable, so they stay inside.
+  wire staging_clk;
+  wire active_clk;
+
+  hpu_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (data_write | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  hpu_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (check_done | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always @(posedge staging_clk) begin
     if (!rst_sync_n) begin
       staged_first_offset  <= 12'd0;
       staged_step          <= 12'd32;
@@ -276,7 +315,7 @@ module hpu_command (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge active_clk) begin
     if (!rst_sync_n) begin
       active_first_offset  <= 12'd0;
       active_step          <= 12'd32;
@@ -322,9 +361,19 @@ module hpu_command (
   reg flush_loss_flag;
 
   wire error_reported = word_done & needs_reply & ~read_ok;
+  wire status_clk;
+
+  // word_full covers error_reported
+  hpu_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (word_full | overrun_marker | frame_dropped | flush_loss
+                  | clear_counters | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
 
   // a flag set in the cycle of a CLEAR stays set
-  always @(posedge clk) begin
+  always @(posedge status_clk) begin
     if (!rst_sync_n) begin
       error_flag      <= 1'b0;
       overrun_flag    <= 1'b0;
@@ -353,7 +402,17 @@ module hpu_command (
 
   integer lane;
 
-  always @(posedge clk) begin
+  wire drop_counter_clk;
+
+  hpu_clock_gate u_drop_counter_gate (
+    .clk         (clk),
+    .enable      ((|wrong_zone_drops) | (|outside_drops) | (|overrun_drops)
+                  | clear_counters | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (drop_counter_clk)
+  );
+
+  always @(posedge drop_counter_clk) begin
     if (!rst_sync_n || clear_counters) begin
       wrong_zone_counts   <= 64'd0;
       outside_counts      <= 64'd0;
@@ -447,13 +506,27 @@ module hpu_command (
       reply_valid <= 1'b0;
   end
 
-  always @(posedge clk) begin
-    if (word_done & read_ok) begin
+  // A reply is only written from a held word while no reply is held, so that
+  // pair opens the gate and the exact loads stay inside.
+  wire reply_header_clk;
+
+  hpu_clock_gate u_reply_header_gate (
+    .clk         (clk),
+    .enable      (word_full & reply_free),
+    .test_enable (scan_en),
+    .gated_clk   (reply_header_clk)
+  );
+
+  always @(posedge reply_header_clk) begin
+    if (word_done & read_ok)
       reply_header <= {TYPE_REPLY, 20'd0, address};
-      reply_value  <= read_value;
-    end else if (word_done & needs_reply) begin
+    else if (word_done & needs_reply)
       reply_header <= {TYPE_ERROR, 12'd0, error_code, faulty_opcode};
-    end
+  end
+
+  always @(posedge clk) begin
+    if (word_done & read_ok)
+      reply_value <= read_value;
   end
 
 endmodule

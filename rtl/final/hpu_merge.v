@@ -7,6 +7,7 @@ module hpu_merge #(
   parameter CANDIDATES = 2
 ) (
   input  wire                     clk,
+  input  wire                     scan_en,
   input  wire                     rst_sync_n,             // clk domain reset, synchronized
 
   // Zone result of scanner 2s (list zones 0 to 31)
@@ -58,19 +59,34 @@ module hpu_merge #(
   reg                      upper_first;
   reg                      upper_last;
   reg [32*CANDIDATES-1:0]  upper_candidates;
+  wire                     lower_clk;
+  wire                     upper_clk;
 
-  always @(posedge clk) begin
-    if (lower_zone_valid) begin
-      lower_zone       <= lower_zone_index;
-      lower_first      <= lower_zone_first;
-      lower_candidates <= lower_zone_candidates;
-    end
-    if (upper_zone_valid) begin
-      upper_zone       <= upper_zone_index;
-      upper_first      <= upper_zone_first;
-      upper_last       <= upper_zone_last;
-      upper_candidates <= upper_zone_candidates;
-    end
+  hpu_clock_gate u_lower_gate (
+    .clk         (clk),
+    .enable      (lower_zone_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lower_clk)
+  );
+
+  hpu_clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (upper_zone_valid),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always @(posedge lower_clk) begin
+    lower_zone       <= lower_zone_index;
+    lower_first      <= lower_zone_first;
+    lower_candidates <= lower_zone_candidates;
+  end
+
+  always @(posedge upper_clk) begin
+    upper_zone       <= upper_zone_index;
+    upper_first      <= upper_zone_first;
+    upper_last       <= upper_zone_last;
+    upper_candidates <= upper_zone_candidates;
   end
 
   // ---------------------------------------------------------------------------
@@ -164,12 +180,30 @@ module hpu_merge #(
   wire [63:0] old_word = turn_reads ? list_read_data : 64'd0;
   reg  [63:0] old_word_0;
   reg  [63:0] old_word_1;
+  wire        capture_clk;
+  wire        compare_clk;
 
-  always @(posedge clk) begin
-    if (step[3])
-      old_word_0 <= old_word;
-    if (step[4])
-      old_word_1 <= old_word;
+  hpu_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (step[3]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  // Compare step, which also loads the pair compare and candidate order
+  hpu_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (step[4]),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always @(posedge capture_clk) begin
+    old_word_0 <= old_word;
+  end
+
+  always @(posedge compare_clk) begin
+    old_word_1 <= old_word;
   end
 
   // ---------------------------------------------------------------------------
@@ -200,9 +234,8 @@ module hpu_merge #(
     end
   end
 
-  always @(posedge clk) begin
-    if (step[4])
-      new_wins <= wins;
+  always @(posedge compare_clk) begin
+    new_wins <= wins;
   end
 
   // ---------------------------------------------------------------------------
@@ -232,9 +265,8 @@ module hpu_merge #(
     end
   end
 
-  always @(posedge clk) begin
-    if (step[4])
-      new_later_first <= later_first;
+  always @(posedge compare_clk) begin
+    new_later_first <= later_first;
   end
 
   // ---------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module hpu_scanner #(
   parameter CANDIDATES = 2
 ) (
   input  wire                     clk,
+  input  wire                     scan_en,
   input  wire                     rst_sync_n,             // clk domain reset, synchronized
 
   // Start and context from sequencer
@@ -46,24 +47,20 @@ module hpu_scanner #(
   reg [11:0] offset;
   reg [15:0] threshold;
   reg [7:0]  ambient_scale;
+  wire       context_clk;
 
-  always @(posedge clk) begin
-    if (scan_start) begin
-      bank_select   <= scan_bank;
-      offset        <= context_offset;
-      threshold     <= context_threshold;
-      ambient_scale <= context_ambient_scale;
-    end
-  end
+  hpu_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (scan_start),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
 
-  always @(posedge clk) begin
-    if (!rst_sync_n) begin
-      zone_first <= 1'b0;
-      zone_last  <= 1'b0;
-    end else if (scan_start) begin
-      zone_first <= context_first;
-      zone_last  <= context_last;
-    end
+  always @(posedge context_clk) begin
+    bank_select   <= scan_bank;
+    offset        <= context_offset;
+    threshold     <= context_threshold;
+    ambient_scale <= context_ambient_scale;
   end
 
   // ---------------------------------------------------------------------------
@@ -287,9 +284,20 @@ module hpu_scanner #(
 
   reg [31:0] peak_entry;
   reg        peak_zone_end;
+  wire       peak_held = |peak_entry[31:1];
+  wire       peak_clk;
+
+  // The gate stays open while the entry holds a peak, so that the entry is
+  // cleared in the cycle after it. Bit 0 is always written as 0.
+  hpu_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (peak_found | peak_held),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clk)
+  );
 
   // An empty entry is all zeros, so it never wins a compare
-  always @(posedge clk) begin
+  always @(posedge peak_clk) begin
     if (peak_found)
       peak_entry <= {peak_range, peak_count, 1'b1, peak_edge, &peak_count, 1'b0};
     else
@@ -313,6 +321,17 @@ module hpu_scanner #(
   wire [32*CANDIDATES-1:0] base_entries = zone_valid ? {32*CANDIDATES{1'b0}} : candidates;
   wire [CANDIDATES-1:0]    stronger;
   wire [32*CANDIDATES-1:0] inserted;
+  wire                     candidate_clk;
+
+  // The list changes only when it is offered or when a peak is held, since
+  // an empty entry is never stronger. The gate opens on those two rather
+  // than on the amplitude compare, which settles too late for the gate.
+  hpu_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (~rst_sync_n | zone_valid | peak_held),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
 
   genvar k;
   generate
@@ -329,7 +348,7 @@ module hpu_scanner #(
     end
   endgenerate
 
-  always @(posedge clk) begin
+  always @(posedge candidate_clk) begin
     if (!rst_sync_n)
       candidates <= {32*CANDIDATES{1'b0}};
     else
@@ -345,15 +364,22 @@ module hpu_scanner #(
   // later, in time for the cycle in which the list is offered.
   reg  [17:0] ambient_sum;
   reg  [15:0] correction;
+  wire        ambient_clk;
 
   // verilator lint_off UNUSEDSIGNAL
   wire [25:0] ambient_product = {8'd0, ambient_sum} * {18'd0, ambient_scale};
   // verilator lint_on UNUSEDSIGNAL
 
-  always @(posedge clk) begin
-    if (run_valid & zone_end)
-      ambient_sum <= {2'd0, smallest[15:0]} + {2'd0, smallest[31:16]}
-                   + {2'd0, smallest[47:32]} + {2'd0, smallest[63:48]};
+  hpu_clock_gate u_ambient_gate (
+    .clk         (clk),
+    .enable      (run_valid & zone_end),
+    .test_enable (scan_en),
+    .gated_clk   (ambient_clk)
+  );
+
+  always @(posedge ambient_clk) begin
+    ambient_sum <= {2'd0, smallest[15:0]} + {2'd0, smallest[31:16]}
+                 + {2'd0, smallest[47:32]} + {2'd0, smallest[63:48]};
   end
 
   // A correction above 65535 clamps every count, so it is held at 65535.
@@ -386,19 +412,36 @@ module hpu_scanner #(
 
   wire last_zone_taken = zone_valid & (&zone_index);
   wire last_clear      = (&scan_b_en) & (&scan_b_addr);
+  wire zone_clk;
+
+  hpu_clock_gate u_zone_gate (
+    .clk         (clk),
+    .enable      (~rst_sync_n | scan_start | zone_valid),
+    .test_enable (scan_en),
+    .gated_clk   (zone_clk)
+  );
+
+  // The subframe flags load at the start alone
+  always @(posedge zone_clk) begin
+    if (!rst_sync_n) begin
+      zone_first <= 1'b0;
+      zone_last  <= 1'b0;
+      zone_index <= 5'd0;
+    end else if (scan_start) begin
+      zone_first <= context_first;
+      zone_last  <= context_last;
+      zone_index <= 5'd0;
+    end else begin
+      zone_index <= zone_index + 5'd1;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       zone_valid <= 1'b0;
-      zone_index <= 5'd0;
       scan_busy  <= 1'b0;
     end else begin
       zone_valid <= peak_zone_end;
-
-      if (scan_start)
-        zone_index <= 5'd0;
-      else if (zone_valid)
-        zone_index <= zone_index + 5'd1;
 
       if (scan_start | clear_start)
         scan_busy <= 1'b1;

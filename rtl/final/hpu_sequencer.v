@@ -5,6 +5,7 @@
 
 module hpu_sequencer (
   input  wire        clk,
+  input  wire        scan_en,
   input  wire        rst_sync_n,             // clk domain reset, synchronized
 
   // TDC port
@@ -181,7 +182,22 @@ module hpu_sequencer (
   wire [11:0] opened_step    = upcoming_first ? next_step : frame_step;
   wire        take_snapshot  = arm | (open_subframe & opened_is_last);
 
-  always @(posedge clk) begin
+  // The snapshot, segment and frame gates open at a marker, at START or while
+  // a START waits for the clearing pass, which covers every load behind them,
+  // and the close and counter gates at a marker or CLEAR. The exact
+  // conditions pass through work_busy from the scanners and merges, too late
+  // for a gate enable, so they stay inside.
+  wire marker_or_start = marker | start | start_pending;
+  wire snapshot_clk;
+
+  hpu_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (marker_or_start | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always @(posedge snapshot_clk) begin
     if (!rst_sync_n) begin
       next_step          <= 12'd32;
       next_subframes     <= 8'd1;
@@ -197,7 +213,7 @@ module hpu_sequencer (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge snapshot_clk) begin
     if (!rst_sync_n) begin
       frame_step          <= 12'd32;
       frame_subframes_set <= 8'd1;
@@ -217,9 +233,17 @@ module hpu_sequencer (
   // Segment sequence
   // ---------------------------------------------------------------------------
 
-  reg current_first;
+  reg  current_first;
+  wire segment_clk;
 
-  always @(posedge clk) begin
+  hpu_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (marker_or_start | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always @(posedge segment_clk) begin
     if (!rst_sync_n) begin
       upcoming_first  <= 1'b1;
       upcoming_offset <= 12'd0;
@@ -247,7 +271,7 @@ module hpu_sequencer (
   // Segment state to lanes
   // ---------------------------------------------------------------------------
 
-  always @(posedge clk) begin
+  always @(posedge segment_clk) begin
     if (!rst_sync_n) begin
       seg_open    <= 1'b0;
       seg_overrun <= 1'b0;
@@ -282,7 +306,17 @@ module hpu_sequencer (
   // Scan start
   // ---------------------------------------------------------------------------
 
-  always @(posedge clk) begin
+  // context and closed frame, taken at a marker
+  wire close_clk;
+
+  hpu_clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (marker),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always @(posedge close_clk) begin
     if (marker_close) begin
       scan_bank             <= seg_bank;
       context_offset        <= seg_offset;
@@ -312,27 +346,39 @@ module hpu_sequencer (
   reg [15:0] frames_left;
   reg        current_overrun;
   reg [7:0]  current_overrun_markers;
+  wire       frame_clk;
+
+  hpu_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (marker_or_start | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
 
   // FRAMES is taken at START. A count of 0 never reaches the final frame.
-  always @(posedge clk) begin
+  always @(posedge frame_clk) begin
     if (!rst_sync_n) begin
       frames_closed <= 16'd0;
       frames_left   <= 16'd0;
-      final_frame   <= 1'b0;
-    end else begin
-      if (arm) begin
-        frames_closed <= 16'd0;
-        frames_left   <= active_frames;
-      end else if (frame_close) begin
-        frames_closed <= frames_closed + 16'd1;
-        if (frames_left != 16'd0)
-          frames_left <= frames_left - 16'd1;
-      end
-      final_frame <= (frames_left == 16'd1);
+    end else if (arm) begin
+      frames_closed <= 16'd0;
+      frames_left   <= active_frames;
+    end else if (frame_close) begin
+      frames_closed <= frames_closed + 16'd1;
+      if (frames_left != 16'd0)
+        frames_left <= frames_left - 16'd1;
     end
   end
 
+  // final_frame follows frames_left one edge later, so it stays on clk
   always @(posedge clk) begin
+    if (!rst_sync_n)
+      final_frame <= 1'b0;
+    else
+      final_frame <= (frames_left == 16'd1);
+  end
+
+  always @(posedge frame_clk) begin
     if (!rst_sync_n) begin
       current_overrun         <= 1'b0;
       current_overrun_markers <= 8'd0;
@@ -346,7 +392,7 @@ module hpu_sequencer (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge close_clk) begin
     if (frame_close) begin
       frame_number          <= frames_closed;
       frame_overrun         <= current_overrun;
@@ -367,7 +413,16 @@ module hpu_sequencer (
     end
   end
 
-  always @(posedge clk) begin
+  wire counter_clk;
+
+  hpu_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (marker | clear_counters | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always @(posedge counter_clk) begin
     if (!rst_sync_n || clear_counters) begin
       ignored_markers <= 16'd0;
       overrun_markers <= 16'd0;

@@ -400,6 +400,7 @@ module stonechat_hpu #(
     .CANDIDATES (CANDIDATES)
   ) u_scanner_0 (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst_sync_n            (rst_sync_n),
     .scan_start            (scan_start),
     .clear_start           (clear_start),
@@ -426,6 +427,7 @@ module stonechat_hpu #(
     .CANDIDATES (CANDIDATES)
   ) u_scanner_1 (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst_sync_n            (rst_sync_n),
     .scan_start            (scan_start),
     .clear_start           (clear_start),
@@ -452,6 +454,7 @@ module stonechat_hpu #(
     .CANDIDATES (CANDIDATES)
   ) u_scanner_2 (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst_sync_n            (rst_sync_n),
     .scan_start            (scan_start),
     .clear_start           (clear_start),
@@ -478,6 +481,7 @@ module stonechat_hpu #(
     .CANDIDATES (CANDIDATES)
   ) u_scanner_3 (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst_sync_n            (rst_sync_n),
     .scan_start            (scan_start),
     .clear_start           (clear_start),
@@ -509,6 +513,7 @@ module stonechat_hpu #(
     .CANDIDATES (CANDIDATES)
   ) u_merge_0 (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst_sync_n            (rst_sync_n),
     .lower_zone_valid      (zone_valid[0]),
     .lower_zone_index      (zone_index[4:0]),
@@ -546,6 +551,7 @@ module stonechat_hpu #(
     .CANDIDATES (CANDIDATES)
   ) u_merge_1 (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst_sync_n            (rst_sync_n),
     .lower_zone_valid      (zone_valid[2]),
     .lower_zone_index      (zone_index[14:10]),
@@ -585,6 +591,7 @@ module stonechat_hpu #(
 
   hpu_sequencer u_sequencer (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst_sync_n            (rst_sync_n),
     .tdc_marker            (tdc_marker),
     .tdc_gate_start        (tdc_gate_start),
@@ -630,6 +637,7 @@ module stonechat_hpu #(
 
   hpu_command u_command (
     .clk                  (clk),
+    .scan_en              (scan_en),
     .rst_sync_n           (rst_sync_n),
     .cmd_valid            (cmd_valid),
     .cmd_ready            (cmd_ready),
@@ -670,6 +678,7 @@ module stonechat_hpu #(
 
   hpu_readout u_readout (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst_sync_n            (rst_sync_n),
     .slice_frame_done      (slice_frame_done),
     .frame_number          (frame_number),
