@@ -36,11 +36,11 @@ export LEVEL REV
 export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE  := $(abspath $(SDC))
 
-SETTINGS  := flow/settings.tcl
+SETTINGS  := flow/settings.tcl tools/extraction.tcl
 SUMS      := $(BUILD)/sums
 RTL_FILES := $(if $(ECO),$(SUMS)/source,$(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null))
 
-.PHONY: eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
+.PHONY: eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -72,8 +72,8 @@ endef
 $(eval $(call inputs,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC),CANDIDATES=$(CANDIDATES)))
 ifneq ($(ECO),)
 $(eval $(call inputs,source,$(shell find rtl tb model tests -type f | sort) $(PATCHES)))
-$(eval $(call inputs,eco1,build/$(START)/final.odb build/$(START)/scan_chains.txt $(BUILD)/synth.v $(SETTINGS) eco/eco1.tcl $(SDC) constraints/shift.sdc))
-$(eval $(call inputs,eco2,build/$(START)/final.odb build/$(START)/scan_chains.txt build/$(START)/pin_order.csv $(SETTINGS) eco/eco2.tcl $(SDC) constraints/shift.sdc))
+$(eval $(call inputs,eco1,build/$(START)/final.odb build/$(START)/scan_chains.txt $(BUILD)/synth.v $(SETTINGS) eco/eco1.tcl flow/result_timing.tcl $(SDC) constraints/shift.sdc))
+$(eval $(call inputs,eco2,build/$(START)/final.odb build/$(START)/scan_chains.txt build/$(START)/pin_order.csv $(SETTINGS) eco/eco2.tcl flow/result_timing.tcl $(SDC) constraints/shift.sdc))
 endif
 $(eval $(call inputs,floorplan,$(BUILD)/synth.v $(SETTINGS) flow/floorplan.tcl flow/pins.tcl))
 $(eval $(call inputs,scan,$(BUILD)/1_floorplan.odb $(SETTINGS) flow/scan_swap.tcl))
@@ -85,7 +85,7 @@ $(eval $(call inputs,place,$(BUILD)/5_spares.odb $(SETTINGS) flow/place.tcl $(SD
 $(eval $(call inputs,cts,$(BUILD)/6_place.odb $(SETTINGS) flow/cts.tcl $(SDC) constraints/shift.sdc))
 $(eval $(call inputs,global_route,$(BUILD)/7_cts.odb $(SETTINGS) flow/route.tcl $(SDC) constraints/shift.sdc))
 $(eval $(call inputs,detail_route,$(BUILD)/8_groute.odb $(SETTINGS) flow/route.tcl $(SDC) constraints/shift.sdc))
-$(eval $(call inputs,eco,$(BUILD)/9_route.odb $(BUILD)/9_route_slow.spef $(BUILD)/9_route_fast.spef $(SETTINGS) flow/eco.tcl $(SDC) constraints/shift.sdc))
+$(eval $(call inputs,eco,$(BUILD)/9_route.odb $(BUILD)/9_route_slow.spef $(BUILD)/9_route_fast.spef $(SETTINGS) flow/eco.tcl flow/result_timing.tcl $(SDC) constraints/shift.sdc))
 $(eval $(call inputs,finish,$(BUILD)/10_eco.odb $(SETTINGS) flow/finish.tcl))
 $(eval $(call inputs,groute,$(BUILD)/6_place.odb $(SETTINGS) flow/groute.tcl))
 $(eval $(call inputs,picture,$(BUILD)/6_place.def $(SETTINGS) scripts/picture.tcl))
@@ -155,6 +155,7 @@ $(BUILD)/9_route.odb $(BUILD)/9_route_slow.spef $(BUILD)/9_route_fast.spef &: $(
 ifeq ($(ECO),)
 $(BUILD)/10_eco.odb: $(SUMS)/eco
 	$(call layout,flow/eco.tcl,$(BUILD)/10_eco.log)
+	$(call layout,flow/result_timing.tcl,$(BUILD)/10_eco_timing.log)
 else
 # The ECO script works on the released layout of its revision, which make
 # rebuilds from the released RTL and scripts.
@@ -165,6 +166,7 @@ ifeq ($(ECO),eco1)
 $(BUILD)/10_eco.odb $(BUILD)/10_eco_slow.spef $(BUILD)/10_eco_fast.spef $(BUILD)/eco_patch.txt \
 $(BUILD)/scan_chains.txt $(BUILD)/pin_order.csv &: $(SUMS)/eco1
 	$(call layout,eco/eco1.tcl,$(BUILD)/10_eco.log)
+	$(call layout,flow/result_timing.tcl,$(BUILD)/10_eco_timing.log)
 else
 # ECO 2 edits, routes the touched nets in a scratch session, and writes
 # the result, each step in a session of its own. A change in metal alone
@@ -180,6 +182,7 @@ $(BUILD)/scan_chains.txt $(BUILD)/pin_order.csv &: $(SUMS)/eco2
 	ECO2_STEP=edit $(call layout,eco/eco2.tcl,$(BUILD)/10_eco_edit.log)
 	ECO2_STEP=route $(call layout,eco/eco2.tcl,$(BUILD)/10_eco_route.log)
 	ECO2_STEP=result $(call layout,eco/eco2.tcl,$(BUILD)/10_eco.log)
+	$(call layout,flow/result_timing.tcl,$(BUILD)/10_eco_timing.log)
 endif
 endif
 
@@ -282,6 +285,21 @@ PROVE_DB := $(if $(ECO),$(BUILD)/10_eco.odb,$(BUILD)/6_place.odb)
 prove: $(PROVE_DB) $(if $(ECO),$(SOURCE)/files.f)
 	$(call prove,$(BUILD)/eq,$(FILE_LIST),$(CANDIDATES),$(PROVE_DB),$(BUILD)/synth_hints)
 
+# The final revision's clock gates came after release 1.2 (commit 09d0f72).
+# Its placed netlist is proved equal to that release's RTL with each gate
+# read as the enable of its registers, which with the proof above makes the
+# two RTLs equal register by register.
+RELEASE_COMMIT := 09d0f72
+RELEASE_RTL    := $(BUILD)/release_rtl
+
+prove-release: $(PROVE_DB)
+	@test "$(LEVEL)" = hpu_final || { echo "prove-release: only hpu_final, whose release RTL has no ECO patch"; exit 1; }
+	rm -rf $(RELEASE_RTL)
+	mkdir -p $(RELEASE_RTL)
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+	sed -e 's|^rtl/|$(RELEASE_RTL)/rtl/|' $(RELEASE_RTL)/$(REV_LIST) > $(RELEASE_RTL)/files.f
+	$(call prove_release,$(BUILD)/eq_release,$(FILE_LIST),$(CANDIDATES),$(PROVE_DB),$(BUILD)/synth_hints,$(RELEASE_RTL)/files.f)
+
 # ---------------------------------------------------------------------------
 # Tests
 # ---------------------------------------------------------------------------
@@ -334,8 +352,15 @@ eco-except: $(BUILD)/eco_patch.txt
 sign-off-run: $(BUILD)/final.gds $(if $(ECO),build/$(START)/final.def $(BUILD)/synth.v,$(BASE_FINAL))
 	signoff run signoff/$(LEVEL).toml -j 8 $(if $(RELEASE),--release)
 
-signoff-level: sign-off-run scan-shift port-skew tm2-check check lane-test xprop handoff \
-    $(if $(ECO),eco-compare prove)
+# Clock gates, their fan-out and enable duty, from the layout and the
+# activity of the sign-off workload
+gating-report: sign-off-run
+	python3 scripts/gating_report.py --def $(BUILD)/final.def \
+	    --activity build/signoff/$(LEVEL)/activity/activity.tcl \
+	    --power build/signoff/$(LEVEL)/power/instances.tsv --out $(BUILD)/gating.rpt
+
+signoff-level: sign-off-run gating-report scan-shift port-skew tm2-check check lane-test xprop handoff \
+    $(if $(ECO),eco-compare prove) $(if $(filter hpu_final,$(LEVEL)),prove-release)
 
 # Every level, one after the other, the released ones first
 signoff:

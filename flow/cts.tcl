@@ -137,7 +137,7 @@ set hold_margin 0.10
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_args
 repair_timing -hold -hold_margin $hold_margin
 share_macro_ties cts
 

@@ -45,6 +45,42 @@ proc net_shape {net} {
     return [lsort $pins]
 }
 
+# A macro pin that a shared tie cell drives along the pin edge can break the
+# antenna rule on Metal2, out of a diode's reach. Each such pin is given a
+# tie cell of its own beside it, and the net is routed again.
+proc split_tie_faults {report_file} {
+    set block   [ord::get_db_block]
+    set masters [list [lindex [split $::tie_high /] 0] [lindex [split $::tie_low /] 0]]
+    set channel [open $report_file]
+    set pins {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
+            set pin [list $inst_name $pin_name]
+        } elseif {[string match *VIOLATED* $line]} {
+            lappend pins $pin
+        }
+    }
+    close $channel
+    set count 0
+    foreach pin [lsort -unique $pins] {
+        lassign $pin inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $masters} continue
+        set master [[$driver getInst] getMaster]
+        set name   eco_tie_[incr count]
+        set tie    [odb::dbInst_create $block $master ${name}_cell]
+        set net    [odb::dbNet_create $block $name]
+        set box    [$iterm getBBox]
+        $tie setLocation [$box xMin] [$box yMin]
+        $tie setPlacementStatus PLACED
+        [$tie findITerm [[$driver getMTerm] getName]] connect $net
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "eco: $count macro pins split from shared tie cells for the antenna rule"
+}
+
 proc worst_slack {delay scenes} {
     set path [lindex [find_timing_paths -path_delay $delay -scenes $scenes -sort_by_slack] 0]
     return [get_property $path slack]
@@ -93,6 +129,9 @@ if {$late < $setup_margin || $early < $hold_margin || $limit_faults || $antenna_
         repair_timing -hold -hold_margin $hold_margin
     }
     share_macro_ties eco
+    if {$antenna_faults} {
+        split_tie_faults $build_dir/10_eco_antennas_before.rpt
+    }
     detailed_placement
 
     # Wires of nets whose pins were added, removed or moved are routed anew.

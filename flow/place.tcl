@@ -94,7 +94,7 @@ if {$step eq "global"} {
     # Setup repair
     # The paths before it show the logic depth of the RTL itself.
     report_unit_paths $build_dir/6_place_units_before_repair.rpt 10
-    repair_timing -setup
+    repair_timing -setup {*}$setup_repair_args
 
     # Tie cells of the macros
     # This runs after repair, which would part them again.

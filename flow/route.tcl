@@ -76,7 +76,7 @@ if {$step eq "global"} {
 
     global_route -start_incremental
     repair_design
-    repair_timing -setup
+    repair_timing -setup {*}$setup_repair_args
     repair_timing -hold -hold_margin $hold_margin
     share_macro_ties route
     detailed_placement

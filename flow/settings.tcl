@@ -55,6 +55,15 @@ foreach corner $corner_names {
         $pdk/sg13g2_sram/lib/${list_master}_$sram_corner($corner).lib]
 }
 
+# Sign-off reads the platform's copy of the cell Liberty (revision 0.1.3),
+# whose pin capacitances and delays are a few percent below the kit's
+# (0.1.4). The routed results are timed with it, so that they read as
+# sign-off does. The stages' own repairs keep the kit's files.
+foreach corner $corner_names {
+    set signoff_lib_files($corner) [lreplace $lib_files($corner) 0 0 \
+        $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+}
+
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set tie_low         sg13g2_tielo/L_LO
 set tie_high        sg13g2_tiehi/L_HI
@@ -131,6 +140,12 @@ set place_timing    0
 set tie_span        12.0
 set tie_fanout      8
 
+# Setup repair in the final revision aims 0.3 ns above zero. With repair to
+# zero its command read path kept a buffer_2 driving 384 fF and an AOI22
+# driving 115 fF at 1.2 and 1.5 ns of slew, and ended at +0.14 ns at
+# sign-off. The base keeps the repair that it was released with.
+set setup_repair_args [expr {[string match hpu_final* $level] ? {-setup_margin 0.3} : {}}]
+
 # ---------------------------------------------------------------------------
 # Global routing
 # ---------------------------------------------------------------------------
@@ -180,14 +195,18 @@ proc open_timed_stage {name tree_built} {
 }
 
 # The same for a layout already read
-proc time_stage {tree_built} {
-    read_libraries slow
-    read_libraries fast
+proc time_stage {tree_built {libraries lib_files}} {
+    upvar #0 $libraries files
+    foreach corner {slow fast} {
+        foreach lib $files($corner) {
+            read_liberty $lib
+        }
+    }
     set ::clock_tree_built $tree_built
     foreach mode {func shift} {
         read_sdc -mode $mode $::mode_sdc($mode)
         foreach corner {slow fast} {
-            define_scene ${mode}_$corner -mode $mode -liberty $::lib_files($corner)
+            define_scene ${mode}_$corner -mode $mode -liberty $files($corner)
         }
         if {$tree_built} {
             set_mode $mode
@@ -348,8 +367,38 @@ proc tie_count {block masters} {
     return $count
 }
 
+# Cut resistances of the technology LEF, by layer
+proc lef_cut_resistances {} {
+    set source [open $::tech_lef]
+    set lines [split [read $source] \n]
+    close $source
+    set found {}
+    set layer ""
+    foreach line $lines {
+        if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+            lappend found $layer $ohms
+        }
+    }
+    return $found
+}
+
 # Extraction drops the router's patches, so it follows the saved stage.
+# setRC.tcl sets the vias to a tenth of the kit's resistance for the wire
+# estimates, and the saved databases keep that. The cut layers get the LEF's
+# values back first, as sign-off has them.
 proc write_corner_parasitics {stage} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} [lef_cut_resistances] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    source [file join $::root tools extraction.tcl]
     extract_parasitics -ext_model_file $::rc_rules
     set nominal $::build_dir/$stage.spef
     write_spef $nominal
