@@ -69,7 +69,7 @@ diff -ruN a/model/hpu_model.py b/model/hpu_model.py
 diff -ruN a/rtl/final/hpu_command.v b/rtl/final/hpu_command.v
 --- a/rtl/final/hpu_command.v
 +++ b/rtl/final/hpu_command.v
-@@ -73,7 +73,7 @@
+@@ -74,7 +74,7 @@
    localparam [3:0] TYPE_REPLY = 4'd2;
    localparam [3:0] TYPE_ERROR = 4'd3;
  

@@ -2,10 +2,11 @@
 # eco2.tcl  ECO 2, metal only, on an ECO 1 routed layout
 # ---------------------------------------------------------------------------
 # ID bit 8 becomes 1 for a read of ID. The reply register loads
-# D8 = INV(n8) today, and bit 30, which ID already sets, loads through an
-# OAI21 whose B1 input is nsel = NAND(load, address is ID). The new bit 8 is
-# D8 | (load & address is ID) = NAND2(n8, nsel), so a spare NAND2 takes the
-# inverter's place, whose output is left open.
+# D8 = INV(n8), and bit 30, which ID already sets, loads through a gate that
+# takes nsel = NAND(load, address is ID) or its inverse: an OAI21 in the base
+# revision, an A21O in the final. The new bit 8 is D8 | (load & address is
+# ID) = NAND2(n8, nsel), so a spare NAND2 takes the inverter's place, whose
+# output is left open.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
@@ -80,13 +81,38 @@ if {$step eq "edit"} {
     }
     set n8_net [[$inverter findITerm A] getNet]
 
-    set d30_driver [[driver_of [[$flop30 findITerm D] getNet]] getInst]
-    if {![regexp {^sg13g2_o21ai_\d+$} [[$d30_driver getMaster] getName]]} {
-        error "eco2: bit 30 is loaded by [[$d30_driver getMaster] getName], not an OAI21"
+    # Bit 30 is 1 in ID, so its load term is load & (address is ID), and nsel
+    # is the NAND of the two. Synthesis gives nsel to bit 30 as B1 of an
+    # OAI21, or as the input of a NAND2 whose other input is the NAND of the
+    # hold term and bit 30's own output, or gives its inverse as B1 of an A21O
+    # whose A inputs are bit 30's output and the hold term.
+    set d30_driver    [[driver_of [[$flop30 findITerm D] getNet]] getInst]
+    set d30_master    [[$d30_driver getMaster] getName]
+    set q30_net       [[$flop30 findITerm Q] getNet]
+    set nsel_net      NULL
+    set nsel_polarity 0
+    if {[regexp {^sg13g2_o21ai_\d+$} $d30_master]} {
+        set nsel_net [[$d30_driver findITerm B1] getNet]
+    } elseif {[regexp {^sg13g2_a21o_\d+$} $d30_master] &&
+              $q30_net in [list [[$d30_driver findITerm A1] getNet] [[$d30_driver findITerm A2] getNet]]} {
+        set nsel_net      [[$d30_driver findITerm B1] getNet]
+        set nsel_polarity 1
+    } elseif {[regexp {^sg13g2_nand2_\d+$} $d30_master]} {
+        foreach {pin other} {A B B A} {
+            set hold_driver [driver_of [[$d30_driver findITerm $other] getNet]]
+            if {$hold_driver eq "NULL"} continue
+            set hold_gate [$hold_driver getInst]
+            if {[regexp {^sg13g2_nand2_\d+$} [[$hold_gate getMaster] getName]] &&
+                    $q30_net in [list [[$hold_gate findITerm A] getNet] [[$hold_gate findITerm B] getNet]]} {
+                set nsel_net [[$d30_driver findITerm $pin] getNet]
+            }
+        }
     }
-    set nsel_net [[$d30_driver findITerm B1] getNet]
+    if {$nsel_net eq "NULL"} {
+        error "eco2: bit 30 is loaded by $d30_master, not an OAI21, A21O or NAND2 beside its hold term"
+    }
     puts "eco2: bit 8 loads [$d8_net getName] from [$inverter getName] ([[$inverter getMaster] getName]) of [$n8_net getName]"
-    puts "eco2: bit 30 loads through [$d30_driver getName], select [$nsel_net getName]"
+    puts "eco2: bit 30 loads through [$d30_driver getName] ($d30_master), select [expr {$nsel_polarity ? "~" : ""}][$nsel_net getName]"
 
     # Copies of nsel
     # Bit 30 may stand far from bit 8 (the final revision splits the reply
@@ -106,7 +132,7 @@ if {$step eq "edit"} {
     }
 
     set root $nsel_net
-    set root_polarity 0
+    set root_polarity $nsel_polarity
     while {[set driver [driver_of $root]] ne "NULL" && [set kind [buffer_kind [$driver getInst]]] ne ""} {
         set root [[[$driver getInst] findITerm [lindex $kind 0]] getNet]
         set root_polarity [expr {$root_polarity ^ [lindex $kind 2]}]
