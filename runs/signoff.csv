@@ -46,46 +46,46 @@ hpu_base_eco2,timed_endpoints,20586
 hpu_base_eco2,wire_length_um,1.75987e+06
 hpu_final,bench_cycles,8616
 hpu_final,bench_increments_per_cycle,4
-hpu_final,cell_area_um2,612405
+hpu_final,cell_area_um2,599761
 hpu_final,core_area_um2,2.35704e+06
 hpu_final,die_area_um2,2.42634e+06
 hpu_final,excepted_endpoints,216
 hpu_final,exceptions,21
-hpu_final,hold_slack_ns,0.100026
+hpu_final,hold_slack_ns,0.087994
 hpu_final,max_delays_ns,18.333
 hpu_final,period_ns,8.333
-hpu_final,power_mw,79.1476
-hpu_final,setup_slack_ns,0.404691
-hpu_final,synth_cells,29158
-hpu_final,timed_endpoints,22370
-hpu_final,wire_length_um,2.05032e+06
+hpu_final,power_mw,64.1722
+hpu_final,setup_slack_ns,0.853849
+hpu_final,synth_cells,26887
+hpu_final,timed_endpoints,22436
+hpu_final,wire_length_um,2.02228e+06
 hpu_final_eco1,bench_cycles,8616
 hpu_final_eco1,bench_increments_per_cycle,4
-hpu_final_eco1,cell_area_um2,613657
+hpu_final_eco1,cell_area_um2,601452
 hpu_final_eco1,core_area_um2,2.35704e+06
 hpu_final_eco1,die_area_um2,2.42634e+06
 hpu_final_eco1,excepted_endpoints,216
 hpu_final_eco1,exceptions,21
-hpu_final_eco1,hold_slack_ns,0.108166
+hpu_final_eco1,hold_slack_ns,0.089296
 hpu_final_eco1,max_delays_ns,18.333
 hpu_final_eco1,period_ns,8.333
-hpu_final_eco1,power_mw,79.2674
-hpu_final_eco1,setup_slack_ns,0.26789
-hpu_final_eco1,synth_cells,29151
-hpu_final_eco1,timed_endpoints,22410
-hpu_final_eco1,wire_length_um,2.06436e+06
+hpu_final_eco1,power_mw,64.2942
+hpu_final_eco1,setup_slack_ns,0.849186
+hpu_final_eco1,synth_cells,26625
+hpu_final_eco1,timed_endpoints,22476
+hpu_final_eco1,wire_length_um,2.04569e+06
 hpu_final_eco2,bench_cycles,8616
 hpu_final_eco2,bench_increments_per_cycle,4
-hpu_final_eco2,cell_area_um2,613657
+hpu_final_eco2,cell_area_um2,601452
 hpu_final_eco2,core_area_um2,2.35704e+06
 hpu_final_eco2,die_area_um2,2.42634e+06
 hpu_final_eco2,excepted_endpoints,216
 hpu_final_eco2,exceptions,21
-hpu_final_eco2,hold_slack_ns,0.108166
+hpu_final_eco2,hold_slack_ns,0.089295
 hpu_final_eco2,max_delays_ns,18.333
 hpu_final_eco2,period_ns,8.333
-hpu_final_eco2,power_mw,79.2675
-hpu_final_eco2,setup_slack_ns,0.26789
+hpu_final_eco2,power_mw,64.2943
+hpu_final_eco2,setup_slack_ns,0.849114
 hpu_final_eco2,synth_cells,29245
-hpu_final_eco2,timed_endpoints,22410
-hpu_final_eco2,wire_length_um,2.06452e+06
+hpu_final_eco2,timed_endpoints,22476
+hpu_final_eco2,wire_length_um,2.04702e+06

@@ -40,6 +40,16 @@ figure = "cells_moved"
 max    = 0
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# Release 1.3 recovers power by clock gating (Design Specification, Section
+# 4.4): at most 68.0 mW at the sign-off workload, 14% below release 1.2's
+# 79.15 mW.
+[[goal]]
+figure = "power_mw"
+max    = 68.0
+
+# ---------------------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------------------
 # The kit's model returns the old word when one port reads a word that the
