@@ -69,7 +69,10 @@ that level (Interface Specification, Section 6.3). The multiple is the
 register AMBIENT_SCALE, in sixteenths, with a reset value of 0x10. With
 AMBIENT_SCALE at 0 the final revision returns the base revision's entries.
 The ID register (Interface Specification, Section 7.3) tells the chip's
-software which revision it talks to.
+software which revision it talks to. From release 1.3 the final revision and
+its ECO levels are clock-gated (Section 5). Their function, ports, ID and
+timing views at the boundary are those of release 1.2, and their power at
+the sign-off workload is about 15 mW lower.
 
 3. Outline and Pins
 ===================
@@ -156,7 +159,16 @@ rd_clk    shift  40.0 ns   25 MHz       as above
 
 Only the result FIFO and the reset and status synchronizers cross between the
 two clocks. Both clock trees are inside the block, and the timing views
-include their insertion delay. Every port delay counts from the clock's mean
+include their insertion delay.
+
+The clk tree holds clock gates (sg13g2_slgcp_1): 16 on the result FIFO's
+storage in every revision, and 47 more in the final revision, over the
+command, sequencer, readout, scanner and merge registers that hold in most
+cycles (Design Specification, Section 4.4). The gates' enable checks are
+timed inside the block, at both corners, and the timing views need no
+constraint for them. Each gate takes scan_en as its test enable, so every
+gate is open while the chains shift, and in capture, with scan_en low, each
+gate follows its functional enable. Every port delay counts from the clock's mean
 arrival at the block's registers, not from its pin (Section 8).
 
 6. Resets
@@ -190,15 +202,16 @@ selects the chains and also enables every clock gate. It must be low in
 functional mode and high while the chains shift. No chain mixes clocks, so the
 chains have no lockup latch. The tester drives clk and rd_clk at 25 MHz while
 shifting, with no fixed phase between them. The chains are listed below with
-their lengths in the four layouts.
+their lengths in the four layouts, the final ones as laid out for release
+1.3.
 
 =====  ======  ====  =====  =========  ==========  =========================  =========================
 Chain  Clock   Base  Final  Base ECO1  Final ECO1  Input, west edge           Output, east edge
 =====  ======  ====  =====  =========  ==========  =========================  =========================
 0      clk     679   744    679        744         scan_in[0], y = 63.00 um   scan_out[0], y = 62.16 um
-1      clk     680   745    680        755         scan_in[1], y = 64.68 um   scan_out[1], y = 63.84 um
+1      clk     680   745    680        745         scan_in[1], y = 64.68 um   scan_out[1], y = 63.84 um
 2      clk     680   744    680        744         scan_in[2], y = 66.36 um   scan_out[2], y = 65.52 um
-3      clk     679   745    689        745         scan_in[3], y = 68.04 um   scan_out[3], y = 67.20 um
+3      clk     679   745    689        755         scan_in[3], y = 68.04 um   scan_out[3], y = 67.20 um
 4      clk     680   744    680        744         scan_in[4], y = 69.72 um   scan_out[4], y = 68.88 um
 5      clk     680   745    680        745         scan_in[5], y = 71.40 um   scan_out[5], y = 70.56 um
 6      clk     680   745    680        745         scan_in[6], y = 73.08 um   scan_out[6], y = 72.24 um

@@ -440,24 +440,25 @@ centre of the sequencer, the command decoder, the reply register at the end
 of the register read path, the readout and each merge, where the lanes'
 registers meet each bank's pin edge, and at the rd_clk registers. The last
 island has a second flop on rd_clk. Placement splits some of these units
-into two groups of registers, such as the final revision's reply register,
-whose low half lies in the south strip and high half in the north region.
+into two groups of registers, such as the final revision's reply register
+in release 1.2, whose low half lay in the south strip and high half in the
+north region.
 A unit whose two groups lie more than 300 um apart gets an island at each.
 More islands are added where the logic is dense, one for every 700 logic
 cells, and moved by k-medians with the first ones held. Islands are then
 added where a logic cell would otherwise lie more than 150 um from every
 island. Each centre is moved onto the nearest logic cell, so that no island
-stands in a macro, a halo or an empty channel. The counts for the layouts
-of release 1.2 are given below.
+stands in a macro, a halo or an empty channel. The counts are given below
+for the base revision as released and the final revision of release 1.3.
 
 =========  =======  ==========  =====  =====  ============  ==============
 Revision   Islands  Where late  Dense  Reach  Spare area    Logic cells
 =========  =======  ==========  =====  =====  ============  ==============
 Base       52       17          13     22     9,128 um2     449,679 um2
-Final      58       20          20     18     10,173 um2    545,069 um2
+Final      57       17          20     20     9,999 um2     528,618 um2
 =========  =======  ==========  =====  =====  ============  ==============
 
-The spare area is 2.03% of the base's logic cell area and 1.87% of the
+The spare area is 2.03% of the base's logic cell area and 1.89% of the
 final's, both measured before repair. Detailed placement makes the islands
 legal, and the floorplan check then allows 160 um from any logic cell to the
 nearest island's centre.

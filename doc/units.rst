@@ -58,10 +58,11 @@ so that each side sees the other's real state during its own reset.
 
 hpu_clock_gate has ports clk, enable, test_enable and gated_clk, and
 instantiates the kit's sg13g2_slgcp_1. test_enable is tied to scan_en. The
-user forces enable high while its domain's reset is asserted, except at the
-result FIFO's storage words. Those have no reset and must keep their contents
-through a reset of the writing side until the reading side has seen the
-flush.
+user forces enable high while its domain's reset is asserted wherever the
+gated registers have a reset. The result FIFO's storage words have none and
+must keep their contents through a reset of the writing side until the
+reading side has seen the flush, and the final revision's groups without a
+reset are always written before they are read.
 
 3. Lane and Sequencer
 =====================
@@ -203,9 +204,16 @@ register at the pins, the packet-open flag and the abort word.
 
 The final revision adds ambient-corrected ranking (Interface Specification,
 Section 6.3). It changes hpu_command, hpu_sequencer, hpu_scanner, hpu_merge
-and the wiring of stonechat_hpu. These modules lie in rtl/final/ under the
-same names, and rtl/files_final.f lists them with the unchanged base files.
-The two revisions are never compiled together.
+and the wiring of stonechat_hpu, and from release 1.3 clock-gates hpu_command,
+hpu_sequencer, hpu_readout, hpu_scanner and hpu_merge (Design Specification,
+Section 4.4). These modules lie in rtl/final/ under the same names, and
+rtl/files_final.f lists them with the unchanged base files. The two
+revisions are never compiled together.
+
+In the final revision each of the five gated units has the input scan_en,
+which stonechat_hpu connects to the scan_en port, and its gates are instances
+of hpu_clock_gate named u_<group>_gate. Their ports and timing at the unit
+boundaries are otherwise those of the base revision.
 
 6.1 Ambient Multiple
 --------------------
