@@ -86,6 +86,6 @@ hpu_final_eco2,max_delays_ns,18.333
 hpu_final_eco2,period_ns,8.333
 hpu_final_eco2,power_mw,64.2943
 hpu_final_eco2,setup_slack_ns,0.849114
-hpu_final_eco2,synth_cells,29245
+hpu_final_eco2,synth_cells,26594
 hpu_final_eco2,timed_endpoints,22476
 hpu_final_eco2,wire_length_um,2.04702e+06
