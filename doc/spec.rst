@@ -291,10 +291,12 @@ a TDC input.
 
 scan_en is every gate's test enable. It opens every gate in scan shift, so
 the chains shift through gated registers as through free ones, and in
-capture, with scan_en low, each gate follows its functional enable. A gate
-whose enable is unknown after power-up is opened by the reset or by scan_en
-before its registers are read, since every enable of a group with a reset
-includes the reset.
+capture, with scan_en low, each gate follows its functional enable. The enable of a group with a reset
+includes the reset, so its gate is open during the reset whatever its
+enable's other terms hold after power-up. A group without a reset is
+written before it is read. The scanners' peak entry, whose gate's enable
+reads the entry itself, is cleared in the first cycle in which it holds a
+bit other than bit 0 (review case H7).
 
 The expected saving follows from the release's sign-off power at the
 workload, where a register that holds draws about 5.0 uW against 0.32 uW

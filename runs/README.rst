@@ -51,6 +51,9 @@ r17_release base_eco1      09d0f72    sign-off     +0.870   0         +0.097   2
 r17_release final_eco1     09d0f72    sign-off     +0.268   0         +0.108   212        0      613,657    34,811
 r17_release base_eco2      09d0f72    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
 r17_release final_eco2     09d0f72    sign-off     +0.268   0         +0.108   0          0      613,657    34,811
+r18_clock_gating final     33c68eb    sign-off     +0.854   0         +0.088   263        0      599,761    32,702
+r18_clock_gating f_eco1    33c68eb    sign-off     +0.849   0         +0.089   72         0      601,452    32,827
+r18_clock_gating f_eco2    33c68eb    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
 =========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures
@@ -62,15 +65,18 @@ script counts. Run r03 is the last of a series described in its record.
 The placed layout of r04 and the routed layout of r05 are shown in their
 records. Run r09 lists seven trials to global route, without repair, and its
 area and cells are the base netlist's before repair. hpu_base_place.png,
-hpu_base_route.png, hpu_final_place.png and hpu_final_route.png show the
-layouts of r15, which carry spare islands, and hpu_base_spares.png and
-hpu_final_spares.png mark the islands in green.
+hpu_base_route.png show the base layout of r15, which carries spare
+islands, and hpu_final_place.png and hpu_final_route.png the clock-gated
+final layout of r18. hpu_base_spares.png and hpu_final_spares.png mark the
+islands in green.
 
 The rows named base_eco1 and final_eco1 are the ECO levels hpu_base_eco1
 and hpu_final_eco1, and those named base_eco2 and final_eco2 the levels
 hpu_base_eco2 and hpu_final_eco2. Their overflow is that of the incremental
 global route of the nets that the ECO touched, against the reserves, with
-every track within the layers' real capacity. hpu_base_eco1_patch.png and
-hpu_final_eco1_patch.png show ECO 1's patch cells of r15 in red over the
-released cells, and hpu_base_eco2_patch.png and hpu_final_eco2_patch.png the
-spare gate that ECO 2 uses.
+every track within the layers' real capacity. The rows f_eco1 and f_eco2
+are hpu_final_eco1 and hpu_final_eco2 made again on the gated layout.
+hpu_base_eco1_patch.png shows ECO 1's patch cells of r15 in red over the
+released cells, and hpu_final_eco1_patch.png those of r18.
+hpu_base_eco2_patch.png and hpu_final_eco2_patch.png show the spare gate
+that ECO 2 uses, of r15's and r18's ECO 1 layouts.
