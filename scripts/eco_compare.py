@@ -6,24 +6,10 @@ import re
 import sys
 import time
 
+from def_sections import DefError, section
+
 PLACEMENTS = {"PLACED", "FIXED", "COVER", "UNPLACED"}
 WIRINGS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
-
-
-class DefError(Exception):
-    pass
-
-
-def section(text, keyword, path):
-    start = re.search(rf"^{keyword} (\d+) ;", text, re.M)
-    end = re.search(rf"^END {keyword}\b", text, re.M)
-    if not start or not end or end.start() < start.end():
-        raise DefError(f"{path}: no {keyword} section")
-    statements = [s.strip() for s in text[start.end():end.start()].split(";")]
-    statements = [s for s in statements if s]
-    if len(statements) != int(start.group(1)):
-        raise DefError(f"{path}: {keyword} declares {start.group(1)}, holds {len(statements)}")
-    return statements
 
 
 def read_def(path):

@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+from def_sections import DefError, section
+
 CLOCKS = {"clk": 120e6, "rd_clk": 100e6}
 FREQUENCY_TOLERANCE = 0.01
 
@@ -43,18 +45,6 @@ def unit_of(name):
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-def section(text, keyword, path):
-    start = re.search(rf"^\s*{keyword} (\d+) ;", text, re.M)
-    end = re.search(rf"^\s*END {keyword}\b", text, re.M)
-    if not start or not end or end.start() < start.end():
-        raise ReportError(f"{path}: no {keyword} section")
-    statements = [s.strip() for s in text[start.end():end.start()].split(";")]
-    statements = [s for s in statements if s]
-    if len(statements) != int(start.group(1)):
-        raise ReportError(f"{path}: {keyword} declares {start.group(1)}, holds {len(statements)}")
-    return statements
-
-
 def read_def(path):
     with open(path, encoding="utf-8") as handle:
         text = handle.read()
@@ -424,7 +414,7 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (ReportError, OSError) as error:
+    except (ReportError, DefError, OSError) as error:
         for line in str(error).splitlines():
             print(f"gating_report: error: {line}", file=sys.stderr)
         sys.exit(1)
