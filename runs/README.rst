@@ -54,6 +54,12 @@ r17_release final_eco2     09d0f72    sign-off     +0.268   0         +0.108   0
 r18_clock_gating final     33c68eb    sign-off     +0.854   0         +0.088   263        0      599,761    32,702
 r18_clock_gating f_eco1    33c68eb    sign-off     +0.849   0         +0.089   72         0      601,452    32,827
 r18_clock_gating f_eco2    33c68eb    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
+r19_release base           8f42a31    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
+r19_release final          8f42a31    sign-off     +0.854   0         +0.088   263        0      599,761    32,702
+r19_release base_eco1      8f42a31    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
+r19_release final_eco1     8f42a31    sign-off     +0.849   0         +0.089   72         0      601,452    32,827
+r19_release base_eco2      8f42a31    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
+r19_release final_eco2     8f42a31    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
 =========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures

@@ -19,37 +19,48 @@ in ID with one spare gate per revision, in metal alone on the ECO 1 layouts
 
 ## Targets and results
 
-Release 1.2 is commit 09d0f72. All six levels are signed off: `make -k
-signoff RELEASE=1` in a clean checkout at that commit (run r17, 63 minutes)
-built every level to GDS, ECOs included, ran the sign-off command with the
-release bars and ended in SIGNOFF PASS at hpu_base, hpu_final,
-hpu_base_eco1, hpu_final_eco1, hpu_base_eco2 and hpu_final_eco2, records
-compared, with every project check and the hand-off checks passing at each.
-The figures below come from that run, and runs r15 and r16 gave the same.
-CI passed at that commit in 20 min 42 s while the release run loaded the
-machine, and at commit dadd87f, which changes only documents, in 20 min 1 s
-alone, at the 20 minutes that CI aims for (six levels, against four and
-12.5 minutes at release 1.1). After a review mend that shares the instance
-centre procedure (commit 83e0807, every layout rebuilt unchanged), CI passed
-in 18 min 18 s alone. Release 1.1 is
-commit bdac5ca (run r14). Run records are in runs/.
+Release 1.3 is commit 8f42a31. It recovers power in the final revision by
+clock gating (Design Specification, Section 4.4) and makes ECO 1 and ECO 2
+again on the final revision's new layout, while the base levels rebuild to
+release 1.2's DEF. `make -k signoff RELEASE=1` in a clean checkout at that
+commit (run r19, 52 minutes) built every level to GDS, ECOs included, ran the
+sign-off command with the release bars and ended in SIGNOFF PASS at hpu_base,
+hpu_final, hpu_base_eco1, hpu_final_eco1, hpu_base_eco2 and hpu_final_eco2,
+records compared, with every project check and the hand-off checks passing
+at each. The figures below come from that run. The final levels' records
+were renewed with --record in run r18, on the same layouts. A first clean
+run at commit 97dd50a failed only hpu_final_eco2's record of synth_cells,
+which had been taken from a stale netlist and was renewed (r19). CI passed
+at 97dd50a in 15 min 40 s beside that run. After the release, one review
+mend shares the DEF section reader of two project scripts (commit
+3b2887d). Release 1.2 is commit 09d0f72 (run r17), release 1.1 commit
+bdac5ca (run r14). Run records are in runs/.
 
 | Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 | hpu_base_eco2 | hpu_final_eco2 |
 |---|---|---|---|---|---|---|---|
 | Increments per cycle | 4, same-bin repeats included | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 |
 | Event-to-write latency | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +0.995 ns | +0.405 ns | +0.870 ns | +0.268 ns | +0.870 ns | +0.268 ns |
-| Hold, every corner and mode, 50 ps | slack >= 0 | +0.099 ns | +0.100 ns | +0.097 ns | +0.108 ns | +0.097 ns | +0.108 ns |
+| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +0.995 ns | +0.854 ns | +0.870 ns | +0.849 ns | +0.870 ns | +0.849 ns |
+| Hold, every corner and mode, 50 ps | slack >= 0 | +0.099 ns | +0.088 ns | +0.097 ns | +0.089 ns | +0.097 ns | +0.089 ns |
 | TDC 5.4 ns, command 3.7 ns, result 4.0 ns | met at the mean clock arrival | met | met | met | met | met | met |
 | Scan shift, 25 MHz | both clocks | 8 chains | 8 chains | 8 chains | 8 chains | 8 chains | 8 chains |
-| Static IR drop | within 3% per rail | 0.33% | 0.32% | 0.33% | 0.32% | 0.33% | 0.32% |
+| Static IR drop | within 3% per rail | 0.33% | 0.28% | 0.33% | 0.28% | 0.33% | 0.28% |
 | DRC and LVS | no error, no waiver | pass | pass | pass | pass | pass | pass |
-| Starting utilization | 50% (base), about 54% (final) | 50.16% | 60.80% | as released | as released | as released | as released |
-| Spare islands | about 1 to 2% of the cell area, every cell within about 150 um | 52, 9,128 um2, 153 um | 58, 10,173 um2, 142 um | unused | unused | one NAND2 used | one NAND2 used |
+| Power at the sign-off workload | final: at most 68.0 mW (release 1.3) | 75.84 mW | 64.17 mW | 75.94 mW | 64.29 mW | 75.94 mW | 64.29 mW |
+| Starting utilization | 50% (base), about 54% (final) | 50.16% | 58.96% | as released | as released | as released | as released |
+| Clock gates | final: registers that hold in most cycles | 16 | 63 (3,052 registers) | 16 | 63 | 16 | 63 |
+| Spare islands | about 1 to 2% of the cell area, every cell within about 150 um | 52, 9,128 um2, 153 um | 57, 9,999 um2, 153 um | unused | unused | one NAND2 used | one NAND2 used |
 | Outline | about 1.6:1, long edge south | 1,993.44 x 1,217.16 um | frozen | frozen | frozen | frozen | frozen |
-| Cells | about 28,000 | 26,578 placed | 34,719 placed | 26,701 placed | 34,811 placed | 26,701 placed | 34,811 placed |
-| ECO changes | released cells unmoved; metal only at ECO 2 | n/a | n/a | 969 added, 846 removed | 1,005 added, 913 removed | no cell changed, 4 nets, 5 masks | no cell changed, 4 nets, 5 masks |
-| Power | none | 75.84 mW | 79.15 mW | 75.94 mW | 79.27 mW | 75.94 mW | 79.27 mW |
+| Cells | about 28,000 | 26,578 placed | 32,702 placed | 26,701 placed | 32,827 placed | 26,701 placed | 32,827 placed |
+| ECO changes | released cells unmoved; metal only at ECO 2 | n/a | n/a | 969 added, 846 removed | 1,039 added, 914 removed | no cell changed, 4 nets, 5 masks | no cell changed, 4 nets, 5 masks |
+
+The final revision draws 64.17 mW at the sign-off workload, 14.98 mW (18.9%)
+below release 1.2's 79.15 mW: 47 new clock gates hold 2,524 registers of the
+command decoder, sequencer, readout, scanners and merge slices, which save
+11.78 mW of register power and 3.06 mW of clock tree (run r18). eqcheck
+proves the gated final RTL equal to release 1.2's register by register with
+the gates read as enables (`make prove-release`), and `make gating-report`
+lists every gate's fan-out and enable duty at the workload.
 
 The levels differ in their overrun rule only where the Interface
 Specification, Section 5.3, says so: under ECO 1 a marker fewer than 552
@@ -67,33 +78,40 @@ INV, a scan flop with reset and three tie cells each, where late changes are
 likely and where the logic is dense (Design Specification, Section 5.4).
 The starting utilization is the netlist's, measured before them.
 
-The final revision starts at 60.80%, above the 54% that the requirements
-expected from an estimate of 8% more logic. Its correction adds 21% to the cell
-area (Design Specification, Section 9, and review case F2). It still routes
-without a violation and signs off in the frozen outline.
+The final revision starts at 58.96% (60.80% before its clock gates), above
+the 54% that the requirements expected from an estimate of 8% more logic.
+Its correction adds 21% to the cell area (Design Specification, Section 9,
+and review case F2). It routes without a violation and signs off in the
+frozen outline.
 
 ## Status
 
 Closed:
 
 - Specification, interface, unit interfaces, pin order, review record with
-  the final revision's review (F1 to F10), ECO 1's (E1 to E8) and ECO 2's
-  (G1 to G8), and integration notes (doc/).
+  the final revision's review (F1 to F10), ECO 1's (E1 to E8), ECO 2's (G1
+  to G8) and the clock gating's (H1 to H8), and integration notes (doc/).
 - Protocol models of bank ownership and of the lane pipeline (`make model`).
 - Both revisions' RTL, the reference model with a revision and an overrun
   rule switch, the top-level testbench (eleven runs on both revisions, two
   more on the final, among them the directed run id against each level's
-  ID), the lane bench, the four-state reset check and the scan shift
-  simulation.
+  ID), locked since release 1.2, the lane bench, the four-state reset check
+  and the scan shift simulation.
 - Both revisions laid out in the frozen outline with spare islands and
-  signed off (r15), and the floorplan check's spare checks (island count,
-  mix, reach, use), seen to fail on a layout with one island removed.
-- ECO 1 on both released layouts (eco/eco1.tcl), made again on the layouts
-  with spares (r15), the spares locked and unused.
-- ECO 2 in metal alone on both ECO 1 layouts (eco/eco2.tcl, run r16): one
-  spare NAND2 each, four nets routed again, the Metal1 to Metal3 and Via1
-  and Via2 masks changed, no cell added, removed, resized or moved. The ID
-  check fails on the ECO 1 RTL.
+  signed off, the base as released in 1.2, the final with its clock gates
+  (r18), and the floorplan check's spare checks.
+- Clock gating of the final revision: 47 gates, power goal of at most
+  68.0 mW met at all three final levels, proof against release 1.2, gating
+  report (seen to fail on an activity file that lacks a gate).
+- ECO 1 on both released layouts (eco/eco1.tcl), made again on the final's
+  gated layout (r18), the spares locked and unused.
+- ECO 2 in metal alone on both ECO 1 layouts (eco/eco2.tcl): one spare NAND2
+  each, four nets routed again, the Metal1 to Metal3 and Via1 and Via2 masks
+  changed, no cell added, removed, resized or moved. Its mapping takes bit
+  30's OAI21, A21O or NAND2 form, found by query.
+- The flow times each routed result with the Liberty that sign-off reads and
+  the LEF's via resistances, within about 0.1 ns of sign-off on the ten worst
+  paths (run r18).
 - Hand-off views of all six levels from `make handoff`: GDS, abstract LEF,
   Liberty for each corner and mode, netlists, SPEF for each corner, SDC for
   each mode and the pin order.
@@ -101,25 +119,32 @@ Closed:
 Open:
 
 - Nothing is listed in signoff/pending. The final revision's starting
-  utilization is 60.80% against the expected 54% (see above), a figure that
+  utilization is 58.96% against the expected 54% (see above), a figure that
   the requirements give as an expectation, not a limit.
-- Mutation survivors stand with the reasons given in run r11 (FIFO clock
-  gate inversion, merge range-bin tie, readout entry count, the final
-  scanner's multiple load). The sign-off command's draw does not contain the
-  rd_clk synchronizer fault, which only the planted copy shows.
-- ECO 1's detailed route moves wires of nets beside the patch. In the final
-  revision a lane 1 increment path none of whose cells changed lost 0.57 ns
-  to it (+0.848 to +0.268 ns at sign-off), and the cause was not traced
-  further. ECO 1's antenna repair branch was never taken.
-- The ECO stages' own extraction reads the final revision's lane 1 path at
-  -0.09 ns, where sign-off reads +0.27 ns, and the base's ECO 1 patch at
-  +0.58 ns against +0.87 ns. On the released layouts the two agree within
-  0.13 ns. Sign-off is the judge, and the difference is not explained.
+- Mutation survivors at hpu_final in run r18 (86.7% killed, 95.0% of
+  control mutants): a clock gate's test enable inverted, which only changes
+  power, the readout's entry count and the merge's range-bin tie (as in run
+  r11), scanner 3's zone_last stuck at 1, and the reset of lane 0's overrun
+  drop. The testbench is locked in this release, so no better test was
+  added. The sign-off command's draw does not contain the rd_clk
+  synchronizer fault, which only the planted copy shows.
+- The locked four-state bench cannot read the clock gates' latches, so an
+  enable that never resolves would pass it (review case H7).
+- ECO 1's route moves wires of nets beside the patch, and its new and
+  rerouted nets couple to released ones. Made again on the gated layout, it
+  costs paths whose cells it did not change up to 0.488 ns of setup slack
+  (far from the worst, which moves from +0.854 to +0.849 ns) and 0.186 ns of
+  hold. Holding every untouched net's wires cannot route (pins shut in) and
+  does not help the coupling (run r18). ECO 1's antenna repair branch was
+  never taken. The sign-off report's clock skew at hpu_final_eco1 is 0.738
+  ns against 0.148 ns at hpu_final, with no limit on it, and was not traced.
+- The flow's result timing reads long paths up to 0.087 ns worse than
+  sign-off, from 1 to 4% more extracted capacitance a net (run r18).
+- reply_value keeps the free clock: with it gated the final's placement
+  overflowed the south strip's edge in global route (run r18).
 - The final levels run the directed ID run only outside sign-off, which
   allows 12 runs a level. There ID is checked through the run commands with
   the level's +id.
-- ECO 2's script stops if bit 8 is not loaded through an inverter or bit 30
-  not through an OAI21, and has no other mapping.
 
 ## Use
 
@@ -137,6 +162,8 @@ it.
 | `make synth`, `floorplan`, `place` | the flow up to that stage, in build/LEVEL |
 | `make groute` | a trial global route with usage and overflow by region |
 | `make check`, `early`, `prove` | floorplan check, early sign-off check, equivalence |
+| `make prove-release` | at hpu_final, equivalence with release 1.2's RTL, register by register, clock gates read as enables |
+| `make gating-report` | clock gates, their fan-out and enable duty, register and tree power by unit, after the sign-off run |
 | `make test` | benches and the sign-off command's function checks |
 | `make layout` | the flow on to the routed, filled layout and its GDS, or at an ECO level the ECO on its start: the released layout for ECO 1, ECO 1's for ECO 2 |
 | `make eco-compare`, `eco-except` | an ECO level's changes against its patch list, and the frozen table's exceptions from that list |
