@@ -132,11 +132,11 @@ released with.
 =========================
 
 - Four copies of bank_select in each scanner first steered the read data by
-  byte (the issue's path then sat at +0.39 ns in the flow). They are new
-  state, so the proof against release 1.2 could not pair registers, and in
-  mode replace with free registers it gave no answer (exit 2, "name the
-  reset"). A run in mode reset with eight reset cycles was stopped at its
-  20-minute budget, and one in mode settled after 10 minutes without an
+  byte (release 1.2's worst path then sat at +0.39 ns in the flow). They are
+  new state, so the proof against release 1.2 could not pair registers, and
+  in mode replace with free registers it gave no answer (exit 2, asking for
+  the reset to be named). A run in mode reset with eight reset cycles was
+  stopped at its 20-minute budget, and one in mode settled after 10 minutes without an
   answer. The copies were dropped for the repair margin above, and each
   scanner's peak gate leaves out the entry's bit 0, which is always written
   as 0. The paired proof then passed in 2 s.
@@ -160,10 +160,10 @@ released with.
 5. Checks
 =========
 
-The locked testbench passed at every level. eqcheck proved the placed
-netlist of hpu_final equal to release 1.2's final RTL (commit 09d0f72)
-register by register with the clock gates read as enables (make
-prove-release, mode strict), and that job ended with "data differs" (exit 2)
+The locked testbench passed at every level. The equivalence checker proved
+the placed netlist of hpu_final equal to release 1.2's final RTL (commit
+09d0f72) register by register with the clock gates read as enables (make
+prove-release, mode strict), and that job reported a data difference (exit 2)
 on a copy whose status gate had lost its word_full term. The sign-off
 command's own equivalence check proved the netlist equal to the new RTL. The
 project's scan shift, port skew, TopMetal2 and floorplan checks passed at
@@ -210,17 +210,17 @@ port register skew                 0.064 ns           0.095 ns           0.064 n
 clock skew, sign-off report        0.357 ns           0.738 ns           0.357 ns           0.738 ns
 =================================  =================  =================  =================  =================
 
-The sign-off report's clock skew at ECO 1 rose from 0.148 ns at hpu_final
-to 0.738 ns. No limit binds that figure, the clocks check passed with port
-register skew of 0.095 ns at most, and its cause was not traced. eqcheck
-proved both ECO netlists equal to their patched RTL, and the project's ECO
-compare passed at both, in metal-only mode at ECO 2 (four nets, one spare,
-Metal1, Via1, Metal2, Via2 and Metal3 changed).
+The sign-off report's clock skew at ECO 1 rose from 0.148 ns at hpu_final to
+0.738 ns. No limit binds that figure, the clocks check passed with port
+register skew of 0.095 ns at most, and its cause was not traced. The
+equivalence checker proved both ECO netlists equal to their patched RTL, and
+the project's ECO compare passed at both, in metal-only mode at ECO 2 (four
+nets, one spare, Metal1, Via1, Metal2, Via2 and Metal3 changed).
 
 Holding the wires of every untouched net in ECO 1's route, as ECO 2 does,
 was tried on release 1.2's final layout, in a copy of eco/eco1.tcl. Made
 special in a scratch session read from the DEF, every untouched net shut in
-193 pins (DRT-0073, "No access point"): each of the 21 pins that the router
+193 pins without an access point (DRT-0073): each of the 21 pins that the router
 named had a neighbour's Metal2 wire over it. A route in a session of its own
 read from the edited DEF also left about 34,000 violations with nothing
 held, while in the edit session itself it converged. Holding every net but

@@ -54,9 +54,9 @@ project's checks passed at every level:
     eco_compare: 6297 passed, 0 failed                 (hpu_base_eco1)
     eco_compare: 6717 passed, 0 failed                 (hpu_final_eco1)
     eco_compare: 5 passed, 0 failed                    (each ECO 2 level, metal only)
-    eqcheck: Verdict: EQUIVALENT (exit 0), mode strict, register by register
+    equivalence: EQUIVALENT (exit 0), mode strict, register by register
                                                        (hpu_final against release 1.2's RTL)
-    eqcheck: Verdict: EQUIVALENT (exit 0)              (all four ECO netlists)
+    equivalence: EQUIVALENT (exit 0)                   (all four ECO netlists)
     gating report written                              (every level)
     handoff: every check passed                        (every level)
 

@@ -57,10 +57,11 @@ bdac5ca (run r14). Run records are in runs/.
 The final revision draws 64.17 mW at the sign-off workload, 14.98 mW (18.9%)
 below release 1.2's 79.15 mW: 47 new clock gates hold 2,524 registers of the
 command decoder, sequencer, readout, scanners and merge slices, which save
-11.78 mW of register power and 3.06 mW of clock tree (run r18). eqcheck
-proves the gated final RTL equal to release 1.2's register by register with
-the gates read as enables (`make prove-release`), and `make gating-report`
-lists every gate's fan-out and enable duty at the workload.
+11.78 mW of register power and 3.06 mW of clock tree (run r18). The
+equivalence checker proves the gated final RTL equal to release 1.2's
+register by register with the gates read as enables (`make prove-release`),
+and `make gating-report` lists every gate's fan-out and enable duty at the
+workload.
 
 The levels differ in their overrun rule only where the Interface
 Specification, Section 5.3, says so: under ECO 1 a marker fewer than 552
@@ -69,9 +70,10 @@ the revision and, from ECO 2 on, the fix level (Section 7.3). The ECO levels
 keep the released pins, outline, macros, placement and clock tree, which the
 sign-off command's frozen check holds, with only ECO 1's patch cells
 excepted and nothing excepted at ECO 2, whose base layers and every layer
-from Via3 up it holds too. eqcheck proves each ECO netlist equal to its
-patched RTL, and the project's ECO compare finds no released cell moved or
-resized, and at ECO 2 no cell changed at all and no unlisted net moved.
+from Via3 up it holds too. The equivalence checker proves each ECO netlist
+equal to its patched RTL, and the project's ECO compare finds no released
+cell moved or resized, and at ECO 2 no cell changed at all and no unlisted
+net moved.
 
 The spare islands hold NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, MUX2,
 INV, a scan flop with reset and three tie cells each, where late changes are
