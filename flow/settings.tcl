@@ -175,8 +175,9 @@ array set corner_scale {slow 1.12 fast 0.88}
 # ---------------------------------------------------------------------------
 # Stage helpers
 # ---------------------------------------------------------------------------
-proc read_libraries {corner} {
-    foreach lib $::lib_files($corner) {
+proc read_libraries {corner {libraries lib_files}} {
+    upvar #0 $libraries files
+    foreach lib $files($corner) {
         read_liberty $lib
     }
 }
@@ -197,11 +198,8 @@ proc open_timed_stage {name tree_built} {
 # The same for a layout already read
 proc time_stage {tree_built {libraries lib_files}} {
     upvar #0 $libraries files
-    foreach corner {slow fast} {
-        foreach lib $files($corner) {
-            read_liberty $lib
-        }
-    }
+    read_libraries slow $libraries
+    read_libraries fast $libraries
     set ::clock_tree_built $tree_built
     foreach mode {func shift} {
         read_sdc -mode $mode $::mode_sdc($mode)
