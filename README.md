@@ -33,8 +33,9 @@ run at commit 97dd50a failed only hpu_final_eco2's record of synth_cells,
 which had been taken from a stale netlist and was renewed (r19). CI passed
 at 97dd50a in 15 min 40 s beside that run. After the release, one review
 mend shares the DEF section reader of two project scripts (commit
-3b2887d), and CI passed at commit 9d52fcd, documents after it only, in 15
-min 23 s alone. Release 1.2 is commit 09d0f72 (run r17), release 1.1 commit
+3b2887d), and another lets the stage timer read its libraries through the
+shared procedure (commit def7001), after which every level's layout rebuilt
+byte for byte. CI passed at def7001 in 14 min 10 s alone. Release 1.2 is commit 09d0f72 (run r17), release 1.1 commit
 bdac5ca (run r14). Run records are in runs/.
 
 | Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 | hpu_base_eco2 | hpu_final_eco2 |
