@@ -107,14 +107,18 @@ if {!$against_release} {
 }
 
 # An x, an undriven net or a full_case in the RTL lets any value pass there.
+# Against a release an x stays a free input, the stricter reading, so the
+# findings are not read.
 set golden_x free
-set channel [open $in_dir/reference.found]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^(\S+)} $line -> kind] && $kind in {x undriven full_case parallel_case}} {
-        set golden_x dont_care
+if {!$against_release} {
+    set channel [open $in_dir/reference.found]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)} $line -> kind] && $kind in {x undriven full_case parallel_case}} {
+            set golden_x dont_care
+        }
     }
+    close $channel
 }
-close $channel
 
 # ---------------------------------------------------------------------------
 # Job
@@ -132,11 +136,10 @@ puts $channel "verilog_design2_top: '$top'"
 puts $channel "liberty_files: [quoted $libraries]"
 if {$against_release} {
     puts $channel "registers: paired"
-    puts $channel "golden_x: free"
 } else {
     puts $channel "mode: replace"
-    puts $channel "golden_x: $golden_x"
 }
+puts $channel "golden_x: $golden_x"
 puts $channel "coarse_cells: true"
 puts $channel "clock: [quoted $clocks]"
 puts $channel "control_rule: off"
