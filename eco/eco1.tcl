@@ -741,24 +741,15 @@ proc guard_released {on} {
     }
 }
 
-proc report_patch {stage} {
-    foreach scene $::scenes {
-        foreach delay {max min} {
-            set worst [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
-            puts [format "eco1: %s, %-10s worst %s slack %.3f ns" $stage $scene $delay [get_property $worst slack]]
-        }
-    }
-}
-
 proc repair_patch {stage} {
     guard_released 1
-    report_patch "$stage, before repair"
+    report_scenes "eco1: $stage, before repair,"
     repair_design
     repair_timing -setup -setup_margin $::setup_margin
     repair_timing -hold -hold_margin $::hold_margin
     guard_released 0
     detailed_placement
-    report_patch "$stage, repaired"
+    report_scenes "eco1: $stage, repaired,"
 }
 
 estimate_parasitics -placement
@@ -900,7 +891,4 @@ close $patch
 write_corner_parasitics 10_eco
 read_corner_parasitics 10_eco
 
-report_patch extracted
-report_tns -digits 3
-report_tns -min -digits 3
-write_stage_reports 10_eco
+report_scenes "eco1: extracted,"

@@ -454,14 +454,7 @@ if {$step eq "edit"} {
     write_corner_parasitics 10_eco
     read_corner_parasitics 10_eco
 
-    foreach scene $scenes {
-        foreach delay {max min} {
-            set worst [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
-            puts [format "eco2: extracted, %-10s worst %s slack %.3f ns" $scene $delay [get_property $worst slack]]
-        }
-    }
-    report_tns -digits 3
-    report_tns -min -digits 3
+    report_scenes "eco2: extracted,"
 
     # Paths through the patch, and the worst into the reply register
     set spare_name [lindex [split [lindex [read_list $build_dir/10_eco_edit.txt] 0] \t] 1]
@@ -478,7 +471,6 @@ if {$step eq "edit"} {
         close $channel
         puts "eco2: $kind through the patch, slack [lindex $slacks 1]"
     }
-    write_stage_reports 10_eco
 } else {
     error "eco2: ECO2_STEP must be edit, route or result, not '$step'"
 }

@@ -150,14 +150,7 @@ global_connect
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 report_design_area
-foreach scene $scenes {
-    foreach delay {max min} {
-        set worst [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
-        puts [format "cts: %-10s worst %s slack %.3f ns" $scene $delay [get_property $worst slack]]
-    }
-}
-report_tns -digits 3
-report_tns -min -digits 3
+report_scenes cts:
 
 # Insertion delay and skew of the registers, and the macro clocks against
 # their mean

@@ -81,11 +81,6 @@ proc split_tie_faults {report_file} {
     puts "eco: $count macro pins split from shared tie cells for the antenna rule"
 }
 
-proc worst_slack {delay scenes} {
-    set path [lindex [find_timing_paths -path_delay $delay -scenes $scenes -sort_by_slack] 0]
-    return [get_property $path slack]
-}
-
 # ---------------------------------------------------------------------------
 # What is left
 # ---------------------------------------------------------------------------
@@ -167,24 +162,15 @@ save_stage 10_eco
 # ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------
+# The stage's reports come from the result timing, which reads the
+# sign-off Liberty in a session of its own.
 write_corner_parasitics 10_eco
 read_corner_parasitics 10_eco
+report_scenes "eco: after,"
 
-set report [open $build_dir/10_eco_timing.rpt w]
-foreach scene $scenes {
-    foreach delay {max min} {
-        set line [format "%-10s %-4s worst slack %8.3f ns" $scene $delay [worst_slack $delay $scene]]
-        puts $report $line
-        puts "eco: after, $line"
-    }
-}
-close $report
-report_tns -digits 3
-report_tns -min -digits 3
-write_stage_reports 10_eco
-set report [open $build_dir/10_eco_limits.rpt]
-set limit_faults [regexp -all -line {VIOLATED} [read $report]]
-close $report
+with_output_to_variable limits {report_check_types -violators -max_slew -max_capacitance -max_fanout}
+set limit_faults [regexp -all -line {VIOLATED} $limits]
 if {$limit_faults} {
-    error "eco: $limit_faults slew, capacitance or fanout faults left, see 10_eco_limits.rpt"
+    puts $limits
+    error "eco: $limit_faults slew, capacitance or fanout faults left"
 }

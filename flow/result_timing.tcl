@@ -13,16 +13,5 @@ read_corner_parasitics 10_eco
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
-set report [open $build_dir/10_eco_timing.rpt w]
-foreach scene $scenes {
-    foreach delay {max min} {
-        set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
-        set line [format "%-10s %-4s worst slack %8.3f ns" $scene $delay [get_property $path slack]]
-        puts $report $line
-        puts "result: $line"
-    }
-}
-close $report
-report_tns -digits 3
-report_tns -min -digits 3
+report_scenes result: $build_dir/10_eco_timing.rpt
 write_stage_reports 10_eco

@@ -44,18 +44,6 @@ proc report_overflow {stage file_name} {
     puts "route: $stage, $edges gcell edges and $tracks tracks over the reserves"
 }
 
-proc report_scenes {stage} {
-    foreach scene $::scenes {
-        foreach delay {max min} {
-            set worst [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
-            puts [format "route: %s, %-10s worst %s slack %.3f ns" $stage $scene $delay \
-                [get_property $worst slack]]
-        }
-    }
-    report_tns -digits 3
-    report_tns -min -digits 3
-}
-
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
@@ -72,7 +60,7 @@ if {$step eq "global"} {
 
     # Repair on global routes
     estimate_parasitics -global_routing
-    report_scenes "global route"
+    report_scenes "route: global route,"
 
     global_route -start_incremental
     repair_design
@@ -103,7 +91,7 @@ if {$step eq "global"} {
     check_placement -verbose -report_file_name $build_dir/8_groute_check.rpt
 
     estimate_parasitics -global_routing
-    report_scenes "repaired global route"
+    report_scenes "route: repaired global route,"
     report_design_area
 
     save_stage 8_groute

@@ -421,6 +421,31 @@ proc read_corner_parasitics {stage} {
 }
 
 # Worst paths of both kinds and the limit faults of a stage
+proc worst_slack {delay scenes} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $scenes -sort_by_slack] 0]
+    return [get_property $path slack]
+}
+
+# Worst slack of each scene and delay into the log after PREFIX, and into
+# FILE_NAME if one is given
+proc report_scenes {prefix {file_name ""}} {
+    set lines {}
+    foreach scene $::scenes {
+        foreach delay {max min} {
+            set line [format "%-10s %-4s worst slack %8.3f ns" $scene $delay [worst_slack $delay $scene]]
+            puts "$prefix $line"
+            lappend lines $line
+        }
+    }
+    if {$file_name ne ""} {
+        set report [open $file_name w]
+        puts $report [join $lines \n]
+        close $report
+    }
+    report_tns -digits 3
+    report_tns -min -digits 3
+}
+
 proc write_stage_reports {stage} {
     report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
         > $::build_dir/${stage}_setup.rpt
