@@ -40,6 +40,10 @@ prove_release = tclsh tools/eq_job.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS) $(6)
 # Four-state simulation of the top after reset, sources in XPROP_FILES
 XPROP_SIM = $(call simulate,-nospecify -f $(XPROP_FILES) --top hpu_xprop_tb --seed 1)
 
+# Directed runs of a bench, top in DIRECTED_TOP, sources in DIRECTED_FILES
+# and plusargs in DIRECTED_ARGS
+DIRECTED_SIM = $(call simulate,-nospecify -f $(DIRECTED_FILES) --top $(DIRECTED_TOP) --seed 1 $(DIRECTED_ARGS))
+
 # ---------------------------------------------------------------------------
 # Installed tools
 # ---------------------------------------------------------------------------
