@@ -40,7 +40,7 @@ SETTINGS  := flow/settings.tcl tools/extraction.tcl
 SUMS      := $(BUILD)/sums
 RTL_FILES := $(if $(ECO),$(SUMS)/source,$(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null))
 
-.PHONY: eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
+.PHONY: directed eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -310,7 +310,27 @@ xprop: $(if $(ECO),$(SOURCE)/files.f)
 	XPROP_BUILD=$(BUILD)/xprop XPROP_BENCH=$(if $(ECO),$(SOURCE)/tb/hpu_xprop_tb.sv,tb/hpu_xprop_tb.sv) \
 	    scripts/xprop_sim.sh $(FILE_LIST)
 
-test: lane-test xprop $(if $(ECO),$(SOURCE)/files.f)
+# Directed runs beside the sign-off bench list, and the mutants that they
+# must catch; a patch named in tests/cases/mutants/misses.txt is reported as
+# a listed miss and fails nothing.
+directed:
+	DIRECTED_BUILD=$(BUILD)/directed scripts/directed_runs.sh $(REV)
+	@status=0; \
+	for patch in tests/cases/mutants/$(REV)_*.patch; do \
+	    name=$$(basename $$patch .patch); \
+	    result=$$(DIRECTED_BUILD=$(BUILD)/directed scripts/directed_runs.sh $(REV) $$patch); \
+	    caught=$$?; \
+	    verdict=$$(echo "$$result" | tail -n 1); \
+	    if grep -q "^$$name " tests/cases/mutants/misses.txt; then \
+	        echo "$$verdict (listed miss)"; \
+	    else \
+	        echo "$$verdict"; \
+	        [ $$caught -eq 0 ] || status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+test: lane-test xprop $(if $(ECO),$(SOURCE)/files.f,directed)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
 
 # Scan shift through every chain of the last layout
@@ -360,6 +380,7 @@ gating-report: sign-off-run
 	    --power build/signoff/$(LEVEL)/power/instances.tsv --out $(BUILD)/gating.rpt
 
 signoff-level: sign-off-run gating-report scan-shift port-skew tm2-check check lane-test xprop handoff \
+    $(if $(ECO),,directed) \
     $(if $(ECO),eco-compare prove) $(if $(filter hpu_final,$(LEVEL)),prove-release)
 
 # Every level, one after the other, the released ones first

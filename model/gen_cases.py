@@ -1295,6 +1295,154 @@ def check_ambient_saturation(scenario, expected):
 
 
 # ---------------------------------------------------------------------------
+# rst_n while every lane drops events in overrun
+# ---------------------------------------------------------------------------
+
+def case_overrun_reset(revision):
+    scenario = Scenario("overrun_reset", revision)
+    cycle = boot(scenario)
+    cycle = scenario.configure(cycle, first_offset=0, step=32, subframes=2,
+                               threshold=1, frames=0)
+    scenario.simple(cycle, OP_START)
+    placer = Placer(scenario, 101)
+    opening = 700
+    closing = 1300
+    overrun = 1400
+    for marker in (opening, closing, overrun):
+        scenario.marker(marker)
+    for group in range(4):
+        placer.hits(group, 32 * group + 3, 0, {5: 3, 6: 1}, opening + 3, closing - 3)
+
+    # Dropped events up to and through the reset, on every bin of the segment
+    cut = overrun + 12
+    for step in range(24):
+        for group in range(4):
+            scenario.event(overrun + step, group, 32 * group + step % 32, 32 + step % 32)
+    scenario.reset(cut, rst=True, rd=False, phase=27000)
+    cycle = read_registers(scenario, cut + 60, [REG_STATUS] + COUNTERS[8:12])
+
+    # A second run drops again in lane 0 alone
+    cycle = scenario.configure(cycle + 20, first_offset=96, step=32, subframes=2,
+                               threshold=1, frames=1)
+    scenario.simple(cycle, OP_START)
+    opening = cut + 800
+    closing = opening + 700
+    last = closing + 700
+    for marker in (opening, closing, closing + 100, last):
+        scenario.marker(marker)
+    for group in range(4):
+        placer.hits(group, 32 * group + 7, 96, {9: 2, 20: 4}, opening + 3, opening + 200)
+    for step in range(5):
+        scenario.event(closing + 100 + step, 0, 11, 128 + step)
+    reads = [REG_STATUS] + COUNTERS
+    read_registers(scenario, last + 1400, reads)
+    scenario.end = last + 1400 + 12 * len(reads)
+    return scenario
+
+
+def check_overrun_reset(scenario, expected):
+    replies = [p["words"] for p in expected.packets if p["ident"][0] == "cmd"]
+    drops = {words[0] & 0xFF: words[1] for words in replies if words[0] >> 28 == 2}
+    assert [drops[0x18 + group] for group in range(4)] == [5, 0, 0, 0], drops
+    assert len(frame_packets(expected)) == 1
+
+
+# ---------------------------------------------------------------------------
+# Frame ends after three subframes, and a packet cut in its entries
+# ---------------------------------------------------------------------------
+
+def case_frame_end(revision):
+    scenario = Scenario("frame_end", revision)
+    cycle = boot(scenario)
+    cycle = scenario.configure(cycle, first_offset=40, step=36, subframes=3,
+                               threshold=2, frames=3)
+    scenario.simple(cycle, OP_START)
+    placer = Placer(scenario, 111)
+    markers = [700 + 600 * i for i in range(10)]
+    for marker in markers:
+        scenario.marker(marker)
+    for index in range(9):
+        offset = 40 + 36 * (index % 3)
+        for group in range(4):
+            for zone in (32 * group, 32 * group + 17, 32 * group + 31):
+                local = (zone + 5 * index) % 29
+                placer.hits(group, zone, offset, {local: 2 + index % 3, local + 2: 3},
+                            markers[index] + 3, markers[index + 1] - 3)
+
+    # Frame 0 held at entry 300 and cut by rd_rst_n, frame 1 sent whole behind
+    # it with a reply, and frame 2 sent with no reset before it
+    scenario.stall(markers[3] + 10, 1, 302, markers[3] + 1300)
+    scenario.reset(markers[3] + 1100, rst=False, rd=True, phase=19000)
+    scenario.read(markers[6] + 700, REG_STATUS)
+    reads = [REG_STATUS, REG_DROPPED, REG_SENT]
+    read_registers(scenario, markers[9] + 1500, reads)
+    scenario.end = markers[9] + 1500 + 12 * len(reads)
+    return scenario
+
+
+def check_frame_end(scenario, expected):
+    packets = frame_packets(expected)
+    numbers = [(p["words"][0] & 0xFFFF, (p["words"][1] >> 8) & 0xFF, p["flags"]) for p in packets]
+    assert numbers == [(0, 3, FLAG_LOST), (1, 3, 0), (2, 3, 0)], numbers
+    assert all(len(p["words"]) == 515 for p in packets)
+
+
+# ---------------------------------------------------------------------------
+# Equal amplitudes between list entries and candidates
+# ---------------------------------------------------------------------------
+
+# Zone, counts of subframe 0 and of subframe 1 by local bin. Old entries meet
+# candidates of equal count in several list positions, with range bins that
+# differ in bit 4 and not.
+TIE_ZONES = {
+    2: ({4: 30, 20: 20}, {3: 20, 20: 20}),
+    5: ({1: 40, 17: 25, 24: 25}, {0: 25, 16: 25, 30: 25}),
+    9: ({6: 12, 19: 12, 28: 12}, {12: 12, 27: 12}),
+    14: ({21: 50}, {5: 50, 21: 50, 29: 60}),
+    22: ({8: 33, 16: 33, 30: 33}, {9: 33, 16: 33, 26: 9}),
+    29: ({0: 7, 31: 7}, {15: 7, 16: 6}),
+}
+
+
+def case_list_ties(revision):
+    scenario = Scenario("list_ties", revision)
+    cycle = boot(scenario)
+    fields = dict(first_offset=0, step=32, subframes=2, threshold=1, frames=2)
+    if revision == "final":
+        fields["ambient_scale"] = 0
+    cycle = scenario.configure(cycle, **fields)
+    scenario.simple(cycle, OP_START)
+    placer = Placer(scenario, 121)
+    markers = [700, 1400, 2100, 2800, 3500]
+    for marker in markers:
+        scenario.marker(marker)
+
+    # Frame 1 lies in the upper half of the time range with a wider step
+    scenario.write(800, CONFIG_BY_NAME["first_offset"], 2048)
+    scenario.write(810, CONFIG_BY_NAME["step"], 64)
+    scenario.simple(820, OP_COMMIT)
+    for index in range(4):
+        offset = [0, 32, 2048, 2112][index]
+        begin = markers[index] + 3
+        end = markers[index + 1] - 3
+        for group in range(4):
+            for local_zone, counts in TIE_ZONES.items():
+                placer.hits(group, 32 * group + local_zone, offset, counts[index % 2],
+                            begin, end)
+    reads = [REG_STATUS, REG_SENT]
+    read_registers(scenario, markers[-1] + 1400, reads)
+    scenario.end = markers[-1] + 1400 + 12 * len(reads)
+    return scenario
+
+
+def check_list_ties(scenario, expected):
+    packets = frame_packets(expected)
+    assert len(packets) == 2
+    assert [e[:2] for e in entries(packets[0], 2)] == [(4, 30), (20, 20), (35, 20), (52, 20)]
+    assert [e[:2] for e in entries(packets[0], 5)] == [(1, 40), (17, 25), (24, 25), (32, 25)]
+
+
+# ---------------------------------------------------------------------------
 # Random mixed traffic
 # ---------------------------------------------------------------------------
 
@@ -1447,6 +1595,9 @@ CASES = {
     "drops": (case_drops, check_drops, REVISIONS),
     "ambient": (case_ambient, check_ambient, ("final",)),
     "ambient_saturation": (case_ambient_saturation, check_ambient_saturation, ("final",)),
+    "overrun_reset": (case_overrun_reset, check_overrun_reset, REVISIONS),
+    "frame_end": (case_frame_end, check_frame_end, REVISIONS),
+    "list_ties": (case_list_ties, check_list_ties, REVISIONS),
 }
 RANDOM_SEEDS = (1, 2)
 

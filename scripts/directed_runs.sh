@@ -1,0 +1,154 @@
+#!/bin/bash
+# ---------------------------------------------------------------------------
+# directed_runs.sh  Directed testbench runs on the RTL or a mutant
+# ---------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+cases="overrun_reset frame_end list_ties"
+build=${DIRECTED_BUILD:-build/directed}
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+
+fail() {
+  echo "directed_runs: FAIL, $1"
+  exit 1
+}
+
+if [ $# -lt 1 ] || [ $# -gt 2 ]; then
+  echo "usage: $0 base|final [PATCH]"
+  exit 2
+fi
+revision=$1
+patch=${2:-}
+
+case $revision in
+  base)  file_list=rtl/files.f;       prefix= ;;
+  final) file_list=rtl/files_final.f; prefix=final_ ;;
+  *)     fail "unknown revision $revision" ;;
+esac
+
+for name in $cases; do
+  for kind in stim exp; do
+    file=tests/cases/$prefix$name.$kind.hex
+    [ -r "$file" ] || fail "cannot read $file"
+  done
+done
+[ -r "$file_list" ] || fail "cannot read $file_list"
+
+# ---------------------------------------------------------------------------
+# Sources, from a patched copy of rtl when a patch is given
+# ---------------------------------------------------------------------------
+root=.
+work=$build/$revision
+if [ -n "$patch" ]; then
+  [ -r "$patch" ] || fail "cannot read $patch"
+  work=$build/${revision}_$(basename "$patch" .patch)
+fi
+rm -rf "$work"
+mkdir -p "$work"
+
+if [ -n "$patch" ]; then
+  cp -r rtl "$work/"
+  patch -s -p1 -d "$work" < "$patch" > "$work/patch.log" 2>&1 || fail "$patch does not apply"
+  root=$work
+fi
+
+sources=$(sed -e 's/#.*//' -e 's|//.*||' -e '/^[[:space:]]*$/d' "$file_list")
+if [ -n "$patch" ]; then
+  changed=0
+  for source in $sources; do
+    cmp -s "$source" "$root/$source" || changed=$((changed + 1))
+  done
+  [ $changed -gt 0 ] || fail "$patch changes no file of $file_list"
+fi
+
+models() {
+  echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  echo "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+}
+
+# Top-level testbench with the checks bound inside the top
+{
+  echo "+define+FUNCTIONAL"
+  for source in $sources; do
+    echo "$root/$source"
+  done
+  models
+  echo "tests/hpu_internal_checks.sv"
+  echo "tb/hpu_tb.sv"
+} > "$work/files.f"
+
+# Merge slice alone
+{
+  echo "+define+FUNCTIONAL"
+  [ "$revision" = final ] && echo "+define+FINAL_REVISION"
+  for source in $sources; do
+    case $source in
+      */hpu_merge.v|*/hpu_list_ram.v|*/hpu_clock_gate.v) echo "$root/$source" ;;
+    esac
+  done
+  models
+  echo "tests/hpu_merge_tb.sv"
+} > "$work/merge.f"
+
+# ---------------------------------------------------------------------------
+# Runs, with the command line kept among the tool settings
+# ---------------------------------------------------------------------------
+passed=0
+caught=0
+runs=0
+
+# run NAME TOP FILES ARGS
+run() {
+  local log=$work/$1.log
+  local start
+  local status
+  local seconds
+  local first
+  runs=$((runs + 1))
+  start=$(date +%s.%N)
+  timeout 600 make -s --no-print-directory -f tools/tools.mk \
+      --eval='directed-run: ; $(DIRECTED_SIM)' directed-run \
+      THREADS=2 DIRECTED_TOP="$2" DIRECTED_FILES="$3" DIRECTED_ARGS="$4" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$start $(date +%s.%N)" | awk '{printf "%.1f", $2 - $1}')
+
+  # A run that never reached its bench is a fault of the setup, not a catch
+  if ! grep -q "^$2: " "$log"; then
+    tail -n 5 "$log"
+    fail "$1 did not start, see $log"
+  fi
+
+  first=$(grep -m 1 -E 'BENCH FAIL|%Error|[Ee]rror:' "$log")
+  if [ $status -eq 124 ]; then
+    echo "directed_runs: $1 FAIL, hung after $seconds s"
+    caught=$((caught + 1))
+  elif [ -n "$first" ] || [ $status -ne 0 ]; then
+    echo "directed_runs: $1 FAIL, ${first:-exit $status} ($seconds s)"
+    caught=$((caught + 1))
+  elif [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)" = "BENCH PASS" ]; then
+    echo "directed_runs: $1 PASS ($seconds s)"
+    passed=$((passed + 1))
+  else
+    fail "$1 printed no BENCH PASS, see $log"
+  fi
+}
+
+for name in $cases; do
+  run "$name" hpu_tb "$work/files.f" "+revision=$revision +test=$name"
+done
+run merge_ties hpu_merge_tb "$work/merge.f" ""
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+if [ -z "$patch" ]; then
+  [ $passed -eq "$runs" ] || fail "$caught of $runs runs failed on the $revision RTL"
+  echo "directed_runs: PASS, $runs runs on the $revision RTL"
+else
+  [ $caught -gt 0 ] || fail "$patch not caught by any of $runs runs"
+  echo "directed_runs: PASS, $patch caught by $caught of $runs runs"
+fi
