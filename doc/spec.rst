@@ -529,6 +529,30 @@ runs of a level, so the final levels leave the run id out and check ID
 through the run commands, which reads it four times and takes the level's
 +id value too.
 
+Three directed runs lie outside the sign-off list and run on both
+revisions through ``make directed`` at the released levels. They are listed
+below.
+
+=============  ===============================================================
+Run            Content
+=============  ===============================================================
+overrun_reset  rst_n while every lane drops events in overrun, then drops in
+               lane 0 alone
+frame_end      frames of three subframes, one packet cut by rd_rst_n in its
+               entries
+list_ties      equal amplitudes between list entries and candidates
+=============  ===============================================================
+
+They run with checks bound inside the top: every clock gate's output
+against its enable and test enable, every lane's drop pulses low after an
+edge in reset, and both merge slices reporting a frame's end in the same
+cycle. A merge slice bench feeds a later subframe with lower range bins than
+the list holds, which the sequencer never does, to reach the tie rule of the
+Interface Specification, Section 6.2. Each mutant that the sign-off command's
+mutation check left alive is kept as an RTL patch, and these runs must catch
+it. The two mutants of the readout's entry count are not caught and are
+listed with their reason.
+
 The lane bench drives one lane and its two banks through every bypass
 distance and measures the event-to-write latency at port B. The four-state
 simulation holds every control output to a known value after both resets.
