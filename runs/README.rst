@@ -16,51 +16,57 @@ Overflow is tracks over capacity in global routing at the routing reserves
 of the run. Cells and area are standard cells only, after the stage named.
 A short record of each run follows in the file named in the first column.
 
-=========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
-Run                        Commit     Stage        WNS ns   TNS ns    Hold ns  Overflow   DRC    Area um2   Cells
-=========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
-r01_trial_synthesis        none       synthesis    +0.040   0         n/a      n/a        n/a    473,338    21,916
-r02_first_placement        none       placement    -2.182   -176.5    -0.466   12,027     n/a    416,000    n/a
-r03_channel_congestion     none       placement    +0.640   0         n/a      7          n/a    483,821    25,158
-r04_ci_placement           4078e08    placement    +0.684   0         -0.429   7          n/a    483,394    25,128
-r05_first_signoff          1c0ad03    sign-off     +1.035   0         +0.076   6          0      513,312    27,864
-r06_signoff_after_review   9cb94e5    sign-off     +0.747   0         +0.086   15         0      511,307    27,576
-r08_release_signoff        c9f7186    sign-off     +0.747   0         +0.086   15         0      511,307    27,576
-r07_trial_outline          none       routed       +0.844   0         +0.055   105        0      n/a        n/a
-r09_outline_split          54ca2f3    groute       n/a      n/a       n/a      22-523     n/a    449,679    20,443
-r10_base_frozen_outline    e96a835    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
-r11_both_revisions base    f26bbc1    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
-r11_both_revisions final   f26bbc1    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
-r12_release base           e283514    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
-r12_release final          e283514    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
-r13_eco1 base              78b36c0    sign-off     +1.010   0         +0.091   4          0      500,270    25,949
-r13_eco1 final             78b36c0    sign-off     +0.403   0         +0.117   212        0      600,748    33,893
-r14_release base           bdac5ca    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
-r14_release final          bdac5ca    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
-r14_release base_eco1      bdac5ca    sign-off     +1.010   0         +0.091   4          0      500,270    25,949
-r14_release final_eco1     bdac5ca    sign-off     +0.403   0         +0.117   212        0      600,748    33,893
-r15_spares base            566926f    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
-r15_spares final           566926f    sign-off     +0.405   0         +0.100   784        0      612,405    34,719
-r15_spares base_eco1       566926f    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
-r15_spares final_eco1      566926f    sign-off     +0.268   0         +0.108   212        0      613,657    34,811
-r16_eco2 base_eco2         566926f    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
-r16_eco2 final_eco2        566926f    sign-off     +0.268   0         +0.108   0          0      613,657    34,811
-r17_release base           09d0f72    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
-r17_release final          09d0f72    sign-off     +0.405   0         +0.100   784        0      612,405    34,719
-r17_release base_eco1      09d0f72    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
-r17_release final_eco1     09d0f72    sign-off     +0.268   0         +0.108   212        0      613,657    34,811
-r17_release base_eco2      09d0f72    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
-r17_release final_eco2     09d0f72    sign-off     +0.268   0         +0.108   0          0      613,657    34,811
-r18_clock_gating final     33c68eb    sign-off     +0.854   0         +0.088   263        0      599,761    32,702
-r18_clock_gating f_eco1    33c68eb    sign-off     +0.849   0         +0.089   72         0      601,452    32,827
-r18_clock_gating f_eco2    33c68eb    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
-r19_release base           8f42a31    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
-r19_release final          8f42a31    sign-off     +0.854   0         +0.088   263        0      599,761    32,702
-r19_release base_eco1      8f42a31    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
-r19_release final_eco1     8f42a31    sign-off     +0.849   0         +0.089   72         0      601,452    32,827
-r19_release base_eco2      8f42a31    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
-r19_release final_eco2     8f42a31    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
-=========================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
+=============================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
+Run                            Commit     Stage        WNS ns   TNS ns    Hold ns  Overflow   DRC    Area um2   Cells
+=============================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
+r01_trial_synthesis            none       synthesis    +0.040   0         n/a      n/a        n/a    473,338    21,916
+r02_first_placement            none       placement    -2.182   -176.5    -0.466   12,027     n/a    416,000    n/a
+r03_channel_congestion         none       placement    +0.640   0         n/a      7          n/a    483,821    25,158
+r04_ci_placement               4078e08    placement    +0.684   0         -0.429   7          n/a    483,394    25,128
+r05_first_signoff              1c0ad03    sign-off     +1.035   0         +0.076   6          0      513,312    27,864
+r06_signoff_after_review       9cb94e5    sign-off     +0.747   0         +0.086   15         0      511,307    27,576
+r08_release_signoff            c9f7186    sign-off     +0.747   0         +0.086   15         0      511,307    27,576
+r07_trial_outline              none       routed       +0.844   0         +0.055   105        0      n/a        n/a
+r09_outline_split              54ca2f3    groute       n/a      n/a       n/a      22-523     n/a    449,679    20,443
+r10_base_frozen_outline        e96a835    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
+r11_both_revisions base        f26bbc1    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
+r11_both_revisions final       f26bbc1    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
+r12_release base               e283514    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
+r12_release final              e283514    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
+r13_eco1 base                  78b36c0    sign-off     +1.010   0         +0.091   4          0      500,270    25,949
+r13_eco1 final                 78b36c0    sign-off     +0.403   0         +0.117   212        0      600,748    33,893
+r14_release base               bdac5ca    sign-off     +1.012   0         +0.091   58         0      498,779    25,815
+r14_release final              bdac5ca    sign-off     +0.386   0         +0.114   155        0      599,472    33,803
+r14_release base_eco1          bdac5ca    sign-off     +1.010   0         +0.091   4          0      500,270    25,949
+r14_release final_eco1         bdac5ca    sign-off     +0.403   0         +0.117   212        0      600,748    33,893
+r15_spares base                566926f    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
+r15_spares final               566926f    sign-off     +0.405   0         +0.100   784        0      612,405    34,719
+r15_spares base_eco1           566926f    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
+r15_spares final_eco1          566926f    sign-off     +0.268   0         +0.108   212        0      613,657    34,811
+r16_eco2 base_eco2             566926f    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
+r16_eco2 final_eco2            566926f    sign-off     +0.268   0         +0.108   0          0      613,657    34,811
+r17_release base               09d0f72    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
+r17_release final              09d0f72    sign-off     +0.405   0         +0.100   784        0      612,405    34,719
+r17_release base_eco1          09d0f72    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
+r17_release final_eco1         09d0f72    sign-off     +0.268   0         +0.108   212        0      613,657    34,811
+r17_release base_eco2          09d0f72    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
+r17_release final_eco2         09d0f72    sign-off     +0.268   0         +0.108   0          0      613,657    34,811
+r18_clock_gating final         33c68eb    sign-off     +0.854   0         +0.088   263        0      599,761    32,702
+r18_clock_gating f_eco1        33c68eb    sign-off     +0.849   0         +0.089   72         0      601,452    32,827
+r18_clock_gating f_eco2        33c68eb    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
+r19_release base               8f42a31    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
+r19_release final              8f42a31    sign-off     +0.854   0         +0.088   263        0      599,761    32,702
+r19_release base_eco1          8f42a31    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
+r19_release final_eco1         8f42a31    sign-off     +0.849   0         +0.089   72         0      601,452    32,827
+r19_release base_eco2          8f42a31    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
+r19_release final_eco2         8f42a31    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
+r20_directed_runs base         e142ade    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
+r20_directed_runs final        e142ade    sign-off     +0.854   0         +0.088   263        0      599,761    32,702
+r20_directed_runs base_eco1    e142ade    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
+r20_directed_runs final_eco1   e142ade    sign-off     +0.849   0         +0.089   72         0      601,452    32,827
+r20_directed_runs base_eco2    e142ade    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
+r20_directed_runs final_eco2   e142ade    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
+=============================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures
 cannot be rebuilt exactly. They are kept because they decided the sizing, the
@@ -86,3 +92,7 @@ hpu_base_eco1_patch.png shows ECO 1's patch cells of r15 in red over the
 released cells, and hpu_final_eco1_patch.png those of r18.
 hpu_base_eco2_patch.png and hpu_final_eco2_patch.png show the spare gate
 that ECO 2 uses, of r15's and r18's ECO 1 layouts.
+
+Run r20 rebuilt every level from a clean checkout after the directed runs
+and two review mends were added, to the same netlists and DEFs as r19, so
+its rows repeat r19's figures.

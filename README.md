@@ -35,7 +35,17 @@ at 97dd50a in 15 min 40 s beside that run. After the release, one review
 mend shares the DEF section reader of two project scripts (commit
 3b2887d), and another lets the stage timer read its libraries through the
 shared procedure (commit def7001), after which every level's layout rebuilt
-byte for byte. CI passed at def7001 in 14 min 10 s alone. Release 1.2 is commit 09d0f72 (run r17), release 1.1 commit
+byte for byte. CI passed at def7001 in 14 min 10 s alone, but the landing
+run of CI at fd8f60a failed in the simulator's build of hpu_final_eco2's
+bench with the machine's disk nearly full; .ci/run now stops first when
+less than 8 GB are free (commit 12a7834). Later commits add the directed
+runs that catch six of the sign-off command's eight surviving mutants
+(bb47286), share the worst-slack report of the flow's stages (c340dc3) and
+tidy the equivalence job (ba818c4). `make -k signoff RELEASE=1` in a clean
+checkout at e142ade (run r20, 50 minutes) ended SIGNOFF PASS at all six
+levels, records compared, with every project check passing and every
+netlist and DEF byte for byte release 1.3's, so the figures below hold at
+e142ade too. Release 1.2 is commit 09d0f72 (run r17), release 1.1 commit
 bdac5ca (run r14). Run records are in runs/.
 
 | Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 | hpu_base_eco2 | hpu_final_eco2 |
@@ -101,6 +111,12 @@ Closed:
   more on the final, among them the directed run id against each level's
   ID), locked since release 1.2, the lane bench, the four-state reset check
   and the scan shift simulation.
+- Directed runs beside the locked bench (`make directed`, Design
+  Specification, Section 7): three model cases on both revisions with
+  checks bound inside the top, and a merge slice bench. They catch six of
+  the eight mutants that the sign-off command's mutation check left alive
+  at hpu_base and hpu_final, each kept as an RTL patch in
+  tests/cases/mutants.
 - Both revisions laid out in the frozen outline with spare islands and
   signed off, the base as released in 1.2, the final with its clock gates
   (r18), and the floorplan check's spare checks.
@@ -125,13 +141,18 @@ Open:
 - Nothing is listed in signoff/pending. The final revision's starting
   utilization is 58.96% against the expected 54% (see above), a figure that
   the requirements give as an expectation, not a limit.
-- Mutation survivors at hpu_final in run r18 (86.7% killed, 95.0% of
-  control mutants): a clock gate's test enable inverted, which only changes
-  power, the readout's entry count and the merge's range-bin tie (as in run
-  r11), scanner 3's zone_last stuck at 1, and the reset of lane 0's overrun
-  drop. The testbench is locked in this release, so no better test was
-  added. The sign-off command's draw does not contain the rd_clk
-  synchronizer fault, which only the planted copy shows.
+- The sign-off command's mutation check still counts its survivors
+  (run r19: 86.7% killed at hpu_final with 95.0% of control mutants, 90.0%
+  at hpu_base with 100%), since its bench list is locked and full. The
+  directed runs catch six of the eight outside sign-off (run r20). The two
+  mutants of the readout's entry count, one in each revision, are caught by
+  no run: the count's
+  clear moves from the idle state to the header state, which every packet
+  passes first. The equivalence checker gave no answer on the pair, and a
+  property search did not end in 30 minutes, so they are listed misses
+  (tests/cases/mutants/misses.txt), not proved equal. The sign-off
+  command's draw does not contain the rd_clk synchronizer fault, which only
+  the planted copy shows.
 - The locked four-state bench cannot read the clock gates' latches, so an
   enable that never resolves would pass it (review case H7).
 - ECO 1's route moves wires of nets beside the patch, and its new and
@@ -141,7 +162,12 @@ Open:
   hold. Holding every untouched net's wires cannot route (pins shut in) and
   does not help the coupling (run r18). ECO 1's antenna repair branch was
   never taken. The sign-off report's clock skew at hpu_final_eco1 is 0.738
-  ns against 0.148 ns at hpu_final, with no limit on it, and was not traced.
+  ns against 0.148 ns at hpu_final, with no limit on it. Its cause is ECO
+  1's ten new registers: no leaf of the final's tree within 60 um had room,
+  so they hang on two new leaf buffers driven from a higher branch and are
+  clocked 0.55 ns before every other clk register at the slow corner (1.01
+  against 1.57 ns). Paths into them keep at least +1.51 ns of setup and
+  +0.175 ns of hold (run r20).
 - The flow's result timing reads long paths up to 0.087 ns worse than
   sign-off, from 1 to 4% more extracted capacitance a net (run r18).
 - reply_value keeps the free clock: with it gated the final's placement
@@ -154,7 +180,8 @@ Open:
 
 The test command is `make ci`. For each released level it runs the sign-off
 command's lock, design, bench, coverage and mutant checks, the lane bench
-with its latency check, the four-state reset check, the flow through detailed
+with its latency check, the directed runs and their mutant patches, the
+four-state reset check, the flow through detailed
 placement, the floorplan check, the early sign-off check on the placed DEF and
 the equivalence proof. For each ECO level it runs the same function checks on
 the patched copy, builds the layouts that it starts from and the ECO on them, and runs the
@@ -168,7 +195,8 @@ it.
 | `make check`, `early`, `prove` | floorplan check, early sign-off check, equivalence |
 | `make prove-release` | at hpu_final, equivalence with release 1.2's RTL, register by register, clock gates read as enables |
 | `make gating-report` | clock gates, their fan-out and enable duty, register and tree power by unit, after the sign-off run |
-| `make test` | benches and the sign-off command's function checks |
+| `make test` | benches and the sign-off command's function checks, and at a released level the directed runs |
+| `make directed` | the directed runs beside the sign-off list, and each mutant patch of tests/cases/mutants against them |
 | `make layout` | the flow on to the routed, filled layout and its GDS, or at an ECO level the ECO on its start: the released layout for ECO 1, ECO 1's for ECO 2 |
 | `make eco-compare`, `eco-except` | an ECO level's changes against its patch list, and the frozen table's exceptions from that list |
 | `make handoff` | GDS, LEF, Liberty per corner and mode, SPEF per corner, netlists, SDC per mode, pin order |
