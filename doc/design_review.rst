@@ -543,7 +543,9 @@ model. The cases are listed below, with what was done about each.
      - None. The gate opens in the first cycle in which the entry holds a
        bit other than bit 0, which clears it. The four-state testbench is
        locked in this release and cannot read the gates' latches.
-     - none (listed as open)
+     - directed runs, added after release 1.3: the bound gate check fails
+       on an enable still unknown after 64 edges, and catches a planted
+       gate whose enable is never driven
    * - H8
      - eco/eco2_start.txt held the digest of release 1.2's hpu_final_eco1,
        so make stops ECO 2 once ECO 1 is made again.

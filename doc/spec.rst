@@ -544,7 +544,8 @@ list_ties      equal amplitudes between list entries and candidates
 =============  ===============================================================
 
 They run with checks bound inside the top: every clock gate's output
-against its enable and test enable, every lane's drop pulses low after an
+against its enable and test enable, and that enable known from the 65th
+edge on, every lane's drop pulses low after an
 edge in reset, and both merge slices reporting a frame's end in the same
 cycle. A merge slice bench feeds a later subframe with lower range bins than
 the list holds, which the sequencer never does, to reach the tie rule of the

@@ -18,14 +18,27 @@ module hpu_gate_check (
 
   reg open;
   integer errors;
+  integer edges;
 
   initial begin
     open = 1'bx;
     errors = 0;
+    edges = 0;
   end
 
   always @(negedge clk) begin
     open = enable | test_enable;
+  end
+
+  // Every run asserts both resets within its first cycles, so an enable
+  // still unknown after 64 edges is taken as one that never resolves.
+  always @(posedge clk) begin
+    edges = edges + 1;
+    if (edges > 64 && open !== 1'b0 && open !== 1'b1 && errors < 4) begin
+      errors = errors + 1;
+      $display("BENCH FAIL gate %m: enable unknown at edge %0d, at %0.3f ns", edges, $realtime);
+      $error("gate enable unknown");
+    end
   end
 
   always @(posedge gated_clk) begin

@@ -154,7 +154,10 @@ Open:
   command's draw does not contain the rd_clk synchronizer fault, which only
   the planted copy shows.
 - The locked four-state bench cannot read the clock gates' latches, so an
-  enable that never resolves would pass it (review case H7).
+  enable that never resolves would pass it (review case H7). The directed
+  runs' gate check fails on an enable still unknown after 64 edges and
+  catches a planted gate whose enable is never driven, on those runs'
+  stimuli only.
 - ECO 1's route moves wires of nets beside the patch, and its new and
   rerouted nets couple to released ones. Made again on the gated layout, it
   costs paths whose cells it did not change up to 0.488 ns of setup slack
