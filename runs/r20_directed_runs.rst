@@ -72,6 +72,14 @@ tests/cases/mutants/misses.txt, which make reports as listed misses. A patch
 not named there that no run catches fails the target (seen by removing the
 final readout's line).
 
+Review case H7 found that the locked four-state bench cannot show a clock
+gate whose enable never resolves. After the clean run of Section 5, the
+gate check was extended (commit 05fbf37), and it now also fails on an enable
+still unknown after the first 64 edges, and a planted fault, the readout's
+counter gate with its enable never driven
+(tests/cases/mutants/final_gate_enable_unknown.patch), fails three of the
+four runs with "enable unknown at edge 65". The unchanged RTL passes.
+
 3. Clock Skew at the Final ECO Levels
 =====================================
 
