@@ -527,7 +527,7 @@ revision's expected results. The first eleven runs run on both revisions and
 the last two on the final revision. The sign-off command takes at most 12
 runs of a level, so the final levels leave the run id out and check ID
 through the run commands, which reads it four times and takes the level's
-+id value too.
++id value too. The directed runs below run id at hpu_final.
 
 Three directed runs lie outside the sign-off list and run on both
 revisions through ``make directed`` at the released levels. They are listed

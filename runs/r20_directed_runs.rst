@@ -79,6 +79,9 @@ still unknown after the first 64 edges, and a planted fault, the readout's
 counter gate with its enable never driven
 (tests/cases/mutants/final_gate_enable_unknown.patch), fails three of the
 four runs with "enable unknown at edge 65". The unchanged RTL passes.
+The directed runs at hpu_final also run id with the ID of the bench's run
+list (53430002), which the final revision's full sign-off list leaves out.
+It passes, with 16 replies of ID read, and fails with a wrong +id.
 
 3. Clock Skew at the Final ECO Levels
 =====================================

@@ -142,6 +142,15 @@ for name in $cases; do
 done
 run merge_ties hpu_merge_tb "$work/merge.f" ""
 
+# The final revision's sign-off list is full without the run id, so it runs
+# here with the level's ID from the bench's own run list.
+if [ "$revision" = final ]; then
+  id_args=$(grep -x -- '+revision=final +test=id +id=[0-9A-Fa-f]\{8\}' tb/bench_runs.txt)
+  [ "$(echo "$id_args" | wc -l)" -eq 1 ] && [ -n "$id_args" ] || \
+    fail "no single final id run in tb/bench_runs.txt"
+  run id hpu_tb "$work/files.f" "$id_args"
+fi
+
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------

@@ -176,9 +176,10 @@ Open:
   sign-off, from 1 to 4% more extracted capacitance a net (run r18).
 - reply_value keeps the free clock: with it gated the final's placement
   overflowed the south strip's edge in global route (run r18).
-- The final levels run the directed ID run only outside sign-off, which
-  allows 12 runs a level. There ID is checked through the run commands with
-  the level's +id.
+- The final levels leave the directed ID run out of sign-off, which allows
+  12 runs a level, and check ID there through the run commands with the
+  level's +id. `make directed` runs it at hpu_final with the released ID
+  from the bench's run list; the final ECO levels do not run it.
 
 ## Use
 
