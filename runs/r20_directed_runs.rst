@@ -41,11 +41,11 @@ is listed below.
 ==============================  ================================================  ========================
 Patch                           Change                                            Caught by
 ==============================  ================================================  ========================
-final_ambient_gate_test_enable  test enable inverted at one gate of scanner 1     gate check, 3 of 4 runs
-final_lane_overrun_drop_reset   lane 0's overrun drop pulse not reset             drop check, 3 of 4 runs
-final_scanner_zone_last         scanner 3's zone_last stuck at 1                  slice check, 3 of 4 runs
+final_ambient_gate_test_enable  test enable inverted at one gate of scanner 1     gate check, 3 runs
+final_lane_overrun_drop_reset   lane 0's overrun drop pulse not reset             drop check, 3 runs
+final_scanner_zone_last         scanner 3's zone_last stuck at 1                  slice check, 3 runs
 final_merge_tie_range_bin       range bin bit 4 of entry 1 lost in a tie compare  merge slice bench
-base_fifo_word_clock            FIFO word 1's gate clocked on the inverted clk    gate check, 3 of 4 runs
+base_fifo_word_clock            FIFO word 1's gate clocked on the inverted clk    gate check, 3 runs
 base_merge_tie_range_bin        range bin compare of entry 1 stuck at 0           merge slice bench
 final_readout_entry_count       entry count cleared in HEADER, not IDLE           none (listed miss)
 base_readout_entry_count        entry count cleared in HEADER, not IDLE           none (listed miss)
