@@ -40,7 +40,7 @@ SETTINGS  := flow/settings.tcl tools/extraction.tcl
 SUMS      := $(BUILD)/sums
 RTL_FILES := $(if $(ECO),$(SUMS)/source,$(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null))
 
-.PHONY: directed eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
+.PHONY: directed prove-mutants eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -311,8 +311,8 @@ xprop: $(if $(ECO),$(SOURCE)/files.f)
 	    scripts/xprop_sim.sh $(FILE_LIST)
 
 # Directed runs beside the sign-off bench list, and the mutants that they
-# must catch; a patch named in tests/cases/mutants/misses.txt is reported as
-# a listed miss and fails nothing.
+# must catch; a patch named in tests/cases/mutants/misses.txt is reported
+# with its reason there and fails nothing.
 directed:
 	DIRECTED_BUILD=$(BUILD)/directed scripts/directed_runs.sh $(REV)
 	@status=0; \
@@ -321,14 +321,20 @@ directed:
 	    result=$$(DIRECTED_BUILD=$(BUILD)/directed scripts/directed_runs.sh $(REV) $$patch); \
 	    caught=$$?; \
 	    verdict=$$(echo "$$result" | tail -n 1); \
-	    if grep -q "^$$name " tests/cases/mutants/misses.txt; then \
-	        echo "$$verdict (listed miss)"; \
+	    listed=$$(sed -n "s/^$$name  *//p" tests/cases/mutants/misses.txt); \
+	    if [ -n "$$listed" ]; then \
+	        echo "$$verdict (listed: $$listed)"; \
 	    else \
 	        echo "$$verdict"; \
 	        [ $$caught -eq 0 ] || status=1; \
 	    fi; \
 	done; \
 	exit $$status
+
+# Proof that a listed mutant's unit equals the RTL at its ports
+prove-mutants:
+	scripts/prove_mutant.sh tests/cases/mutants/base_readout_entry_count.patch hpu_readout \
+	    --when fifo_data=fifo_write
 
 test: lane-test xprop $(if $(ECO),$(SOURCE)/files.f,directed)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
@@ -380,7 +386,7 @@ gating-report: sign-off-run
 	    --power build/signoff/$(LEVEL)/power/instances.tsv --out $(BUILD)/gating.rpt
 
 signoff-level: sign-off-run gating-report scan-shift port-skew tm2-check check lane-test xprop handoff \
-    $(if $(ECO),,directed) \
+    $(if $(ECO),,directed) $(if $(filter hpu_base,$(LEVEL)),prove-mutants) \
     $(if $(ECO),eco-compare prove) $(if $(filter hpu_final,$(LEVEL)),prove-release)
 
 # Every level, one after the other, the released ones first
