@@ -552,7 +552,9 @@ the list holds, which the sequencer never does, to reach the tie rule of the
 Interface Specification, Section 6.2. Each mutant that the sign-off command's
 mutation check left alive is kept as an RTL patch, and these runs must catch
 it. The two mutants of the readout's entry count are not caught and are
-listed with their reason.
+listed with their reason. ``make prove-mutants`` proves both equal to the
+RTL at the readout's ports, from any start state once the reset has been
+held for three edges, with the FIFO data compared while the write is high.
 
 The lane bench drives one lane and its two banks through every bypass
 distance and measures the event-to-write latency at port B. The four-state

@@ -65,12 +65,32 @@ which every packet passes before its first entry, and no run shows a
 difference. The equivalence checker, given the readout unit and its mutant
 with both reset and the clock gates read as enables, ended INCONCLUSIVE
 ("runs made paired registers differ, but no port showed it"). A property
-search (abc pdr through SymbiYosys) on a miter of the two readouts, clock
-gates modelled as latches, FIFO data compared on a write, did not end in 30
-minutes and was stopped. Neither is a proof, so both patches stay in
-tests/cases/mutants/misses.txt, which make reports as listed misses. A patch
-not named there that no run catches fails the target (seen by removing the
-final readout's line).
+proof did settle both. scripts/mutant_miter.py writes a miter of the unit
+and its mutant: both copies see the same inputs, start from any state, are
+held in reset for their first three clk edges, and every output must agree
+from the seventh edge on, the FIFO data while the FIFO write is high. The
+kit's clock gate is modelled as a latch and an AND gate, so the final's
+gated registers keep their own edges (a proof over both clock phases).
+scripts/prove_mutant.sh applies the patch to a copy and runs abc pdr on the
+miter through SymbiYosys. The results are listed below.
+
+=========================  ========  ===========  ====================================
+Patch                      Result    Time         Run
+=========================  ========  ===========  ====================================
+base_readout_entry_count   PASS      233 s        scripts/prove_mutant.sh as committed
+final_readout_entry_count  PASS      6,035 s      the same job by hand, files equal
+                                                  to those of scripts/prove_mutant.sh
+=========================  ========  ===========  ====================================
+
+The final's job was first run by hand, and the script was then made to
+write the same miter, unit copies and gate model, byte for byte (compared
+with cmp). An earlier form of the script, with other names in the miter,
+had run 42 minutes on the final without an answer when it was stopped. The
+miter is not vacuous: the base miter with the count stepping by two fails
+after 11 min 46 s, and a mutant that resets SENT_FRAMES to 1 fails in 3 s.
+Both patches stay in tests/cases/mutants/misses.txt, marked as proved
+equivalent, and make reports them so. A patch not named there that no run
+catches fails the target (seen by removing the final readout's line).
 
 Review case H7 found that the locked four-state bench cannot show a clock
 gate whose enable never resolves. After the clean run of Section 5, the

@@ -58,8 +58,8 @@ def miter(ports, module, when, reset, constants):
     lines.append(",\n".join(f"  input wire {width} {name}" for width, name in inputs))
     lines.append(");")
     for width, name in outputs:
-        lines.append(f"  wire {width} golden_{name}, mutant_{name};")
-    for copy in ("golden", "mutant"):
+        lines.append(f"  wire {width} gold_{name}, mutant_{name};")
+    for copy in ("gold", "mutant"):
         connections = ",\n".join(
             f"    .{name}({copy + '_' + name if kind == 'output' else name})"
             for kind, _, name in ports)
@@ -67,19 +67,19 @@ def miter(ports, module, when, reset, constants):
     # Both copies are held in reset for the first three clk edges, and every
     # output must agree from the seventh on, or while its qualifier is high.
     lines.append("""
-  reg [2:0] edges = 3'd0;
-  always @(posedge clk) if (edges != 3'd7) edges <= edges + 3'd1;
+  reg [2:0] steps = 3'd0;
+  always @(posedge clk) if (steps != 3'd7) steps <= steps + 3'd1;
 
   always @* begin""")
-    lines.append(f"    if (edges < 3'd3) assume (!{reset});")
     for name, value in constants.items():
-        lines.append(f"    assume ({name} == 1'b{value});")
+        lines.append(f"    assume ({'' if value == '1' else '!'}{name});")
+    lines.append(f"    if (steps < 3'd3) assume (!{reset});")
     for _, name in outputs:
-        condition = "edges == 3'd7"
+        condition = "steps == 3'd7"
         if name in when:
-            condition += f" && golden_{when[name]}"
-        lines.append(f"    if ({condition}) assert (golden_{name} == mutant_{name});")
-    lines.append("  end\n\nendmodule")
+            condition += f" && gold_{when[name]}"
+        lines.append(f"    if ({condition}) assert (gold_{name} == mutant_{name});")
+    lines.append("  end\nendmodule")
     return "\n".join(lines) + "\n"
 
 
@@ -105,15 +105,17 @@ def main():
         fail(f"{args.mutant} does not differ from {args.golden}")
     when = dict(item.split("=", 1) for item in args.when)
     constants = dict(item.split("=", 1) for item in args.constant)
+    if any(value not in ("0", "1") for value in constants.values()):
+        fail(f"--constant takes 0 or 1, not {args.constant}")
 
     args.out.mkdir(parents=True, exist_ok=True)
-    (args.out / "golden.v").write_text(renamed(golden, args.module, f"{args.module}_golden", args.golden))
+    (args.out / "gold.v").write_text(renamed(golden, args.module, f"{args.module}_gold", args.golden))
     (args.out / "mutant.v").write_text(renamed(mutant, args.module, f"{args.module}_mutant", args.mutant))
     (args.out / "gate_model.v").write_text(GATE_MODEL)
     ports = ports_of(golden, args.module, args.golden)
     (args.out / "miter.sv").write_text(miter(ports, args.module, when, args.reset, constants))
 
-    sources = ["gate_model.v", *[str(path.resolve()) for path in args.library], "golden.v", "mutant.v"]
+    sources = ["gate_model.v", *[str(path.resolve()) for path in args.library], "gold.v", "mutant.v"]
     gated = any("hpu_clock_gate" in text for text in (golden, mutant))
     (args.out / "proof.sby").write_text("\n".join([
         "[options]",

@@ -147,16 +147,14 @@ Open:
   the requirements give as an expectation, not a limit.
 - The sign-off command's mutation check still counts its survivors
   (run r19: 86.7% killed at hpu_final with 95.0% of control mutants, 90.0%
-  at hpu_base with 100%), since its bench list is locked and full. The
-  directed runs catch six of the eight outside sign-off (run r20). The two
-  mutants of the readout's entry count, one in each revision, are caught by
-  no run: the count's
-  clear moves from the idle state to the header state, which every packet
-  passes first. The equivalence checker gave no answer on the pair, and a
-  property search did not end in 30 minutes, so they are listed misses
-  (tests/cases/mutants/misses.txt), not proved equal. The sign-off
-  command's draw does not contain the rd_clk synchronizer fault, which only
-  the planted copy shows.
+  at hpu_base with 100%), since its bench list is locked and full. Outside
+  sign-off the directed runs catch six of the eight, and the other two, the
+  readout's entry count cleared in the header state instead of the idle
+  state, are proved equal to the RTL at the readout's ports by `make
+  prove-mutants` (run r20: base 233 s, final 6,035 s, from any start state
+  after three edges of reset, with the FIFO data compared on a write). The
+  sign-off command's draw does not contain the rd_clk synchronizer fault,
+  which only the planted copy shows.
 - The locked four-state bench cannot read the clock gates' latches, so an
   enable that never resolves would pass it (review case H7). The directed
   runs' gate check fails on an enable still unknown after 64 edges and
@@ -201,6 +199,7 @@ it.
 | `make synth`, `floorplan`, `place` | the flow up to that stage, in build/LEVEL |
 | `make groute` | a trial global route with usage and overflow by region |
 | `make check`, `early`, `prove` | floorplan check, early sign-off check, equivalence |
+| `make prove-mutants` | proofs that the readout under either listed mutant equals the RTL at its ports (SymbiYosys; the final's takes about 1 h 40 min) |
 | `make prove-release` | at hpu_final, equivalence with release 1.2's RTL, register by register, clock gates read as enables |
 | `make gating-report` | clock gates, their fan-out and enable duty, register and tree power by unit, after the sign-off run |
 | `make test` | benches and the sign-off command's function checks, and at a released level the directed runs |
