@@ -40,17 +40,17 @@ alone, but the landing run of CI at fd8f60a failed in the simulator's build
 of hpu_final_eco2's bench with the machine's disk nearly full; .ci/run now
 stops first when less than 8 GB are free (commit 12a7834). Later commits add
 the directed runs that catch six of the sign-off command's eight surviving
-mutants (bb47286), share the worst-slack report of the flow's stages
-(c340dc3) and tidy the equivalence job (ba818c4). `make -k signoff
-RELEASE=1` in a clean checkout at e142ade (run r20, 50 minutes) ended
-SIGNOFF PASS at all six levels, records compared, with every project check
-passing and every netlist and DEF byte for byte release 1.3's, so the
-figures below hold at e142ade too. The directed runs' gate check was
-extended after that run (05fbf37, review case H7), and they run id at
-hpu_final (f8b39eb); the design did not change. CI passed at 12a7834 in 13
-min 23 s, at 3195659 in 14 min 5 s and at f8b39eb in 16 min 1 s. Release 1.2
-is commit 09d0f72 (run r17), release 1.1 commit bdac5ca (run r14). Run
-records are in runs/.
+mutants (bb47286) and the proofs that the other two equal the RTL (4dff36e),
+share the worst-slack report of the flow's stages (c340dc3) and tidy the
+equivalence job (ba818c4). `make -k signoff RELEASE=1` in a clean checkout
+at e142ade (run r20, 50 minutes) ended SIGNOFF PASS at all six levels,
+records compared, with every project check passing and every netlist and DEF
+byte for byte release 1.3's, so the figures below hold at e142ade too. The
+directed runs' gate check was extended after that run (05fbf37, review case
+H7), and they run id at hpu_final (f8b39eb); the design did not change. CI
+passed at 12a7834 in 13 min 23 s, at 3195659 in 14 min 5 s and at f8b39eb in
+16 min 1 s. Release 1.2 is commit 09d0f72 (run r17), release 1.1 commit
+bdac5ca (run r14). Run records are in runs/.
 
 | Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 | hpu_base_eco2 | hpu_final_eco2 |
 |---|---|---|---|---|---|---|---|
@@ -120,7 +120,9 @@ Closed:
   checks bound inside the top, and a merge slice bench. They catch six of
   the eight mutants that the sign-off command's mutation check left alive
   at hpu_base and hpu_final, each kept as an RTL patch in
-  tests/cases/mutants.
+  tests/cases/mutants. The other two, one mutant of the readout in each
+  revision, are proved equal to the RTL at the readout's ports (`make
+  prove-mutants`).
 - Both revisions laid out in the frozen outline with spare islands and
   signed off, the base as released in 1.2, the final with its clock gates
   (r18), and the floorplan check's spare checks.
