@@ -48,9 +48,9 @@ records compared, with every project check passing and every netlist and DEF
 byte for byte release 1.3's, so the figures below hold at e142ade too. The
 directed runs' gate check was extended after that run (05fbf37, review case
 H7), and they run id at hpu_final (f8b39eb); the design did not change. CI
-passed at 12a7834 in 13 min 23 s, at 3195659 in 14 min 5 s and at f8b39eb in
-16 min 1 s. Release 1.2 is commit 09d0f72 (run r17), release 1.1 commit
-bdac5ca (run r14). Run records are in runs/.
+passed at 12a7834 in 13 min 23 s, at 3195659 in 14 min 5 s at f8b39eb in 16
+min 1 s and at 67a61e0 in 14 min 49 s. Release 1.2 is commit 09d0f72 (run
+r17), release 1.1 commit bdac5ca (run r14). Run records are in runs/.
 
 | Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 | hpu_base_eco2 | hpu_final_eco2 |
 |---|---|---|---|---|---|---|---|
