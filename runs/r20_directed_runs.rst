@@ -80,6 +80,7 @@ Patch                      Result    Time         Run
 base_readout_entry_count   PASS      233 s        scripts/prove_mutant.sh as committed
 final_readout_entry_count  PASS      6,035 s      the same job by hand, files equal
                                                   to those of scripts/prove_mutant.sh
+final_readout_entry_count  PASS      5,916 s      scripts/prove_mutant.sh as committed
 =========================  ========  ===========  ====================================
 
 The final's job was first run by hand, and the script was then made to

@@ -153,7 +153,7 @@ Open:
   sign-off the directed runs catch six of the eight, and the other two, the
   readout's entry count cleared in the header state instead of the idle
   state, are proved equal to the RTL at the readout's ports by `make
-  prove-mutants` (run r20: base 233 s, final 6,035 s, from any start state
+  prove-mutants` (run r20: base 233 s, final 5,916 s, from any start state
   after three edges of reset, with the FIFO data compared on a write). The
   sign-off command's draw does not contain the rd_clk synchronizer fault,
   which only the planted copy shows.
