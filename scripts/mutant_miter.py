@@ -115,7 +115,9 @@ def main():
     ports = ports_of(golden, args.module, args.golden)
     (args.out / "miter.sv").write_text(miter(ports, args.module, when, args.reset, constants))
 
-    sources = ["gate_model.v", *[str(path.resolve()) for path in args.library], "gold.v", "mutant.v"]
+    out = args.out.resolve()
+    sources = [out / "gate_model.v", *[path.resolve() for path in args.library],
+               out / "gold.v", out / "mutant.v"]
     gated = any("hpu_clock_gate" in text for text in (golden, mutant))
     (args.out / "proof.sby").write_text("\n".join([
         "[options]",
@@ -126,13 +128,13 @@ def main():
         "abc pdr",
         "",
         "[script]",
-        "read_verilog -sv " + " ".join(Path(source).name for source in sources),
+        "read_verilog -sv " + " ".join(source.name for source in sources),
         "read_verilog -formal miter.sv",
         "prep -top miter",
         "",
         "[files]",
-        *[source if "/" in source else str((args.out / source).resolve()) for source in sources],
-        str((args.out / "miter.sv").resolve()),
+        *[str(source) for source in sources],
+        str(out / "miter.sv"),
         "",
     ]))
     print(f"mutant_miter: {len(ports)} ports of {args.module}, job {args.out / 'proof.sby'}")
