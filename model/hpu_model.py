@@ -24,6 +24,17 @@ def clk_edge(k):
     return CLK_FIRST + k * CLK_PERIOD
 
 
+# A speed grade runs clk at another period. The first edge falls at half the
+# period, rounded to 1 ps as the testbench rounds it.
+def set_clk_period(period_ns):
+    global CLK_PERIOD, CLK_FIRST
+    period = round(period_ns * 10000)
+    if period % 10 or abs(period - period_ns * 10000) > 1e-6 or not 40000 <= period <= 200000:
+        raise ValueError("clk period %r ns is not a whole number of ps from 4 to 20 ns" % period_ns)
+    CLK_PERIOD = period
+    CLK_FIRST = int(period_ns * 500.0 + 0.5) * 10
+
+
 # rd_clk may change its period part way through a run. The new period
 # starts at the first rd_clk edge after the change is applied.
 class ReadClock:
