@@ -5,13 +5,18 @@
 # An ECO level starts from a layout of its revision: ECO 1 (LEVEL_eco1)
 # from the released one, ECO 2 (LEVEL_eco2), a change in metal alone, from
 # ECO 1's. Its RTL and tests are the checkout's with the ECO's patches
-# applied in order, in a copy in the level's folder.
+# applied in order, in a copy in the level's folder. A speed grade
+# (hpu_final_140) has the function of hpu_final_eco2, from the same patched
+# copy, and is laid out again from its netlist at its own clock period.
 LEVELS     := hpu_base hpu_final
 ECO_LEVELS := hpu_base_eco1 hpu_final_eco1 hpu_base_eco2 hpu_final_eco2
+GRADES     := hpu_final_140
 LEVEL      ?= hpu_base
+GRADE      := $(filter $(GRADES),$(LEVEL))
 ECO        := $(if $(filter %_eco1,$(LEVEL)),eco1,$(if $(filter %_eco2,$(LEVEL)),eco2))
-PATCHES    := $(if $(ECO),eco/eco1.patch) $(if $(filter eco2,$(ECO)),eco/eco2.patch)
-REVISION   := $(firstword $(subst _eco, ,$(LEVEL)))
+PATCHED    := $(or $(ECO),$(if $(GRADE),eco2))
+PATCHES    := $(if $(PATCHED),eco/eco1.patch) $(if $(filter eco2,$(PATCHED)),eco/eco2.patch)
+REVISION   := $(if $(GRADE),hpu_final,$(firstword $(subst _eco, ,$(LEVEL))))
 START      := $(if $(filter eco2,$(ECO)),$(REVISION)_eco1,$(REVISION))
 REV        := $(REVISION:hpu_%=%)
 CANDIDATES ?= 3
@@ -24,8 +29,17 @@ REV_LIST   := $(if $(filter hpu_final,$(REVISION)),rtl/files_final.f,rtl/files.f
 # and takes a minute.
 ECO_CASES  := $(if $(filter final,$(REV)),workload marker_timing snapshot reset_cut resets commands \
               peaks drops ambient random_1 random_2 id)
-FILE_LIST  ?= $(if $(ECO),$(SOURCE)/files.f,$(REV_LIST))
-SDC        ?= constraints/func.sdc
+
+# A speed grade's cases are written at its clk period, since their timing
+# follows it: every case of its runs and of its directed runs.
+GRADE_PERIOD := 7.142
+GRADE_CASES  := $(ECO_CASES) ambient_saturation overrun_reset frame_end list_ties
+CASE_WRITER  := $(if $(GRADE),model/grade_cases.py $(GRADE_PERIOD),model/gen_cases.py)
+FILE_LIST  ?= $(if $(PATCHED),$(SOURCE)/files.f,$(REV_LIST))
+# A speed grade's constraints are the 120 MHz ones with clk's period
+# changed, written by make grade-sdc.
+SDC        ?= $(if $(GRADE),constraints/func_140.sdc,constraints/func.sdc)
+SHIFT_SDC  := $(if $(GRADE),constraints/shift_140.sdc,constraints/shift.sdc)
 OPENROAD   ?= openroad
 PYTHON_EXE ?= python3
 STA        ?= sta
@@ -35,12 +49,13 @@ include tools/tools.mk
 export LEVEL REV
 export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE  := $(abspath $(SDC))
+export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC))
 
 SETTINGS  := flow/settings.tcl tools/extraction.tcl
 SUMS      := $(BUILD)/sums
-RTL_FILES := $(if $(ECO),$(SUMS)/source,$(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null))
+RTL_FILES := $(if $(PATCHED),$(SUMS)/source,$(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null))
 
-.PHONY: directed prove-mutants eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
+.PHONY: grade-sdc grade-sdc-check slack-classes directed prove-mutants eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -70,10 +85,12 @@ $(SUMS)/$(1): $(2) FORCE
 endef
 
 $(eval $(call inputs,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC),CANDIDATES=$(CANDIDATES)))
-ifneq ($(ECO),)
+ifneq ($(PATCHED),)
 $(eval $(call inputs,source,$(shell find rtl tb model tests -type f | sort) $(PATCHES)))
-$(eval $(call inputs,eco1,build/$(START)/final.odb build/$(START)/scan_chains.txt $(BUILD)/synth.v $(SETTINGS) eco/eco1.tcl flow/result_timing.tcl $(SDC) constraints/shift.sdc))
-$(eval $(call inputs,eco2,build/$(START)/final.odb build/$(START)/scan_chains.txt build/$(START)/pin_order.csv $(SETTINGS) eco/eco2.tcl flow/result_timing.tcl $(SDC) constraints/shift.sdc))
+endif
+ifneq ($(ECO),)
+$(eval $(call inputs,eco1,build/$(START)/final.odb build/$(START)/scan_chains.txt $(BUILD)/synth.v $(SETTINGS) eco/eco1.tcl flow/result_timing.tcl $(SDC) $(SHIFT_SDC)))
+$(eval $(call inputs,eco2,build/$(START)/final.odb build/$(START)/scan_chains.txt build/$(START)/pin_order.csv $(SETTINGS) eco/eco2.tcl flow/result_timing.tcl $(SDC) $(SHIFT_SDC)))
 endif
 $(eval $(call inputs,floorplan,$(BUILD)/synth.v $(SETTINGS) flow/floorplan.tcl flow/pins.tcl))
 $(eval $(call inputs,scan,$(BUILD)/1_floorplan.odb $(SETTINGS) flow/scan_swap.tcl))
@@ -82,15 +99,15 @@ $(eval $(call inputs,gpl,$(BUILD)/3_pdn.odb $(SETTINGS) flow/place.tcl $(SDC)))
 $(eval $(call inputs,stitch,$(BUILD)/4_gpl.odb $(SETTINGS) flow/scan_stitch.tcl))
 $(eval $(call inputs,spares,$(BUILD)/5_stitch.odb $(SETTINGS) flow/spares.tcl flow/spare_sites.py))
 $(eval $(call inputs,place,$(BUILD)/5_spares.odb $(SETTINGS) flow/place.tcl $(SDC)))
-$(eval $(call inputs,cts,$(BUILD)/6_place.odb $(SETTINGS) flow/cts.tcl $(SDC) constraints/shift.sdc))
-$(eval $(call inputs,global_route,$(BUILD)/7_cts.odb $(SETTINGS) flow/route.tcl $(SDC) constraints/shift.sdc))
-$(eval $(call inputs,detail_route,$(BUILD)/8_groute.odb $(SETTINGS) flow/route.tcl $(SDC) constraints/shift.sdc))
-$(eval $(call inputs,eco,$(BUILD)/9_route.odb $(BUILD)/9_route_slow.spef $(BUILD)/9_route_fast.spef $(SETTINGS) flow/eco.tcl flow/result_timing.tcl $(SDC) constraints/shift.sdc))
+$(eval $(call inputs,cts,$(BUILD)/6_place.odb $(SETTINGS) flow/cts.tcl $(SDC) $(SHIFT_SDC)))
+$(eval $(call inputs,global_route,$(BUILD)/7_cts.odb $(SETTINGS) flow/route.tcl $(SDC) $(SHIFT_SDC)))
+$(eval $(call inputs,detail_route,$(BUILD)/8_groute.odb $(SETTINGS) flow/route.tcl $(SDC) $(SHIFT_SDC)))
+$(eval $(call inputs,eco,$(BUILD)/9_route.odb $(BUILD)/9_route_slow.spef $(BUILD)/9_route_fast.spef $(SETTINGS) flow/eco.tcl flow/result_timing.tcl $(SDC) $(SHIFT_SDC)))
 $(eval $(call inputs,finish,$(BUILD)/10_eco.odb $(SETTINGS) flow/finish.tcl))
 $(eval $(call inputs,groute,$(BUILD)/6_place.odb $(SETTINGS) flow/groute.tcl))
 $(eval $(call inputs,picture,$(BUILD)/6_place.def $(SETTINGS) scripts/picture.tcl))
 $(eval $(call inputs,utilization,$(BUILD)/5_stitch.odb $(SETTINGS) scripts/utilization.tcl))
-$(eval $(call inputs,handoff,$(BUILD)/final.odb $(BUILD)/final.gds $(FILE_LIST) $(RTL_FILES) $(SETTINGS) flow/handoff.tcl $(SDC) constraints/shift.sdc))
+$(eval $(call inputs,handoff,$(BUILD)/final.odb $(BUILD)/final.gds $(FILE_LIST) $(RTL_FILES) $(SETTINGS) flow/handoff.tcl $(SDC) $(SHIFT_SDC)))
 
 FORCE:
 
@@ -104,13 +121,13 @@ $(SOURCE)/files.f: $(SUMS)/source
 	mkdir -p $(SOURCE)
 	cp -r rtl tb model tests $(SOURCE)/
 	for patch in $(PATCHES); do patch -s -p1 -d $(SOURCE) < $$patch || exit 1; done
-	cd $(SOURCE) && python3 model/gen_cases.py --rule $(ECO) --revision $(REV) $(ECO_CASES)
+	cd $(SOURCE) && python3 $(CASE_WRITER) --rule $(PATCHED) --revision $(REV) $(if $(GRADE),$(GRADE_CASES),$(ECO_CASES))
 	sed -e 's|^rtl/|$(SOURCE)/rtl/|' $(REV_LIST) > $@
 
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-$(BUILD)/synth.v: $(SUMS)/synth $(if $(ECO),$(SOURCE)/files.f)
+$(BUILD)/synth.v: $(SUMS)/synth $(if $(PATCHED),$(SOURCE)/files.f)
 	$(call synthesize,$(BUILD),$(FILE_LIST),$(SDC),$(CANDIDATES))
 
 # ---------------------------------------------------------------------------
@@ -236,26 +253,32 @@ $(BUILD)/utilization.rpt: $(SUMS)/utilization
 	grep '^utilization:' $(BUILD)/utilization.log > $@
 
 # The final revision and the ECO levels keep the base's outline, pins and
-# macros, so their checks read the base's layout, which is made first.
+# macros, so their checks read the base's layout, which is made first. A
+# speed grade keeps hpu_final's, and its checks read that.
 ifneq ($(LEVEL),hpu_base)
-BASE_BUILD  := build/hpu_base
+BASE_BUILD  := build/$(if $(GRADE),hpu_final,hpu_base)
 BASE_PLACED := $(BASE_BUILD)/6_place.def
 BASE_FINAL  := $(BASE_BUILD)/final.def
 check: export BASE_DEF := $(BASE_PLACED)
 
 $(BASE_PLACED): FORCE
-	$(MAKE) LEVEL=hpu_base place
+	$(MAKE) LEVEL=$(notdir $(BASE_BUILD)) place
 endif
 ifeq ($(LEVEL),hpu_final)
 $(BASE_FINAL): FORCE
 	$(MAKE) LEVEL=hpu_base layout
+endif
+# A speed grade's sign-off holds its pins and outline to hpu_final's layout.
+ifneq ($(GRADE),)
+build/$(START)/final.def: FORCE
+	$(MAKE) LEVEL=$(START) layout
 endif
 
 # The check reads the DEF in OpenROAD, apart from the tool that made it. An
 # ECO level is checked on its final layout, with the starting utilization of
 # the layout that it starts from.
 CHECK_DEF   := $(if $(ECO),$(BUILD)/final.def,$(BUILD)/6_place.def)
-UTIL_REPORT := build/$(REVISION)/utilization.rpt
+UTIL_REPORT := $(if $(ECO),build/$(REVISION),$(BUILD))/utilization.rpt
 
 ifneq ($(ECO),)
 $(UTIL_REPORT): FORCE
@@ -282,7 +305,7 @@ model:
 # sign-off the netlist that the ECO script wrote.
 PROVE_DB := $(if $(ECO),$(BUILD)/10_eco.odb,$(BUILD)/6_place.odb)
 
-prove: $(PROVE_DB) $(if $(ECO),$(SOURCE)/files.f)
+prove: $(PROVE_DB) $(if $(PATCHED),$(SOURCE)/files.f)
 	$(call prove,$(BUILD)/eq,$(FILE_LIST),$(CANDIDATES),$(PROVE_DB),$(BUILD)/synth_hints)
 
 # The final revision's clock gates came after release 1.2 (commit 09d0f72).
@@ -306,16 +329,22 @@ prove-release: $(PROVE_DB)
 lane-test:
 	scripts/check_latency.sh
 
-xprop: $(if $(ECO),$(SOURCE)/files.f)
-	XPROP_BUILD=$(BUILD)/xprop XPROP_BENCH=$(if $(ECO),$(SOURCE)/tb/hpu_xprop_tb.sv,tb/hpu_xprop_tb.sv) \
+xprop: $(if $(PATCHED),$(SOURCE)/files.f)
+	XPROP_BUILD=$(BUILD)/xprop XPROP_BENCH=$(if $(PATCHED),$(SOURCE)/tb/hpu_xprop_tb.sv,tb/hpu_xprop_tb.sv) \
 	    scripts/xprop_sim.sh $(FILE_LIST)
 
 # Directed runs beside the sign-off bench list, and the mutants that they
 # must catch; a patch named in tests/cases/mutants/misses.txt is reported
 # with its reason there and fails nothing.
-directed:
-	DIRECTED_BUILD=$(BUILD)/directed scripts/directed_runs.sh $(REV)
-	@status=0; \
+# A speed grade runs them on its copy at its period and with its ID; the
+# mutants are patches of the checkout's RTL and stay with its revision.
+GRADE_ID := $(if $(GRADE),$(shell sed -n 's/.*+test=commands +id=\([0-9A-Fa-f]*\).*/\1/p' designs/$(LEVEL).json))
+
+directed: $(if $(GRADE),$(SOURCE)/files.f)
+	DIRECTED_BUILD=$(BUILD)/directed $(if $(GRADE),DIRECTED_SOURCE=$(SOURCE) DIRECTED_PERIOD=$(GRADE_PERIOD) \
+	    DIRECTED_ID=$(GRADE_ID)) scripts/directed_runs.sh $(REV)
+	@$(if $(GRADE),echo "directed: mutants run at $(REVISION), not at the grade"; exit 0;) \
+	status=0; \
 	for patch in tests/cases/mutants/$(REV)_*.patch; do \
 	    name=$$(basename $$patch .patch); \
 	    result=$$(DIRECTED_BUILD=$(BUILD)/directed scripts/directed_runs.sh $(REV) $$patch); \
@@ -340,7 +369,7 @@ prove-mutants:
 	MUTANT_SECONDS=9000 scripts/prove_mutant.sh tests/cases/mutants/final_readout_entry_count.patch \
 	    hpu_readout --when fifo_data=fifo_write --constant scan_en=0
 
-test: lane-test xprop $(if $(ECO),$(SOURCE)/files.f,directed)
+test: lane-test xprop $(if $(PATCHED),$(SOURCE)/files.f) $(if $(ECO),,directed) $(if $(GRADE),grade-sdc-check)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
 
 # Scan shift through every chain of the last layout
@@ -355,6 +384,27 @@ port-skew: $(BUILD)/final.def
 	cp $(BUILD)/10_eco_slow.spef $(BUILD)/port_skew/final_slow.spef
 	cp $(BUILD)/10_eco_fast.spef $(BUILD)/port_skew/final_fast.spef
 	scripts/port_skew.tcl $(BUILD)/port_skew/final.def
+
+# The speed grade's constraints, written from the 120 MHz ones, and the
+# check that the committed copies are those
+GRADE_SDC := func:constraints/func_140.sdc shift:constraints/shift_140.sdc
+
+grade-sdc:
+	for entry in $(GRADE_SDC); do \
+	    python3 scripts/speed_grade_sdc.py $${entry%%:*} $(GRADE_PERIOD) 140 > $${entry#*:} || exit 1; \
+	done
+
+grade-sdc-check:
+	for entry in $(GRADE_SDC); do \
+	    python3 scripts/speed_grade_sdc.py $${entry%%:*} $(GRADE_PERIOD) 140 --check $${entry#*:} || exit 1; \
+	done
+
+# Endpoints below SLACK_BELOW ns (default 0) at a layout stage, by path
+# class: make slack-classes STAGE=7_cts
+STAGE ?= 6_place
+slack-classes: $(BUILD)/$(STAGE).odb
+	SLACK_STAGE=$(STAGE) $(call layout,scripts/slack_classes.tcl,$(BUILD)/$(STAGE)_classes.log)
+	cat $(BUILD)/$(STAGE)_classes.rpt
 
 # Pin order table of the documents, from the floorplan's pin list
 pin-table: $(BUILD)/1_floorplan.odb
@@ -379,24 +429,24 @@ eco-except: $(BUILD)/eco_patch.txt
 # Run as make -k signoff, so that the project's own checks run and report
 # even where the sign-off command fails. RELEASE=1 applies the release bars,
 # under which nothing may be open.
-sign-off-run: $(BUILD)/final.gds $(if $(ECO),build/$(START)/final.def $(BUILD)/synth.v,$(BASE_FINAL))
+sign-off-run: $(BUILD)/final.gds $(if $(ECO)$(GRADE),build/$(START)/final.def $(BUILD)/synth.v,$(BASE_FINAL))
 	signoff run signoff/$(LEVEL).toml -j 8 $(if $(RELEASE),--release)
 
 # Clock gates, their fan-out and enable duty, from the layout and the
 # activity of the sign-off workload
 gating-report: sign-off-run
-	python3 scripts/gating_report.py --def $(BUILD)/final.def \
+	python3 scripts/gating_report.py --def $(BUILD)/final.def --design designs/$(LEVEL).json \
 	    --activity build/signoff/$(LEVEL)/activity/activity.tcl \
 	    --power build/signoff/$(LEVEL)/power/instances.tsv --out $(BUILD)/gating.rpt
 
 signoff-level: sign-off-run gating-report scan-shift port-skew tm2-check check lane-test xprop handoff \
     $(if $(ECO),,directed) \
-    $(if $(ECO),eco-compare prove) $(if $(filter hpu_final,$(LEVEL)),prove-release)
+    $(if $(ECO),eco-compare prove) $(if $(GRADE),prove) $(if $(filter hpu_final,$(LEVEL)),prove-release)
 
 # Every level, one after the other, the released ones first
 signoff:
 	status=0; \
-	for level in $(LEVELS) $(ECO_LEVELS); do \
+	for level in $(LEVELS) $(ECO_LEVELS) $(GRADES); do \
 	    $(MAKE) LEVEL=$$level signoff-level || status=1; \
 	done; \
 	exit $$status
@@ -416,7 +466,7 @@ ci-eco-level: test $(BUILD)/final.def
 
 ci:
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(GRADES); do \
 	    $(MAKE) LEVEL=$$level ci-level || status=1; \
 	done; \
 	for level in $(ECO_LEVELS); do \

@@ -12,9 +12,12 @@ set build_dir   [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "$root/b
 set netlist     $build_dir/synth.v
 set sdc_file    [expr {[info exists env(SDC_FILE)] ? $env(SDC_FILE) : "$root/constraints/func.sdc"}]
 
-# Modes, and the scenes in which both are timed, named MODE_CORNER
+# Modes, and the scenes in which both are timed, named MODE_CORNER. The
+# speed grade hpu_final_140 has constraints of its own in both modes, since
+# its shift mode keeps bounds of clk's functional period; make passes them.
 set mode_sdc(func)  $sdc_file
-set mode_sdc(shift) [file join $root constraints shift.sdc]
+set mode_sdc(shift) [expr {[info exists env(SHIFT_SDC_FILE)] ? $env(SHIFT_SDC_FILE) :
+                           [file join $root constraints shift.sdc]}]
 set scenes {func_slow func_fast shift_slow shift_fast}
 set threads     4
 

@@ -80,8 +80,8 @@ judge outline_margin [expr {[tcl::mathfunc::min {*}$margins] >= 9.0 && [tcl::mat
 # ---------------------------------------------------------------------------
 # The base netlist must start at 50% or above. The final revision fits the
 # same outline, and its band allows a point of growth over its first netlist
-# (60.8%).
-array set utilization_band {hpu_base {50.0 53.0} hpu_final {51.0 62.0}}
+# (60.8%). The 140 MHz grade of the final revision keeps that band.
+array set utilization_band {hpu_base {50.0 53.0} hpu_final {51.0 62.0} hpu_final_140 {51.0 62.0}}
 # The figure is the one measured after the scan stitch, before repair
 # (utilization.rpt), since repair resizes and removes netlist cells.
 set utilization_file $env(UTIL_REPORT)

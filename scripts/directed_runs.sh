@@ -7,6 +7,11 @@ cd "$(dirname "$0")/.."
 
 cases="overrun_reset frame_end list_ties"
 build=${DIRECTED_BUILD:-build/directed}
+
+# A speed grade runs on its level's copy of rtl, tb and tests, whose cases
+# were written at its clk period, with that period and its ID.
+source_root=${DIRECTED_SOURCE:-.}
+grade_args=${DIRECTED_SOURCE:+ +cases=$source_root/tests/cases}${DIRECTED_PERIOD:+ +period_ns=$DIRECTED_PERIOD}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
 fail() {
@@ -22,14 +27,14 @@ revision=$1
 patch=${2:-}
 
 case $revision in
-  base)  file_list=rtl/files.f;       prefix= ;;
-  final) file_list=rtl/files_final.f; prefix=final_ ;;
+  base)  file_list=$source_root/rtl/files.f;       prefix= ;;
+  final) file_list=$source_root/rtl/files_final.f; prefix=final_ ;;
   *)     fail "unknown revision $revision" ;;
 esac
 
 for name in $cases; do
   for kind in stim exp; do
-    file=tests/cases/$prefix$name.$kind.hex
+    file=$source_root/tests/cases/$prefix$name.$kind.hex
     [ -r "$file" ] || fail "cannot read $file"
   done
 done
@@ -38,7 +43,7 @@ done
 # ---------------------------------------------------------------------------
 # Sources, from a patched copy of rtl when a patch is given
 # ---------------------------------------------------------------------------
-root=.
+root=$source_root
 work=$build/$revision
 if [ -n "$patch" ]; then
   [ -r "$patch" ] || fail "cannot read $patch"
@@ -48,7 +53,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 if [ -n "$patch" ]; then
-  cp -r rtl "$work/"
+  cp -r "$source_root/rtl" "$work/"
   patch -s -p1 -d "$work" < "$patch" > "$work/patch.log" 2>&1 || fail "$patch does not apply"
   root=$work
 fi
@@ -57,7 +62,7 @@ sources=$(sed -e 's/#.*//' -e 's|//.*||' -e '/^[[:space:]]*$/d' "$file_list")
 if [ -n "$patch" ]; then
   changed=0
   for source in $sources; do
-    cmp -s "$source" "$root/$source" || changed=$((changed + 1))
+    cmp -s "$source_root/$source" "$root/$source" || changed=$((changed + 1))
   done
   [ $changed -gt 0 ] || fail "$patch changes no file of $file_list"
 fi
@@ -65,7 +70,7 @@ fi
 models() {
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  echo "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  echo "$source_root/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 }
@@ -77,8 +82,8 @@ models() {
     echo "$root/$source"
   done
   models
-  echo "tests/hpu_internal_checks.sv"
-  echo "tb/hpu_tb.sv"
+  echo "$source_root/tests/hpu_internal_checks.sv"
+  echo "$source_root/tb/hpu_tb.sv"
 } > "$work/files.f"
 
 # Merge slice alone
@@ -91,7 +96,7 @@ models() {
     esac
   done
   models
-  echo "tests/hpu_merge_tb.sv"
+  echo "$source_root/tests/hpu_merge_tb.sv"
 } > "$work/merge.f"
 
 # ---------------------------------------------------------------------------
@@ -138,13 +143,16 @@ run() {
 }
 
 for name in $cases; do
-  run "$name" hpu_tb "$work/files.f" "+revision=$revision +test=$name"
+  run "$name" hpu_tb "$work/files.f" "+revision=$revision +test=$name$grade_args"
 done
 run merge_ties hpu_merge_tb "$work/merge.f" ""
 
 # The final revision's sign-off list is full without the run id, so it runs
 # here with the level's ID from the bench's own run list.
-if [ "$revision" = final ]; then
+if [ "$revision" = final ] && [ -n "${DIRECTED_ID:-}" ]; then
+  echo "$DIRECTED_ID" | grep -q -x '[0-9A-Fa-f]\{8\}' || fail "DIRECTED_ID '$DIRECTED_ID' is not 8 hex digits"
+  run id hpu_tb "$work/files.f" "+revision=final +test=id +id=$DIRECTED_ID$grade_args"
+elif [ "$revision" = final ]; then
   id_args=$(grep -x -- '+revision=final +test=id +id=[0-9A-Fa-f]\{8\}' tb/bench_runs.txt)
   [ "$(echo "$id_args" | wc -l)" -eq 1 ] && [ -n "$id_args" ] || \
     fail "no single final id run in tb/bench_runs.txt"

@@ -3,6 +3,7 @@
 # gating_report.py  Clock gating from a routed layout and its activity
 # ---------------------------------------------------------------------------
 import argparse
+import json
 import os
 import re
 import sys
@@ -10,7 +11,7 @@ from collections import defaultdict
 
 from def_sections import DefError, section
 
-CLOCKS = {"clk": 120e6, "rd_clk": 100e6}
+CLOCK_PORTS = ("clk", "rd_clk")
 FREQUENCY_TOLERANCE = 0.01
 
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
@@ -242,10 +243,31 @@ def milliwatts(value):
     return f"{value * 1e3:.3f}"
 
 
+def read_clocks(path):
+    """Frequency in Hz of each clock port, from the level's design file."""
+    try:
+        with open(path, encoding="utf-8") as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise ReportError(f"cannot read the design file {path}: {error}") from None
+    periods = {}
+    for clock in design.get("clocks", []):
+        if isinstance(clock, dict) and "port" in clock and "period_ns" in clock:
+            periods[clock["port"]] = clock["period_ns"]
+    clocks = {}
+    for port in CLOCK_PORTS:
+        period = periods.get(port)
+        if not isinstance(period, (int, float)) or isinstance(period, bool) or period <= 0:
+            raise ReportError(f"{path}: no period for clock port {port}")
+        clocks[port] = 1e9 / period
+    return clocks
+
+
 def main():
     parser = argparse.ArgumentParser(description="Clock gating from a routed layout and its activity.")
     parser.add_argument("--def", dest="layout", required=True, help="routed layout (DEF)")
     parser.add_argument("--activity", required=True, help="activity of the workload run (Tcl)")
+    parser.add_argument("--design", required=True, help="the level's design file, for its clock periods")
     parser.add_argument("--power", help="power by instance (TSV)")
     parser.add_argument("--out", help="also write the report to this file")
     default_lef = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
@@ -253,6 +275,7 @@ def main():
     parser.add_argument("--sram-lef", default=default_lef, help="folder of the SRAM LEF files")
     args = parser.parse_args()
 
+    clocks = read_clocks(args.design)
     cells, net_pins, pin_net, port_net = read_def(args.layout)
     macro_pins = macro_clock_pins(cells, args.sram_lef)
     activity = read_activity(args.activity)
@@ -260,7 +283,7 @@ def main():
 
     # Clock ports
     errors = []
-    for port in CLOCKS:
+    for port in clocks:
         if port not in port_net:
             errors.append(f"clock port {port} is not in the layout")
         if port not in activity:
@@ -271,7 +294,7 @@ def main():
     # The simulated frequency is used for rates per cycle, once it agrees
     # with the nominal one.
     frequency = {}
-    for port, nominal in CLOCKS.items():
+    for port, nominal in clocks.items():
         frequency[port] = activity[port][0] / 2
         if abs(frequency[port] / nominal - 1) > FREQUENCY_TOLERANCE:
             errors.append(f"clock port {port} toggles at {frequency[port] / 1e6:.3f} MHz in the "
@@ -282,7 +305,7 @@ def main():
     # Trace each clock
     traces = {}
     clock_of = {}
-    for port in CLOCKS:
+    for port in clocks:
         root, nodes, others = trace(port, cells, net_pins, pin_net, port_net, macro_pins)
         if not root.all_registers:
             errors.append(f"clock {port} reaches no register")
