@@ -85,6 +85,20 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root    sg13g2_buf_16
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root -sink_clustering_size 8
 
+# Register clock delay
+# The speed grade's cells go between each port that clocks macros and the
+# root of its register tree, beside that root.
+foreach port [expr {[llength $register_clock_delay] ? [dict keys $macro_pins] : {}}] {
+    foreach cell $register_clock_delay {
+        set net   [[$block findBTerm $port] getNet]
+        set loads [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        lassign [centre [[lindex [$net getITerms] 0] getInst]] x y
+        insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${port}_register_delay -net_name ${port}_register_delay
+    }
+    puts "cts: [llength $register_clock_delay] delay cells ahead of the $port register tree"
+}
+
 # ---------------------------------------------------------------------------
 # Macro trees
 # ---------------------------------------------------------------------------
@@ -138,7 +152,7 @@ set hold_margin 0.10
 estimate_parasitics -placement
 repair_design
 repair_timing -setup {*}$setup_repair_args
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 share_macro_ties cts
 
 detailed_placement

@@ -65,7 +65,7 @@ if {$step eq "global"} {
     global_route -start_incremental
     repair_design
     repair_timing -setup {*}$setup_repair_args
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
     share_macro_ties route
     detailed_placement
     global_route -end_incremental

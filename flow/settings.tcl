@@ -149,6 +149,23 @@ set tie_fanout      8
 # sign-off. The base keeps the repair that it was released with.
 set setup_repair_args [expr {[string match hpu_final* $level] ? {-setup_margin 0.3} : {}}]
 
+# Hold repair keeps the same setup margin in the 140 MHz grade. Without it,
+# the hold repair after the tree put a 0.70 ns delay cell on TDC inputs that
+# needed about 0.15 ns at the fast corner, and left them 0.15 ns of their
+# 1.49 ns budget at the slow one.
+set hold_repair_args [expr {$level eq "hpu_final_140" ? {-setup_margin 0.3} : {}}]
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# At 7.142 ns the bank read capture needs the macros clocked at least 0.56 ns
+# ahead of the registers at the slow corner, and the macro inputs' setup
+# allows about 1.3 ns (Design Specification, Section 3). The macro tree alone
+# gives 0.72 ns, so the 140 MHz grade delays the registers' clk tree at its
+# root by two buffers, about 0.25 ns, for a lead near the middle. The 120 MHz
+# levels add none.
+set register_clock_delay [expr {$level eq "hpu_final_140" ? {sg13g2_buf_4 sg13g2_buf_4} : {}}]
+
 # ---------------------------------------------------------------------------
 # Global routing
 # ---------------------------------------------------------------------------
