@@ -96,3 +96,76 @@ that ECO 2 uses, of r15's and r18's ECO 1 layouts.
 Run r20 rebuilt every level from a clean checkout after the directed runs
 and two review mends were added, to the same netlists and DEFs as r19, so
 its rows repeat r19's figures.
+
+
+2. Releases and CI
+==================
+
+A release is a commit at which ``make -k signoff RELEASE=1`` in a clean
+checkout built every level to GDS and ended in SIGNOFF PASS at each, with
+the project's checks and the hand-off checks passing. The releases are
+listed below.
+
+=======  =======  ===========  ========================================================
+Release  Commit   Run          Content
+=======  =======  ===========  ========================================================
+1.0      e283514  r12_release  hpu_base and hpu_final
+1.1      bdac5ca  r14_release  ECO 1 levels added
+1.2      09d0f72  r17_release  spare islands and ECO 2 levels added
+1.3      8f42a31  r19_release  final revision clock-gated and its ECO levels made again
+=======  =======  ===========  ========================================================
+
+The sign-off runs of all levels from a clean checkout, made for release 1.3
+and after it, are listed below with the time that make took.
+
+=======  ===========  ======  ==============================================================
+Commit   Run          Time    Result
+=======  ===========  ======  ==============================================================
+97dd50a  r19 (first)  52 min  SIGNOFF FAIL at hpu_final_eco2 on its synth_cells record alone
+8f42a31  r19          52 min  SIGNOFF PASS at all six levels, records compared (release 1.3)
+e142ade  r20          50 min  SIGNOFF PASS at all six levels, records compared
+=======  ===========  ======  ==============================================================
+
+The synth_cells record that failed at 97dd50a had been taken from a stale
+netlist and was renewed from the level's own netlist (commit 485416a)
+before r19. The final levels' other records had been renewed with --record
+in run r18, on the same layouts. At e142ade every project check passed and
+every netlist and DEF came out byte for byte as in release 1.3, so release
+1.3's figures hold there too.
+
+The CI runs from the first clean run of release 1.3 on are listed below.
+
+=======  ===========  ======  ====================================================
+Commit   Time         Result  Note
+=======  ===========  ======  ====================================================
+97dd50a  15 min 40 s  pass    beside the first clean run
+def7001  14 min 10 s  pass    alone
+fd8f60a  15 min 13 s  fail    landing run that stopped in the simulator's build of
+                              hpu_final_eco2's bench on a nearly full disk
+12a7834  13 min 23 s  pass
+3195659  14 min 5 s   pass
+f8b39eb  16 min 1 s   pass
+67a61e0  14 min 49 s  pass
+=======  ===========  ======  ====================================================
+
+After the failure at fd8f60a, .ci/run stops first when less than 8 GB are
+free (commit 12a7834).
+
+The changes made after release 1.3 are listed below in the order of their
+commits. The design did not change. Every level's layout rebuilt byte for
+byte after def7001. The gate check (05fbf37) and the id run (f8b39eb) came
+after run r20.
+
+=======  ==================================================================================
+Commit   Change
+=======  ==================================================================================
+3b2887d  two project scripts share one DEF section reader (review mend)
+def7001  the stage timer reads its libraries through the shared procedure (review mend)
+12a7834  .ci/run stops first when less than 8 GB are free
+ba818c4  equivalence job tidied
+c340dc3  the flow's stages share one worst-slack report (review mend)
+bb47286  directed runs that catch six of the sign-off command's eight surviving mutants
+05fbf37  gate check of the directed runs extended (review case H7)
+f8b39eb  directed runs also run id at hpu_final
+4dff36e  proofs that the other two surviving mutants equal the RTL
+=======  ==================================================================================

@@ -19,38 +19,18 @@ in ID with one spare gate per revision, in metal alone on the ECO 1 layouts
 
 ## Targets and results
 
-Release 1.3 is commit 8f42a31. It recovers power in the final revision by
-clock gating (Design Specification, Section 4.4) and makes ECO 1 and ECO 2
-again on the final revision's new layout, while the base levels rebuild to
-release 1.2's DEF. `make -k signoff RELEASE=1` in a clean checkout at that
-commit (run r19, 52 minutes) built every level to GDS, ECOs included, ran
-the sign-off command with the release bars and ended in SIGNOFF PASS at
-hpu_base, hpu_final, hpu_base_eco1, hpu_final_eco1, hpu_base_eco2 and
-hpu_final_eco2, records compared, with every project check and the hand-off
-checks passing at each. The figures below come from that run. The final
-levels' records were renewed with --record in run r18, on the same layouts.
-A first clean run at commit 97dd50a failed only hpu_final_eco2's record of
-synth_cells, which had been taken from a stale netlist and was renewed
-(r19). CI passed at 97dd50a in 15 min 40 s beside that run. After the
-release, one review mend shares the DEF section reader of two project
-scripts (commit 3b2887d), and another lets the stage timer read its
-libraries through the shared procedure (commit def7001), after which every
-level's layout rebuilt byte for byte. CI passed at def7001 in 14 min 10 s
-alone, but the landing run of CI at fd8f60a failed in the simulator's build
-of hpu_final_eco2's bench with the machine's disk nearly full; .ci/run now
-stops first when less than 8 GB are free (commit 12a7834). Later commits add
-the directed runs that catch six of the sign-off command's eight surviving
-mutants (bb47286) and the proofs that the other two equal the RTL (4dff36e),
-share the worst-slack report of the flow's stages (c340dc3) and tidy the
-equivalence job (ba818c4). `make -k signoff RELEASE=1` in a clean checkout
-at e142ade (run r20, 50 minutes) ended SIGNOFF PASS at all six levels,
-records compared, with every project check passing and every netlist and DEF
-byte for byte release 1.3's, so the figures below hold at e142ade too. The
-directed runs' gate check was extended after that run (05fbf37, review case
-H7), and they run id at hpu_final (f8b39eb); the design did not change. CI
-passed at 12a7834 in 13 min 23 s, at 3195659 in 14 min 5 s at f8b39eb in 16
-min 1 s and at 67a61e0 in 14 min 49 s. Release 1.2 is commit 09d0f72 (run
-r17), release 1.1 commit bdac5ca (run r14). Run records are in runs/.
+Release 1.3 is commit 8f42a31. The figures below come from its release run
+r19, in which `make -k signoff RELEASE=1` in a clean checkout built every
+level to GDS, ran the sign-off command with the release bars and ended in
+SIGNOFF PASS at all six levels, with records compared and the project's
+checks and the hand-off checks passing. Run r20 at commit e142ade rebuilt
+the same netlists and DEFs byte for byte, so the figures hold there too. The
+release adds clock gating to the final revision (Design Specification,
+Section 4.4) and makes ECO 1 and ECO 2 again on its new layout, while the
+base levels rebuild to release 1.2's DEF. Both revisions are signed off at
+all six levels with nothing pending, and the points still open are listed
+under Status. Earlier releases, CI runs and the changes made since the
+release are listed in Section 2 of the runs record (runs/).
 
 | Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 | hpu_base_eco2 | hpu_final_eco2 |
 |---|---|---|---|---|---|---|---|
