@@ -343,7 +343,7 @@ GRADE_ID := $(if $(GRADE),$(shell sed -n 's/.*+test=commands +id=\([0-9A-Fa-f]*\
 directed: $(if $(GRADE),$(SOURCE)/files.f)
 	DIRECTED_BUILD=$(BUILD)/directed $(if $(GRADE),DIRECTED_SOURCE=$(SOURCE) DIRECTED_PERIOD=$(GRADE_PERIOD) \
 	    DIRECTED_ID=$(GRADE_ID)) scripts/directed_runs.sh $(REV)
-	@$(if $(GRADE),echo "directed: mutants run at $(REVISION), not at the grade"; exit 0;) \
+	@$(if $(GRADE),echo "directed: the mutants run at $(REVISION) and not at the grade"; exit 0;) \
 	status=0; \
 	for patch in tests/cases/mutants/$(REV)_*.patch; do \
 	    name=$$(basename $$patch .patch); \
