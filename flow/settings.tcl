@@ -155,6 +155,12 @@ set setup_repair_args [expr {[string match hpu_final* $level] ? {-setup_margin 0
 # 1.49 ns budget at the slow one.
 set hold_repair_args [expr {$level eq "hpu_final_140" ? {-setup_margin 0.3} : {}}]
 
+# The routed repair round mends setup up to 0.15 ns, and up to 0.3 ns in the
+# 140 MHz grade. There a lane 1 count path left the round at +0.26 ns with
+# an OAI21 of the smallest size driving 151 fF across 220 um at 1.45 ns of
+# slew, where the flow's extraction read 0.125 ns worse than sign-off's.
+set routed_setup_margin [expr {$level eq "hpu_final_140" ? 0.3 : 0.15}]
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
