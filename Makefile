@@ -33,7 +33,10 @@ ECO_CASES  := $(if $(filter final,$(REV)),workload marker_timing snapshot reset_
 # A speed grade's cases are written at its clk period, since their timing
 # follows it: every case of its runs and of its directed runs.
 GRADE_PERIOD := 7.142
+# ambient_saturation, the longest at about a minute, is written beside the
+# others.
 GRADE_CASES  := $(ECO_CASES) ambient_saturation overrun_reset frame_end list_ties
+CASE_LIST    := $(if $(GRADE),$(GRADE_CASES),$(ECO_CASES))
 CASE_WRITER  := $(if $(GRADE),model/grade_cases.py $(GRADE_PERIOD),model/gen_cases.py)
 FILE_LIST  ?= $(if $(PATCHED),$(SOURCE)/files.f,$(REV_LIST))
 # A speed grade's constraints are the 120 MHz ones with clk's period
@@ -55,7 +58,7 @@ SETTINGS  := flow/settings.tcl tools/extraction.tcl
 SUMS      := $(BUILD)/sums
 RTL_FILES := $(if $(PATCHED),$(SUMS)/source,$(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null))
 
-.PHONY: grade-sdc grade-sdc-check slack-classes directed prove-mutants eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
+.PHONY: correlation grade-sdc grade-sdc-check slack-classes directed prove-mutants eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -121,7 +124,10 @@ $(SOURCE)/files.f: $(SUMS)/source
 	mkdir -p $(SOURCE)
 	cp -r rtl tb model tests $(SOURCE)/
 	for patch in $(PATCHES); do patch -s -p1 -d $(SOURCE) < $$patch || exit 1; done
-	cd $(SOURCE) && python3 $(CASE_WRITER) --rule $(PATCHED) --revision $(REV) $(if $(GRADE),$(GRADE_CASES),$(ECO_CASES))
+	cd $(SOURCE) && { $(if $(GRADE),python3 $(CASE_WRITER) --rule $(PATCHED) --revision $(REV) \
+	    ambient_saturation > saturation.log 2>&1 & saturation=$$!;) \
+	    python3 $(CASE_WRITER) --rule $(PATCHED) --revision $(REV) $(filter-out ambient_saturation,$(CASE_LIST)) && \
+	    $(if $(GRADE),wait $$saturation && cat saturation.log && rm saturation.log &&) true; }
 	sed -e 's|^rtl/|$(SOURCE)/rtl/|' $(REV_LIST) > $@
 
 # ---------------------------------------------------------------------------
@@ -432,6 +438,12 @@ eco-except: $(BUILD)/eco_patch.txt
 sign-off-run: $(BUILD)/final.gds $(if $(ECO)$(GRADE),build/$(START)/final.def $(BUILD)/synth.v,$(BASE_FINAL))
 	signoff run signoff/$(LEVEL).toml -j 8 $(if $(RELEASE),--release)
 
+# The flow's result timing against the parasitics of the level's sign-off
+# run, on the ten worst setup and hold endpoints
+correlation: sign-off-run
+	SIGNOFF_DIR=build/signoff/$(LEVEL) $(call layout,scripts/timing_correlation.tcl,$(BUILD)/timing_correlation.log)
+	cat $(BUILD)/timing_correlation.rpt
+
 # Clock gates, their fan-out and enable duty, from the layout and the
 # activity of the sign-off workload
 gating-report: sign-off-run
@@ -441,7 +453,7 @@ gating-report: sign-off-run
 
 signoff-level: sign-off-run gating-report scan-shift port-skew tm2-check check lane-test xprop handoff \
     $(if $(ECO),,directed) \
-    $(if $(ECO),eco-compare prove) $(if $(GRADE),prove) $(if $(filter hpu_final,$(LEVEL)),prove-release)
+    $(if $(ECO),eco-compare prove) $(if $(GRADE),prove correlation) $(if $(filter hpu_final,$(LEVEL)),prove-release)
 
 # Every level, one after the other, the released ones first
 signoff:

@@ -27,11 +27,13 @@ keep  = ["pins", "pin_order", "outline"]
 # ---------------------------------------------------------------------------
 # No power goal: power follows the clock. The run reports it at the sign-off
 # workload at 140 MHz, and the run record sets it beside hpu_final's as
-# energy per clk cycle. The energy of a clk cycle is only computed and
-# recorded here, in pJ.
+# energy per clk cycle. The energy of a cycle does not follow the clock, so
+# it keeps the gated release's bound of 68.0 mW at 120 MHz, 566.7 pJ, which
+# a loss of clock gating in the grade's synthesis would break.
 [[goal]]
 figure = "energy_per_cycle_pj"
 value  = "power_mw * 1000.0 / 140.0"
+max    = 566.7
 
 # ---------------------------------------------------------------------------
 # Memories

@@ -1,0 +1,95 @@
+# ---------------------------------------------------------------------------
+# timing_correlation.tcl  Flow timing against sign-off's parasitics
+# ---------------------------------------------------------------------------
+# Times the routed layout of the level in BUILD_DIR twice with the Liberty
+# that sign-off reads: once with the flow's extraction (10_eco_CORNER.spef)
+# and once with the parasitics that the sign-off run wrote
+# (SIGNOFF_DIR/parasitics). The ten worst setup endpoints of func at the slow
+# corner and the ten worst hold endpoints of each mode at the fast corner,
+# taken from the flow's timing, are listed with both slacks. Fails if an
+# endpoint differs by more than LIMIT ns (default 0.1) or a file is missing.
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+
+set signoff_dir $env(SIGNOFF_DIR)
+set limit [expr {[info exists env(LIMIT)] ? $env(LIMIT) : 0.1}]
+set count 10
+
+foreach corner {slow fast} {
+    set flow_spef($corner) $build_dir/10_eco_$corner.spef
+    set signoff_spef($corner) $signoff_dir/parasitics/$cell_corner($corner).spef
+    foreach file [list $flow_spef($corner) $signoff_spef($corner)] {
+        if {![file readable $file]} {
+            error "timing_correlation: cannot read $file"
+        }
+    }
+}
+
+read_db $build_dir/final.odb
+time_stage 1 signoff_lib_files
+
+proc read_parasitics {source} {
+    upvar #0 $source files
+    foreach scene $::scenes {
+        read_spef -corner $scene $files([lindex [split $scene _] 1])
+    }
+}
+
+# The ten worst endpoints of each check over every path group, and the
+# worst slack of any path into each
+proc worst_endpoints {checks} {
+    set found {}
+    foreach {delay scene} $checks {
+        set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000 \
+            -endpoint_path_count 1 -sort_by_slack]
+        set seen {}
+        foreach path [lsort -real -command compare_slack $paths] {
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            if {$name in $seen} continue
+            lappend seen $name
+            lappend found [list $delay $scene $pin]
+            if {[llength $seen] == $::count} break
+        }
+    }
+    return $found
+}
+
+proc compare_slack {first second} {
+    return [expr {[get_property $first slack] < [get_property $second slack] ? -1 : 1}]
+}
+
+proc endpoint_slack {delay scene pin} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -to $pin -sort_by_slack] 0]
+    return [get_property $path slack]
+}
+
+set checks {max func_slow min func_fast min shift_fast}
+read_parasitics flow_spef
+set endpoints [worst_endpoints $checks]
+set flow_slacks [lmap entry $endpoints {endpoint_slack {*}$entry}]
+
+read_parasitics signoff_spef
+set worst 0.0
+set lines {}
+foreach entry $endpoints flow_slack $flow_slacks {
+    lassign $entry delay scene pin
+    set signoff_slack [endpoint_slack $delay $scene $pin]
+    set difference [expr {$flow_slack - $signoff_slack}]
+    if {abs($difference) > abs($worst)} {
+        set worst $difference
+    }
+    lappend lines [format "%-5s %-10s %9.3f %9.3f %7.3f  %s" [expr {$delay eq "max" ? "setup" : "hold"}] \
+        $scene $flow_slack $signoff_slack $difference [get_full_name $pin]]
+}
+
+set report [open $build_dir/timing_correlation.rpt w]
+puts $report [format "%-5s %-10s %9s %9s %7s  %s" kind scene "flow ns" "sign-off" "diff" endpoint]
+puts $report [join $lines \n]
+puts $report [format "largest difference %.3f ns, limit %.3f ns" $worst $limit]
+close $report
+puts [format "timing_correlation: largest difference %.3f ns over %d endpoints, limit %.3f ns" $worst [llength $lines] $limit]
+if {abs($worst) > $limit || [llength $lines] < 3 * $count} {
+    error "timing_correlation: FAIL"
+}
+puts "timing_correlation: PASS"
