@@ -6,8 +6,11 @@
 # and once with the parasitics that the sign-off run wrote
 # (SIGNOFF_DIR/parasitics). The ten worst setup endpoints of func at the slow
 # corner and the ten worst hold endpoints of each mode at the fast corner,
-# taken from the flow's timing, are listed with both slacks. Fails if an
-# endpoint differs by more than LIMIT ns (default 0.1) or a file is missing.
+# taken from the flow's timing, are listed with both slacks. Fails if the
+# flow reads an endpoint more than LIMIT ns (default 0.1) better than
+# sign-off's parasitics do, which could hide a miss, or a file is missing.
+# Where the flow reads worse by more than LIMIT, the report says so and the
+# run does not fail: the repairs then keep more margin than they need.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
@@ -71,6 +74,7 @@ set flow_slacks [lmap entry $endpoints {endpoint_slack {*}$entry}]
 
 read_parasitics signoff_spef
 set worst 0.0
+set optimistic 0.0
 set lines {}
 foreach entry $endpoints flow_slack $flow_slacks {
     lassign $entry delay scene pin
@@ -79,6 +83,7 @@ foreach entry $endpoints flow_slack $flow_slacks {
     if {abs($difference) > abs($worst)} {
         set worst $difference
     }
+    set optimistic [expr {max($optimistic, $difference)}]
     lappend lines [format "%-5s %-10s %9.3f %9.3f %7.3f  %s" [expr {$delay eq "max" ? "setup" : "hold"}] \
         $scene $flow_slack $signoff_slack $difference [get_full_name $pin]]
 }
@@ -86,10 +91,15 @@ foreach entry $endpoints flow_slack $flow_slacks {
 set report [open $build_dir/timing_correlation.rpt w]
 puts $report [format "%-5s %-10s %9s %9s %7s  %s" kind scene "flow ns" "sign-off" "diff" endpoint]
 puts $report [join $lines \n]
-puts $report [format "largest difference %.3f ns, limit %.3f ns" $worst $limit]
+set summary [format "largest difference %.3f ns, largest with the flow better %.3f ns, limit %.3f ns" \
+    $worst $optimistic $limit]
+if {-$worst > $limit} {
+    append summary [format "; the flow reads %.3f ns worse than sign-off's parasitics, over the limit" [expr {-$worst}]]
+}
+puts $report $summary
 close $report
-puts [format "timing_correlation: largest difference %.3f ns over %d endpoints, limit %.3f ns" $worst [llength $lines] $limit]
-if {abs($worst) > $limit || [llength $lines] < 3 * $count} {
+puts "timing_correlation: $summary, [llength $lines] endpoints"
+if {$optimistic > $limit || [llength $lines] < 3 * $count} {
     error "timing_correlation: FAIL"
 }
 puts "timing_correlation: PASS"
