@@ -564,7 +564,190 @@ gated), the enable budget at both corners, and ECO 1 and ECO 2 on the gated
 RTL (both patches apply, and the conditions that ECO 1 changes stay inside
 the gated groups).
 
-6. Not Reached
+6. Speed Grade hpu_final_140
+============================
+
+The speed grade hpu_final_140 has the function and ID of hpu_final_eco2 and
+is synthesized and laid out again in hpu_final's outline and pins with clk at
+7.142 ns. Every port budget, both uncertainties, the derate, rd_clk and the
+scan shift rate stay those of the 120 MHz part. The plan was reviewed with
+the requirements, the three specifications, the grade's constraints,
+sign-off configuration and locked limits, the flow and its settings, the
+macro budget script at both periods and the first layout of the level, by a
+reader who had no part in them. The reader timed copies of the level's
+routed database (10_eco, sign-off Liberty, the flow's extraction) in both
+modes at both corners, ran the top-level testbench on the grade's patched RTL
+at both clock periods in the simulator, and compared the released levels'
+input checksums with the changed Makefile. The cases are listed below with
+what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - I1
+     - The sign-off command runs every bench run with +period_ns of the
+       level's first clock, so the grade's twelve runs go at 7.142 ns, while
+       the reference model that wrote the expected results keeps
+       CLK_PERIOD at 8.333 ns. On the grade's RTL at 7.142 ns, commands
+       (command word 02010000 accepted at cycle 9038, due by 8988),
+       marker_timing (accepted at 13514, due by 13473) and reset_cut
+       (packet 6, word 513 is f0000001, expected 00000000) fail. All three
+       pass at 8.333 ns, and the other nine runs pass at 7.142 ns. The
+       bench check, and with it coverage, mutants and the netlist runs,
+       fails at the grade, and the clk to rd_clk ratio of 1.40 is never
+       checked against the model.
+     - serious
+     - The model's clk period is set for a grade (model/grade_cases.py),
+       and the grade's copy writes every case of its runs and of its
+       directed runs at 7.142 ns, with the reset phases of the cases scaled
+       to the shorter window of the cycle. At 8.333 ns the same script
+       writes hpu_final_eco2's cases byte for byte but their first line.
+       reset_cut's outcome at the new ratio is then the model's.
+     - sign-off bench, coverage, gate-level runs and mutants at
+       hpu_final_140, all twelve runs passing at 7.142 ns (run r21)
+   * - I2
+     - The bank read capture needs a macro clock lead at the slow corner of
+       at least 0.559 ns at 7.142 ns (the macro budget script), where it
+       needed none at 8.333 ns (-0.632 ns). No setting holds the lead. It
+       is what the macro tree happens to give, 0.715 to 0.737 ns on the
+       mean and 0.54 ns on the worst path after the clock tree
+       (u_bank_5.read_data[11]), where 256 capture endpoints were below
+       0.3 ns and the worst at -0.024 ns. The routed
+       layout passes at +0.079 ns with 22 endpoints below 0.2 ns, on
+       inverter pairs that repair put on DOUT. The other side of the
+       window is the macro input setup at the slow corner, +0.600 ns at
+       u_bank_1 A_MEN.
+     - serious
+     - For this level alone, two buffers delay the registers' clk tree at
+       its root (register_clock_delay), for a lead of 1.00 ns at the slow
+       corner and 0.46 ns at the fast one, near the middle of the window of
+       the Design Specification, Section 3.1. The read capture then left the
+       clock tree stage at +0.24 ns and the macro inputs at +0.35 ns. No
+       stage check fails on a lead outside the window; the clock tree
+       stage reports the lead of every macro at both corners.
+     - sign-off setup at func_slow, whose worst endpoints are the bank read
+       capture (run r21), 7_cts_clocks.rpt and 7_cts_macros.rpt
+   * - I3
+     - At the fast corner the macro lead is 0.327 to 0.356 ns on the mean
+       and 0.27 ns locally (u_lane_3.count_data[14] clocked at 0.70 ns,
+       u_bank_7 B_CLK at 0.43 ns), while the Design Specification,
+       Section 3, gives about 0.6 ns without a corner. The timer applies 0.38 ns of hold
+       at B_DIN[14], against the 0.256 ns that the macro budget script reads
+       from one point of the table, so the lead alone does not cover hold
+       at the fast corner and each input relies on its own path. Scan shift
+       uses the same trees and paths, and the worst macro input hold is
+       +0.083 ns on that path in func_fast and in shift_fast.
+     - minor
+     - Section 3.1 gives the lead at both corners and says at which slews
+       the script reads the tables. The repair's hold margin of 0.1 ns stays
+       for this level, and with the lead of I2 every macro input keeps its
+       hold from its own path at both corners.
+     - sign-off hold at func_fast and shift_fast on the macro inputs
+   * - I4
+     - The TDC input budget is 7.142 - 5.4 - 0.25 = 1.49 ns, against
+       2.68 ns at 8.333 ns. The worst path, tdc_zone[27] to
+       u_lane_3.port_zone[6], ends at +0.160 ns. It holds a
+       sg13g2_dlygate4sd3_1 of 0.73 ns at the slow corner, put in by the
+       hold repair because the minimum input delay is 0 and the margin
+       0.1 ns. The budget's reference register (u_sequencer.frames_left[0],
+       behind a clock gate) arrives at 1.79 ns on the late path and the port
+       register at 1.57 ns on the early one, which costs 0.22 ns more. The window gates end at +0.353 ns on the rst_n forcing
+       term, from u_reset_sync.reset_out_n to tdc_gate[1]. hpu_base at
+       120 MHz keeps +1.33 ns on its TDC inputs.
+     - minor
+     - In this level the hold repair keeps the setup repair's margin of
+       0.3 ns (hold_repair_args), so it picks a delay that leaves setup in
+       hand. With the lead of I2 alone the TDC inputs were the worst class
+       after the tree (+0.153 ns on tdc_time[6], behind a 0.70 ns delay
+       cell); with both changes no TDC input is below +0.3 ns there.
+     - sign-off port budgets and setup at func_slow on tdc\_ ports,
+       output hold at func_fast
+   * - I5
+     - The command read multiplexer crosses the bank row twice. From
+       u_command.word[18] at y = 861.84 um the decode runs to multiplexer
+       gates in the south strip (an O21AI at y = 68.04 um and a buf_2 at
+       71.82 um driving 0.27 pF), and back to u_command.reply_value[5] at
+       y = 820.26 um. It ends at +0.22 ns, under the repair's own aim of
+       0.3 ns, with slews of 0.89 and 1.14 ns, which is the pattern that
+       ended at +0.14 ns at sign-off at 8.333 ns before the margin was
+       raised.
+     - minor
+     - None in the placement. The routed repair round of this level mends
+       setup up to 0.3 ns (routed_setup_margin), which takes the path above
+       the repair's aim, and it is not among the ten worst setup endpoints
+       of the routed result.
+     - sign-off setup at func_slow on u_command.reply_value, timing
+       correlation at hpu_final_140
+   * - I6
+     - The Makefile now adds shift.sdc to the inputs of synthesis, global
+       placement and placement at every level, whose checksum files list
+       func.sdc alone. The next make therefore synthesizes all six levels
+       again and places hpu_base and hpu_final again, although nothing of
+       theirs has changed.
+     - minor
+     - Synthesis and placement read the functional constraints alone again,
+       as released. The grade's settings change every stage's inputs, so
+       the six levels were built again from the changed flow, and each
+       synthesized netlist and final DEF came out byte for byte as in
+       release 1.3.
+     - make layout at the six levels, synth.v and final.def compared with
+       release 1.3 (run r21), and the release run
+   * - I7
+     - make test and the sign-off target at the grade run the directed runs
+       on rtl/files_final.f and the final mutant patches, which is
+       hpu_final's RTL without ECO 1 and ECO 2, at 8.333 ns. They repeat
+       hpu_final's runs and give the grade's RTL no directed cover.
+     - minor
+     - The grade runs the directed runs on its copy, whose cases are
+       written with ECO 2's rule at 7.142 ns, at that period and with its
+       ID. The mutants are patches of hpu_final's RTL and stay at
+       hpu_final.
+     - make directed LEVEL=hpu_final_140 (five runs pass, a wrong ID fails
+       the id run)
+   * - I8
+     - The grade's configuration drops the power goal and only records the
+       energy of a cycle. A loss of clock gating in the new synthesis would
+       pass unseen, while 68.0 mW at 120 MHz is 566.7 pJ a cycle.
+     - minor
+     - The goal energy_per_cycle_pj takes a maximum of 566.7 pJ.
+     - sign-off goals at hpu_final_140
+   * - I9
+     - No document gives the grade's figures. The Interface Specification,
+       Section 2, gives clk as 120 MHz, the Integration Notes, Sections 5
+       and 6, give 8.333 ns for the clock and the rst_n bound, and the
+       Design Specification gives its budgets (Section 3) and the enable
+       budget (Section 4.4) at 8.333 ns only. The grade's ID equals
+       hpu_final_eco2's, so software cannot tell the two parts apart.
+     - minor
+     - The Design Specification gives the budgets at 7.142 ns (Section 3),
+       the lead window (Section 3.1) and the grade (Section 12), the
+       Integration Notes give its clocking, port timing and differences
+       from hpu_final (Section 11), and the Interface Specification says
+       that ID does not tell the grade apart (Section 7.3).
+     - hand-off of hpu_final_140 and its check, port timing of its views
+       in the Integration Notes, Section 11.2
+
+The reader also checked, and found no fault in, the clock gate enables
+(worst +1.595 ns at func_slow, u_readout.state[0] to the readout's counter
+gate, and +0.326 ns of hold at the fast corner), the lane loop (count
+register to itself, +1.087 ns), the scanner compare (+0.525 ns, into the
+tracker of the four smallest counts) and the merge (+0.942 ns). The clk and
+rd_clk crossings keep +4.965 and +6.271 ns against their 7.142 ns bounds,
+which are still those of the shorter period, and the shift mode's crossing
+bounds match no path, as at 120 MHz. rst_n keeps +6.696 ns in both modes,
+and the scan outputs +5.40 ns in functional mode. The constraint copies
+differ from the 120 MHz files only in clk's period and the bounds that
+follow it, and equal what make grade-sdc writes. The locked limits differ
+from hpu_final's only in the period, and the configuration has both modes,
+the crossings and the frozen outline, pins and pin order.
+
+7. Not Reached
 ==============
 
 The readers did not work through the scan shift and capture switch, malformed
@@ -579,3 +762,7 @@ the integration notes in full, and timed the change by estimate only.
 For the clock gating the reader did not place or route a layout, run the
 ECO scripts or a proof, or read the merge beyond its gates, which the runs
 record covers.
+For the speed grade the reader did not run the sign-off command, a proof,
+the scan shift simulation or the port skew script, timed the layout only
+with the flow's extraction, did not find the cause of the three failing
+bench runs, and did not measure the time that the grade adds to CI.

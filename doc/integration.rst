@@ -26,6 +26,11 @@ of both revisions by a script on each released layout, and ECO 2 set a fix
 field in ID by a change in metal alone on each ECO 1 layout, which gives
 four more levels with the same pins.
 
+A speed grade of the final revision with ECO 1 and ECO 2, level
+hpu_final_140, runs clk at 140 MHz for a sensor variant whose TDC array has
+a 560 MHz coarse counter. It was synthesized and laid out again in the same
+outline and pins (Section 11).
+
 2. Revisions
 ============
 
@@ -46,6 +51,8 @@ hpu_base_eco2   0x53430101  hpu_base_eco1 with the fix field of ID set, made
                             in metal alone
 hpu_final_eco2  0x53430102  hpu_final_eco1 with the fix field of ID set, made
                             in metal alone
+hpu_final_140   0x53430102  function of hpu_final_eco2, synthesized and laid
+                            out again with clk at 140 MHz (Section 11)
 ==============  ==========  =================================================
 
 Under the released rule a marker 518 to 551 cycles after the marker that
@@ -61,7 +68,7 @@ sets bits 15:8 of ID to 0x01, by which software can tell it apart. Software
 should identify the unit and revision by bits 31:16 and 7:0 and read bits
 15:8 as the fix level. ECO 2 changes the Metal1, Via1, Metal2, Via2 and
 Metal3 masks of the ECO 1 layout and no other, and its scan chains are
-ECO 1's.
+ECO 1's. hpu_final_140 reads the same ID as hpu_final_eco2 (Section 11.3).
 
 In the final revision each scanner takes the four smallest counts of a zone
 as its ambient level and ranks the zone's peaks by count less a multiple of
@@ -152,10 +159,15 @@ in both modes.
 Clock     Mode   Period    Frequency    Pin
 ========  =====  ========  ===========  ======================================
 clk       func   8.333 ns  120 MHz      south edge, x = 996.96 um, Metal2
+clk       func   7.142 ns  140 MHz      as above, hpu_final_140 only
 rd_clk    func   10.0 ns   100 MHz      north edge, x = 1,029.60 um, Metal2
 clk       shift  40.0 ns   25 MHz       as above
 rd_clk    shift  40.0 ns   25 MHz       as above
 ========  =====  ========  ===========  ======================================
+
+clk runs at 120 MHz at every level except hpu_final_140, where it runs at
+140 MHz. rd_clk and the scan shift rate are the same at every level
+(Section 11.1).
 
 Only the result FIFO and the reset and status synchronizers cross between the
 two clocks. Both clock trees are inside the block, and the timing views
@@ -193,6 +205,11 @@ ends, the block clears its histogram banks for 520 cycles of clk before a
 START can take effect (Interface Specification, Section 3.2). In both modes
 the constraints bound each reset pin to one functional period of its domain
 (8.333 ns and 10.0 ns), without a hold check.
+
+At hpu_final_140 the same counts of clock edges apply. The reset lengths and
+the clearing pass therefore take less time at 140 MHz, and the 520 cycles of
+the pass last 3.71 us instead of 4.33 us. The constraints bound rst_n to
+7.142 ns there, and rd_rst_n keeps its bound of 10.0 ns.
 
 7. Scan
 =======
@@ -254,6 +271,13 @@ either way. The hand-off constraints name as reference pin the register
 whose clock arrival lies nearest the mean at the slow and fast corners of the
 routed layout.
 
+hpu_final_140 has the same budgets in ns, in both modes. At 7.142 ns they
+leave the block 1.49 ns of a clk period for the tdc\_ ports and 3.19 ns for
+the cmd\_ ports, against 2.68 ns and 4.38 ns at 8.333 ns (Design
+Specification, Section 3). The chip's share of each path stays as it is. The
+res\_ ports and the shift mode budgets do not change. The grade's port
+timing is given in Section 11.2.
+
 9. Corners and Modes
 ====================
 
@@ -311,10 +335,134 @@ every view, that clock-to-output rises from the fast to the slow corner, and
 that each chain in the shift views is timed on one clock. Its report is
 build/<level>/handoff_work/check.rpt.
 
-11. Known Limits
+11. 140 MHz Speed Grade
+=======================
+
+Level hpu_final_140 serves a sensor variant whose TDC array has a 560 MHz
+coarse counter. clk runs at a quarter of it, 140 MHz (7.142 ns). The grade
+has the function and ID of hpu_final_eco2, which is the final revision with
+ECO 1 and ECO 2. Its netlist was synthesized again from those sources and
+laid out again in hpu_final's outline, with hpu_final's pins, pin order and
+macro places, so it takes the same place on the chip. The TDC array's
+arbitration and window-gate fan-out keep their times in ns. Every port
+budget, both clock uncertainties, rd_clk and the scan shift rate are
+therefore those of the 120 MHz levels. The level is built with
+``make LEVEL=hpu_final_140 handoff``.
+
+11.1 Clocking
+-------------
+
+The flow delays the registers' clk tree at its root by two buffers, so that
+the ten macros are clocked about 1.00 ns (slow corner) and 0.46 ns (fast
+corner) ahead of the registers. At 7.142 ns the banks' read data needs this
+lead to reach its capture registers within the period (Design
+Specification, Section 3.1). The lead is inside the block and asks nothing
+of the chip. The chip sees it as a later arrival of clk at the registers,
+and every port budget counts from the mean of that arrival (Section 8).
+
+The clock figures of hpu_final_140 are listed below. The arrivals and the
+spread of the port registers were measured on the routed layout by the
+port skew check, with sg13g2_buf_2 driving clk and rd_clk. The macro lead
+comes from the clock tree stage, and the minimum period from the hand-off
+Liberty.
+
+=========================================  ===================  ===================
+Figure                                     Slow, ns             Fast, ns
+=========================================  ===================  ===================
+clk at the registers, min, mean, max       1.857, 1.944, 2.032  0.823, 0.859, 0.895
+rd_clk at the registers, min, mean, max    0.494, 0.498, 0.504  0.209, 0.212, 0.215
+port registers from their clock's mean     within 0.054         within 0.031
+macro clocks ahead of the clk mean         0.99 to 1.01         0.44 to 0.47
+clk minimum period in the timing view      7.00                 2.88
+=========================================  ===================  ===================
+
+The spread of the port registers is held to 0.300 ns. rd_clk stays at
+10.0 ns (100 MHz) in functional mode, and both clocks shift at 40.0 ns
+(25 MHz), as in Section 5.
+
+11.2 Port Timing
+----------------
+
+The port timing of hpu_final_140 at the block's pins is listed below. It was
+read with OpenSTA from the functional hand-off Liberty at the slow and fast
+corners, with sg13g2_buf_2 driving every input, clk and rd_clk included,
+and 10 fF on every output. Setup and hold are given against the rising
+edge at the clk or rd_clk pin, and clock-to-output from that edge, each for
+the worst pin of the group. The margin is what the view leaves beyond the
+budget of Section 8, counted from the mean arrival of Section 11.1 with the
+clock uncertainties of Section 8.
+
+===============  =======================  =====  ======  =====  ======
+Ports            Figure                   Slow   Margin  Fast   Margin
+===============  =======================  =====  ======  =====  ======
+tdc\_ inputs     setup                    -0.79  0.42    -0.32  0.99
+tdc\_ inputs     hold                     1.38   0.42    0.57   0.20
+tdc_gate         clock-to-output, late    2.83   0.50    1.15   1.16
+tdc_gate         clock-to-output, early   2.44   0.54    0.97   0.10
+tdc_gate_start   clock-to-output, late    2.60   0.74    1.06   1.25
+tdc_gate_start   clock-to-output, early   2.46   0.56    1.00   0.12
+cmd\_ inputs     setup                    0.29   1.04    0.18   2.19
+cmd\_ inputs     hold                     1.17   0.63    0.51   0.27
+cmd_ready        clock-to-output, late    4.04   0.99    1.55   2.46
+cmd_ready        clock-to-output, early   3.56   1.66    1.39   0.52
+res_ready        setup                    2.10   3.22    0.84   4.73
+res_ready        hold                     -0.23  0.59    -0.08  0.21
+res\_ outputs    clock-to-output, late    1.53   4.63    0.60   5.33
+res\_ outputs    clock-to-output, early   0.90   0.43    0.37   0.14
+===============  =======================  =====  ======  =====  ======
+
+All figures are in ns. A negative setup means that data may arrive after
+the edge at the pin, because the registers take clk about 1.9 ns after it
+at the slow corner. Every port meets its budget at both corners. The least
+margin is 0.10 ns, on the early clock-to-output of tdc_gate at the fast
+corner.
+
+11.3 Differences from hpu_final
+-------------------------------
+
+The grade differs from hpu_final as listed below. The clock figures of both
+levels are those of their clock tree stages. The grade's routed mean
+(Section 11.1) lies 0.02 ns above it at the slow corner and 0.04 ns below it
+at the fast corner.
+
+========================  ===============================  ===================================
+Item                      hpu_final                        hpu_final_140
+========================  ===============================  ===================================
+clk, functional mode      8.333 ns, 120 MHz                7.142 ns, 140 MHz
+function                  released overrun rule            ECO 1 rule, as hpu_final_eco2
+ID                        0x53430002                       0x53430102, as hpu_final_eco2
+netlist                   final RTL at 8.333 ns            final RTL with ECO 1 and ECO 2,
+                                                           synthesized again at 7.142 ns
+registers' clk tree       macro tree alone                 two more buffers at its root
+clk mean at registers     1.694 ns slow, 0.816 ns fast     1.921 ns slow, 0.900 ns fast
+macro clocks ahead        0.75 ns slow, 0.36 ns fast       1.00 ns slow, 0.46 ns fast
+scan flip-flops           5,274                            5,284
+chains 0 to 6, 7          744 or 745 each, 62              746 each, 62
+spare islands             58                               51
+constraints               func.sdc, shift.sdc              func_140.sdc, shift_140.sdc
+========================  ===============================  ===================================
+
+The outline, pin positions, pin layers, pin order and macro places are
+hpu_final's. Placement, clock tree, routing, scan stitching and spare cells
+were redone for the grade's netlist, so its abstract has the same pins with
+its own antenna figures.
+
+ID does not tell the grade apart from hpu_final_eco2, since both read
+0x53430102. The two parts are told apart by their marking.
+
+The grade's hand-off files are those of Section 10, in
+build/hpu_final_140/handoff. Its constraint files give clk a period of
+7.142 ns and use it for the rst_n bound, the functional bound on scan_out
+and both crossing bounds. They name u_scanner_2.candidates[47] as clk's
+reference pin and u_result_fifo.res_data[0] as rd_clk's. The grade's views
+must not be mixed with those of hpu_final or hpu_final_eco2, because the
+netlist and layout inside differ. Its hand-off check passed every item
+(build/hpu_final_140/handoff_work/check.rpt).
+
+12. Known Limits
 ================
 
-11.1 Free Outcomes
+12.1 Free Outcomes
 ------------------
 
 The Interface Specification leaves the outcome of the cases below open
@@ -339,7 +487,7 @@ drop events until a later marker finds the scan and merge work ended
 frame packet is still pending is dropped and counted (Interface
 Specification, Section 8.3).
 
-11.2 Implementation
+12.2 Implementation
 -------------------
 
 The final revision starts at 60.80% utilization in the frozen outline, above

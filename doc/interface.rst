@@ -29,7 +29,7 @@ tdc_time.
 ================  =====  =====  ========  ==========================================
 Port              Dir    Width  Clock     Function
 ================  =====  =====  ========  ==========================================
-clk               in     1                event clock, 120 MHz
+clk               in     1                event clock, 120 MHz or 140 MHz
 rst_n             in     1                reset of the clk domain, active low
 tdc_valid         in     4      clk       event valid, one bit per group
 tdc_zone          in     28     clk       zone of the event, 7 bits per group
@@ -61,8 +61,11 @@ cmd_valid may be asserted or withdrawn at any edge.
 3. Clocks and Resets
 ====================
 
-clk and rd_clk are asynchronous to each other. Each reset pin acts at once
-when it is asserted and is released through a synchronizer on its own clock.
+clk runs at 120 MHz (8.333 ns) at every level except hpu_final_140, the
+140 MHz speed grade of hpu_final_eco2, where it runs at 140 MHz (7.142 ns).
+rd_clk runs at 100 MHz at every level. clk and rd_clk are asynchronous to
+each other. Each reset pin acts at once when it is asserted and is released
+through a synchronizer on its own clock.
 
 3.1 Reset Length
 ----------------
@@ -470,7 +473,11 @@ hpu_base_eco1   0x53430001   ECO 1
 hpu_final_eco1  0x53430002   ECO 1
 hpu_base_eco2   0x53430101   ECO 1
 hpu_final_eco2  0x53430102   ECO 1
+hpu_final_140   0x53430102   ECO 1
 ==============  ===========  ======================================
+
+ID does not tell hpu_final_140 from hpu_final_eco2, whose function it has,
+so the 140 MHz grade is told apart by the part's marking.
 
 The STATUS bits are listed below. Sticky flags stay set until CLEAR or reset.
 A flag that is set in the same cycle as a CLEAR stays set, while a counter

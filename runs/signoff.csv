@@ -59,6 +59,22 @@ hpu_final,setup_slack_ns,0.853849
 hpu_final,synth_cells,26887
 hpu_final,timed_endpoints,22436
 hpu_final,wire_length_um,2.02228e+06
+hpu_final_140,bench_cycles,8616
+hpu_final_140,bench_increments_per_cycle,4
+hpu_final_140,cell_area_um2,601768
+hpu_final_140,core_area_um2,2.35704e+06
+hpu_final_140,die_area_um2,2.42634e+06
+hpu_final_140,energy_per_cycle_pj,536.739
+hpu_final_140,excepted_endpoints,216
+hpu_final_140,exceptions,21
+hpu_final_140,hold_slack_ns,0.075488
+hpu_final_140,max_delays_ns,17.142
+hpu_final_140,period_ns,7.142
+hpu_final_140,power_mw,75.1434
+hpu_final_140,setup_slack_ns,0.354218
+hpu_final_140,synth_cells,26802
+hpu_final_140,timed_endpoints,22476
+hpu_final_140,wire_length_um,2.04126e+06
 hpu_final_eco1,bench_cycles,8616
 hpu_final_eco1,bench_increments_per_cycle,4
 hpu_final_eco1,cell_area_um2,601452
