@@ -490,10 +490,11 @@ Specification, Section 8.3).
 12.2 Implementation
 -------------------
 
-The final revision starts at 60.80% utilization in the frozen outline, above
-the 54% that the requirements expected, because the ambient correction adds
-21% to the cell area (Design Specification, Section 9). It still fits the
-outline.
+The final revision starts at 58.96% utilization in the frozen outline
+(60.80% before its clock gates, release 1.2), and the 140 MHz grade at
+58.92%, above the 54% that the requirements expected, because the ambient
+correction adds 21% to the cell area (Design Specification, Section 9).
+Both fit the outline.
 
 LVS compares the ten SRAM macros as black boxes, so their insides are not
 checked. They are the kit's own macros.

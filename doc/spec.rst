@@ -131,20 +131,24 @@ the same module names and top-level ports.
 3. Timing Budgets
 =================
 
-The budgets below hold at the slow corner. Each period is reduced by the
-250 ps setup uncertainty before the 5% derate.
+The budgets below hold at the slow corner, for clk at 8.333 ns (120 MHz) in
+the released levels and at 7.142 ns (140 MHz) in the speed grade
+hpu_final_140 (Section 12). Each period is reduced by the 250 ps setup
+uncertainty before the 5% derate. The port budgets, rd_clk and the scan
+shift rate are the same at both clocks.
 
-==================================  ==========================  ==============================
-Path                                Budget                      Consequence
-==================================  ==========================  ==============================
-tdc\_ input to port register         8.333 - 5.4 - 0.25 = 2.68   register beside its pin
-register to tdc\_ output             2.68 ns                     gate register beside its pin
-cmd\_ ports                          8.333 - 3.7 - 0.25 = 4.38   one register stage at the pins
-res\_ ports                          10.0 - 4.0 - 0.25 = 5.75    rd_clk register at the pins
-bank clock to DOUT capture          6.56 x 1.05 = 6.89 of 8.08  capture beside DOUT, bank early
-lane loop                           select and 16-bit +1        about 3 ns, one cycle
-list memory clock to DOUT           5.15 ns                     one capture stage
-==================================  ==========================  ==============================
+==================================  ===========================  ===========================  ==============================
+Path                                Budget at 8.333 ns           Budget at 7.142 ns           Consequence
+==================================  ===========================  ===========================  ==============================
+tdc\_ input to port register         8.333 - 5.4 - 0.25 = 2.68    7.142 - 5.4 - 0.25 = 1.49    register beside its pin
+register to tdc\_ output             2.68 ns                      1.49 ns                      gate register beside its pin
+cmd\_ ports                          8.333 - 3.7 - 0.25 = 4.38    7.142 - 3.7 - 0.25 = 3.19    one register stage at the pins
+res\_ ports                          10.0 - 4.0 - 0.25 = 5.75     5.75 ns                      rd_clk register at the pins
+bank clock to DOUT capture          6.56 x 1.05 = 6.89 of 8.08   6.89 of 6.89                 capture beside DOUT, bank early
+lane loop                           select and 16-bit +1         about 3 ns of 6.89           about 3 ns, one cycle
+list memory clock to DOUT           5.15 ns                      5.15 ns                      one capture stage
+clock gate enable                   about 7.2 ns                 about 6.0 ns                 from registered state
+==================================  ===========================  ===========================  ==============================
 
 The bank and list inputs need 0.85 ns (address and enables) to 1.20 ns (data)
 of hold at the slow corner and 0.34 to 0.40 ns at the fast corner, while
@@ -152,6 +156,52 @@ their setup requirement is negative. The ten macros are therefore clocked
 about 0.6 ns ahead of the registers that drive them, which also gives the
 read data capture 0.6 ns more, and delay cells make up the rest in the
 channels.
+
+3.1 Macro Clock Lead at 140 MHz
+-------------------------------
+
+At 7.142 ns the bank's clock-to-DOUT time fills the whole period, so the
+macro clock lead becomes a setup budget of the read capture as well as a
+hold budget of the macro inputs. The macros' Liberty gives the figures below
+at a clock slew of 0.11 ns, a data slew of 0.19 ns and 10 fF on DOUT, as
+printed by scripts/macro_budget.py.
+
+=======================================  ============  ============
+Figure                                   slow, ns      fast, ns
+=======================================  ============  ============
+bank clock to DOUT, latest and earliest  6.62, 6.51    2.42, 2.39
+list clock to DOUT, latest and earliest  5.22, 5.10    1.92, 1.88
+address setup, hold                      -0.52, 0.77   -0.11, 0.26
+data and mask setup, hold                -0.72, 0.90   -0.13, 0.27
+MEN setup, hold                          0.53, 0.29    0.28, 0.10
+WEN setup, hold                          0.52, 0.29    0.28, 0.10
+REN setup, hold                          0.20, 0.33    0.15, 0.11
+=======================================  ============  ============
+
+With a lead L of the macro clocks over the registers' mean arrival, each
+bound follows from one path:
+
+* Read capture setup (slow): 6.62 x 1.05 + 0.15 (buffer and wire to the
+  capture register) + 0.35 (scan flop setup) + 0.25 - 7.142 = 0.56 ns
+  at least. The same sum at 8.333 ns is -0.63 ns, so the 120 MHz levels need
+  no lead for it. The list's is -0.91 ns.
+* Read capture hold (fast): 2.39 x 0.95 - 0.05 (capture hold) - 0.05 =
+  2.17 ns at most.
+* Macro input setup (slow): a path of delay D from its register meets MEN's
+  setup while 1.05 D is at most 7.142 - 0.25 - 0.53 - L = 6.36 - L.
+* Macro input hold: an input needs no delay cell once L is at least its
+  hold plus 0.05 ns, 0.95 ns at the slow corner and 0.32 ns at the fast one.
+
+The macro tree of the 120 MHz flow gives a lead of 0.72 ns at the slow corner
+and 0.34 ns at the fast one, which leaves the read capture 0.16 ns before
+repair. The speed grade therefore delays the registers' clk tree at its root
+by two buffers, about 0.28 ns at the slow corner and 0.12 ns at the fast
+one, for a lead of 1.00 ns and 0.46 ns. That is 0.44 ns inside the read
+capture's bound and 1.17 ns inside the capture hold bound, and it leaves
+the macro inputs 5.36 ns for D at the slow corner and covers their hold at
+both corners. The
+port registers move with every other register, and the port budgets count
+from the registers' mean arrival, so the ports keep their budgets.
 
 4. Clocks, Resets and Test
 ==========================
@@ -682,3 +732,59 @@ from Via3 up to TopMetal2. The project's ECO compare holds the change to
 spare pins, the one listed inverter output and the listed nets. The results
 of both ECO 2 levels are recorded in run r16, and the final revision's ECO 2
 made again on the gated layout in run r18.
+
+12. Speed Grade at 140 MHz
+==========================
+
+The speed grade hpu_final_140 serves the sensor variant whose TDC array runs
+a 560 MHz coarse counter, so the event bus and clk run at 140 MHz (7.142 ns).
+It has the function and the ID of hpu_final_eco2: the final RTL with ECO 1's
+and ECO 2's patches, in a copy in the level's folder. The grade is the same
+part closed at a faster clock and is told apart by its marking. Its netlist
+is synthesized again at 7.142 ns and laid out again in hpu_final's outline
+with hpu_final's pins, pin order and macro places. The port budgets in ns,
+both uncertainties, rd_clk and the scan shift rate are those of the 120 MHz
+levels (Section 3).
+
+The grade's constraints are the 120 MHz files with clk's period changed in
+the clock and in every bound that follows it (the scan outputs, rst_n and
+both crossings), written by scripts/speed_grade_sdc.py. Its test cases are
+written by the reference model at 7.142 ns, since the runs' command
+deadlines and the ratio of clk to rd_clk follow the period. Three flow
+settings apply to the grade alone and leave the 120 MHz levels as released:
+
+==========================  ==========================================================
+Setting                     Effect in the grade
+==========================  ==========================================================
+register_clock_delay        two buffers delay the registers' clk tree at its root, for
+                            a macro clock lead of 1.00 ns at the slow corner (3.1)
+hold_repair_args            hold repair keeps the setup repair's 0.3 ns margin
+routed_setup_margin         the routed repair round mends setup up to 0.3 ns
+==========================  ==========================================================
+
+The grade's figures are listed below beside hpu_final's and hpu_final_eco2's,
+from their sign-off runs. Energy is the power at the sign-off workload times
+the clk period.
+
+===============================  ================  ================  ================
+Figure                           hpu_final         hpu_final_eco2    hpu_final_140
+===============================  ================  ================  ================
+clk period                       8.333 ns          8.333 ns          7.142 ns
+cells after synthesis            26,887            29,245            26,802
+starting utilization             58.96%            hpu_final's       58.92%
+cell area after routing          599,761 um2       601,452 um2       601,768 um2
+placed cells                     32,702            32,827            33,289
+wire length                      2.022 m           2.047 m           2.041 m
+setup slack, slow corner         +0.854 ns         +0.849 ns         +0.354 ns
+hold slack                       +0.088 ns         +0.089 ns         +0.075 ns
+clk insertion delay              1.654 ns          1.663 ns          1.949 ns
+clock skew, clock slew           0.148 ns, 71 ps   0.738 ns, 71 ps   0.171 ns, 64 ps
+power at the workload            64.17 mW          64.29 mW          75.14 mW
+energy a clk cycle               534.7 pJ          535.8 pJ          536.7 pJ
+===============================  ================  ================  ================
+
+The energy of a cycle stays within 0.2% of hpu_final_eco2's: the macros
+draw 364.9 pJ a cycle at both clocks, and the registers and logic the same
+to within 1 pJ. The clock tree takes 2 pJ more, from its two delay buffers
+and its longer insertion. The grade needed no upsizing to close: its cell
+area lies 0.05% above hpu_final_eco2's.
