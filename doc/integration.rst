@@ -369,11 +369,11 @@ Liberty.
 =========================================  ===================  ===================
 Figure                                     Slow, ns             Fast, ns
 =========================================  ===================  ===================
-clk at the registers, min, mean, max       1.857, 1.944, 2.032  0.823, 0.859, 0.895
+clk at the registers, min, mean, max       1.857, 1.944, 2.026  0.823, 0.859, 0.895
 rd_clk at the registers, min, mean, max    0.494, 0.498, 0.504  0.209, 0.212, 0.215
 port registers from their clock's mean     within 0.054         within 0.031
 macro clocks ahead of the clk mean         0.99 to 1.01         0.44 to 0.47
-clk minimum period in the timing view      7.00                 2.88
+clk minimum period in the timing view      6.91                 2.88
 =========================================  ===================  ===================
 
 The spread of the port registers is held to 0.300 ns. rd_clk stays at
@@ -395,16 +395,16 @@ clock uncertainties of Section 8.
 ===============  =======================  =====  ======  =====  ======
 Ports            Figure                   Slow   Margin  Fast   Margin
 ===============  =======================  =====  ======  =====  ======
-tdc\_ inputs     setup                    -0.79  0.42    -0.32  0.99
+tdc\_ inputs     setup                    -0.78  0.41    -0.32  0.99
 tdc\_ inputs     hold                     1.38   0.42    0.57   0.20
-tdc_gate         clock-to-output, late    2.83   0.50    1.15   1.16
-tdc_gate         clock-to-output, early   2.44   0.54    0.97   0.10
+tdc_gate         clock-to-output, late    2.80   0.54    1.14   1.17
+tdc_gate         clock-to-output, early   2.43   0.53    0.97   0.09
 tdc_gate_start   clock-to-output, late    2.60   0.74    1.06   1.25
 tdc_gate_start   clock-to-output, early   2.46   0.56    1.00   0.12
-cmd\_ inputs     setup                    0.29   1.04    0.18   2.19
+cmd\_ inputs     setup                    0.28   1.05    0.17   2.19
 cmd\_ inputs     hold                     1.17   0.63    0.51   0.27
-cmd_ready        clock-to-output, late    4.04   0.99    1.55   2.46
-cmd_ready        clock-to-output, early   3.56   1.66    1.39   0.52
+cmd_ready        clock-to-output, late    4.04   1.00    1.55   2.46
+cmd_ready        clock-to-output, early   3.55   1.65    1.39   0.52
 res_ready        setup                    2.10   3.22    0.84   4.73
 res_ready        hold                     -0.23  0.59    -0.08  0.21
 res\_ outputs    clock-to-output, late    1.53   4.63    0.60   5.33
@@ -414,7 +414,7 @@ res\_ outputs    clock-to-output, early   0.90   0.43    0.37   0.14
 All figures are in ns. A negative setup means that data may arrive after
 the edge at the pin, because the registers take clk about 1.9 ns after it
 at the slow corner. Every port meets its budget at both corners. The least
-margin is 0.10 ns, on the early clock-to-output of tdc_gate at the fast
+margin is 0.095 ns, on the early clock-to-output of tdc_gate at the fast
 corner.
 
 11.3 Differences from hpu_final

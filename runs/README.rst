@@ -66,6 +66,10 @@ r20_directed_runs base_eco1    e142ade    sign-off     +0.870   0         +0.097
 r20_directed_runs final_eco1   e142ade    sign-off     +0.849   0         +0.089   72         0      601,452    32,827
 r20_directed_runs base_eco2    e142ade    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
 r20_directed_runs final_eco2   e142ade    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
+r21_speed_grade A              445caf5    sign-off     +0.093   0         +0.081   698        0      n/a        n/a
+r21_speed_grade B              none       routed       +0.194   0         +0.102   858        n/a    n/a        n/a
+r21_speed_grade C              7c840b5    routed       +0.262   0         +0.093   645        n/a    n/a        n/a
+r21_speed_grade D              6cbcf79    sign-off     +0.354   0         +0.075   645        0      601,768    33,289
 =============================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures
@@ -96,6 +100,14 @@ that ECO 2 uses, of r15's and r18's ECO 1 layouts.
 Run r20 rebuilt every level from a clean checkout after the directed runs
 and two review mends were added, to the same netlists and DEFs as r19, so
 its rows repeat r19's figures.
+
+The rows r21_speed_grade A to D are the 140 MHz grade hpu_final_140, timed
+at 7.142 ns: A with the released flow, B to D each with one more setting of
+the grade (its record). B was made from settings that were not committed
+alone (C's commit holds B's and C's). The routed rows give the flow's result
+timing with the sign-off Liberty. Of A's sign-off run only its figures line
+was kept, which gives the cell area to five digits (6.0127e+05 um2) and no
+cell count. hpu_final_140_route.png shows D.
 
 
 2. Releases and CI
