@@ -58,7 +58,7 @@ SETTINGS  := flow/settings.tcl tools/extraction.tcl
 SUMS      := $(BUILD)/sums
 RTL_FILES := $(if $(PATCHED),$(SUMS)/source,$(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null))
 
-.PHONY: correlation grade-sdc grade-sdc-check slack-classes directed prove-mutants eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
+.PHONY: macro-budget port-timing correlation grade-sdc grade-sdc-check slack-classes directed prove-mutants eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -89,7 +89,7 @@ endef
 
 $(eval $(call inputs,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC),CANDIDATES=$(CANDIDATES)))
 ifneq ($(PATCHED),)
-$(eval $(call inputs,source,$(shell find rtl tb model tests -type f | sort) $(PATCHES)))
+$(eval $(call inputs,source,$(shell find rtl tb model tests -type f | sort) $(PATCHES),$(CASE_WRITER) $(CASE_LIST)))
 endif
 ifneq ($(ECO),)
 $(eval $(call inputs,eco1,build/$(START)/final.odb build/$(START)/scan_chains.txt $(BUILD)/synth.v $(SETTINGS) eco/eco1.tcl flow/result_timing.tcl $(SDC) $(SHIFT_SDC)))
@@ -126,8 +126,9 @@ $(SOURCE)/files.f: $(SUMS)/source
 	for patch in $(PATCHES); do patch -s -p1 -d $(SOURCE) < $$patch || exit 1; done
 	cd $(SOURCE) && { $(if $(GRADE),python3 $(CASE_WRITER) --rule $(PATCHED) --revision $(REV) \
 	    ambient_saturation > saturation.log 2>&1 & saturation=$$!;) \
-	    python3 $(CASE_WRITER) --rule $(PATCHED) --revision $(REV) $(filter-out ambient_saturation,$(CASE_LIST)) && \
-	    $(if $(GRADE),wait $$saturation && cat saturation.log && rm saturation.log &&) true; }
+	    python3 $(CASE_WRITER) --rule $(PATCHED) --revision $(REV) $(filter-out ambient_saturation,$(CASE_LIST)); \
+	    status=$$?; $(if $(GRADE),[ $$status -eq 0 ] || kill $$saturation 2> /dev/null; \
+	    wait $$saturation || status=1; cat saturation.log; rm -f saturation.log;) exit $$status; }
 	sed -e 's|^rtl/|$(SOURCE)/rtl/|' $(REV_LIST) > $@
 
 # ---------------------------------------------------------------------------
@@ -347,6 +348,7 @@ xprop: $(if $(PATCHED),$(SOURCE)/files.f)
 GRADE_ID := $(if $(GRADE),$(shell sed -n 's/.*+test=commands +id=\([0-9A-Fa-f]*\).*/\1/p' designs/$(LEVEL).json))
 
 directed: $(if $(GRADE),$(SOURCE)/files.f)
+	$(if $(GRADE),@test -n "$(GRADE_ID)" || { echo "directed: no +id in designs/$(LEVEL).json"; exit 1; })
 	DIRECTED_BUILD=$(BUILD)/directed $(if $(GRADE),DIRECTED_SOURCE=$(SOURCE) DIRECTED_PERIOD=$(GRADE_PERIOD) \
 	    DIRECTED_ID=$(GRADE_ID)) scripts/directed_runs.sh $(REV)
 	@$(if $(GRADE),echo "directed: the mutants run at $(REVISION) and not at the grade"; exit 0;) \
@@ -389,7 +391,22 @@ port-skew: $(BUILD)/final.def
 	cp $(BUILD)/final.def $(BUILD)/port_skew/final.def
 	cp $(BUILD)/10_eco_slow.spef $(BUILD)/port_skew/final_slow.spef
 	cp $(BUILD)/10_eco_fast.spef $(BUILD)/port_skew/final_fast.spef
-	scripts/port_skew.tcl $(BUILD)/port_skew/final.def
+	scripts/port_skew.tcl $(BUILD)/port_skew/final.def > $(BUILD)/port_skew/port_skew.rpt 2>&1; \
+	    status=$$?; grep -v '^\[INFO' $(BUILD)/port_skew/port_skew.rpt; exit $$status
+
+# Port timing of the hand-off views as the chip sees them, each port group
+# against its budget from the mean register arrival of the port skew run
+CLK_PERIOD := $(shell sed -n '0,/"period_ns"/s/.*"period_ns": *\([0-9.]*\).*/\1/p' designs/$(LEVEL).json)
+
+port-timing: handoff port-skew
+	rm -f $(BUILD)/handoff_work/port_timing.rpt
+	for corner in slow fast; do \
+	    HANDOFF_DIR=$(BUILD)/handoff CORNER=$$corner PERIOD=$(CLK_PERIOD) \
+	    SKEW_REPORT=$(BUILD)/port_skew/port_skew.rpt OUT=$(BUILD)/handoff_work/port_timing.rpt \
+	    $(STA) -no_splash -exit scripts/port_timing.tcl > $(BUILD)/handoff_work/port_timing_$$corner.log 2>&1 || \
+	    { grep 'port_timing' $(BUILD)/handoff_work/port_timing_$$corner.log; exit 1; }; \
+	done
+	cat $(BUILD)/handoff_work/port_timing.rpt
 
 # The speed grade's constraints, written from the 120 MHz ones, and the
 # check that the committed copies are those
@@ -397,13 +414,21 @@ GRADE_SDC := func:constraints/func_140.sdc shift:constraints/shift_140.sdc
 
 grade-sdc:
 	for entry in $(GRADE_SDC); do \
-	    python3 scripts/speed_grade_sdc.py $${entry%%:*} $(GRADE_PERIOD) 140 > $${entry#*:} || exit 1; \
+	    python3 scripts/speed_grade_sdc.py $${entry%%:*} $(GRADE_PERIOD) 140 > $${entry#*:}.new && \
+	    mv $${entry#*:}.new $${entry#*:} || { rm -f $${entry#*:}.new; exit 1; }; \
 	done
 
 grade-sdc-check:
+	@test "$(CLK_PERIOD)" = "$(GRADE_PERIOD)" || \
+	    { echo "grade-sdc-check: designs/$(LEVEL).json gives clk $(CLK_PERIOD) ns, the grade's period is $(GRADE_PERIOD) ns"; exit 1; }
 	for entry in $(GRADE_SDC); do \
 	    python3 scripts/speed_grade_sdc.py $${entry%%:*} $(GRADE_PERIOD) 140 --check $${entry#*:} || exit 1; \
 	done
+
+# The macros' Liberty figures and the window of the macro clock lead at both
+# clocks (Design Specification, Section 3.1)
+macro-budget:
+	python3 scripts/macro_budget.py 8.333 $(GRADE_PERIOD)
 
 # Endpoints below SLACK_BELOW ns (default 0) at a layout stage, by path
 # class: make slack-classes STAGE=7_cts
@@ -453,7 +478,8 @@ gating-report: sign-off-run
 
 signoff-level: sign-off-run gating-report scan-shift port-skew tm2-check check lane-test xprop handoff \
     $(if $(ECO),,directed) \
-    $(if $(ECO),eco-compare prove) $(if $(GRADE),prove correlation) $(if $(filter hpu_final,$(LEVEL)),prove-release)
+    $(if $(ECO),eco-compare prove) $(if $(GRADE),prove correlation port-timing grade-sdc-check) \
+    $(if $(filter hpu_final,$(LEVEL)),prove-release)
 
 # Every level, one after the other, the released ones first
 signoff:

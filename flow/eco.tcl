@@ -9,9 +9,9 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Extracted hold slack under 30 ps is mended here too, since the sign-off
 # extraction is a separate run and may read a few picoseconds worse. Setup
-# is mended up to 0.15 ns (routed_setup_margin): with no margin the final
-# revision's register read path left this round at +0.03 ns, closer than the
-# two extractions agree.
+# is mended up to routed_setup_margin, 0.15 ns but in the 140 MHz grade: with
+# no margin the final revision's register read path left this round at
+# +0.03 ns, closer than the two extractions agree.
 set setup_margin $routed_setup_margin
 set hold_margin  0.03
 

@@ -7,7 +7,7 @@
 # clock-to-DOUT delay, at the slews and load given below. From those and a
 # clk period it derives the window of the macro clock lead: how far ahead of
 # the registers the macros may be clocked. The Design Specification's timing
-# budgets (Section 3) quote this script's output.
+# budgets (Section 3.1) quote this script's output.
 #
 #   macro_budget.py PERIOD_NS [PERIOD_NS ...]
 

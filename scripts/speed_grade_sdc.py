@@ -5,9 +5,10 @@
 # A speed grade changes clk's period alone. Every bound in func.sdc and
 # shift.sdc that follows clk's period (its clock, the scan output and rst_n
 # bounds, and the crossings, bounded to the shorter period) is written as
-# 8.333, and only those are. This writes the grade's copy with each of them
-# replaced, and fails unless it finds exactly the expected number, so that a
-# new use of the number is looked at before a grade is built again.
+# 8.333. This writes the grade's copy with each of them replaced, and fails
+# unless it finds exactly the expected number, so that a new use of the
+# number is looked at before a grade is built again. A bound derived from the
+# period but written in another form is not found.
 #
 #   speed_grade_sdc.py MODE PERIOD_NS MHZ [--check FILE]
 

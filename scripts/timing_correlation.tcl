@@ -6,16 +6,16 @@
 # and once with the parasitics that the sign-off run wrote
 # (SIGNOFF_DIR/parasitics). The ten worst setup endpoints of func at the slow
 # corner and the ten worst hold endpoints of each mode at the fast corner,
-# taken from the flow's timing, are listed with both slacks. Fails if the
-# flow reads an endpoint more than LIMIT ns (default 0.1) better than
-# sign-off's parasitics do, which could hide a miss, or a file is missing.
-# Where the flow reads worse by more than LIMIT, the report says so and the
+# by either set of parasitics, are listed with both slacks. Fails if the
+# flow reads an endpoint more than CORRELATION_LIMIT ns (default 0.1) better
+# than sign-off's parasitics do, which could hide a miss, or a file is
+# missing. Where the flow reads worse by more, the report says so and the
 # run does not fail: the repairs then keep more margin than they need.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
 set signoff_dir $env(SIGNOFF_DIR)
-set limit [expr {[info exists env(LIMIT)] ? $env(LIMIT) : 0.1}]
+set limit [expr {[info exists env(CORRELATION_LIMIT)] ? $env(CORRELATION_LIMIT) : 0.1}]
 set count 10
 
 foreach corner {slow fast} {
@@ -68,8 +68,18 @@ proc endpoint_slack {delay scene pin} {
 }
 
 set checks {max func_slow min func_fast min shift_fast}
+read_parasitics signoff_spef
+set signoff_endpoints [worst_endpoints $checks]
+
 read_parasitics flow_spef
 set endpoints [worst_endpoints $checks]
+foreach entry $signoff_endpoints {
+    lassign $entry delay scene pin
+    if {[lsearch -exact [lmap known $endpoints {string cat [lindex $known 0] [lindex $known 1] [get_full_name [lindex $known 2]]}] \
+            "$delay$scene[get_full_name $pin]"] < 0} {
+        lappend endpoints $entry
+    }
+}
 set flow_slacks [lmap entry $endpoints {endpoint_slack {*}$entry}]
 
 read_parasitics signoff_spef
