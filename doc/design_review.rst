@@ -570,11 +570,12 @@ the gated groups).
 The speed grade hpu_final_140 has the function and ID of hpu_final_eco2 and
 is synthesized and laid out again in hpu_final's outline and pins with clk at
 7.142 ns. Every port budget, both uncertainties, the derate, rd_clk and the
-scan shift rate stay those of the 120 MHz part. The plan was reviewed with
-the requirements, the three specifications, the grade's constraints,
-sign-off configuration and locked limits, the flow and its settings, the
-macro budget script at both periods and the first layout of the level, by a
-reader who had no part in them. The reader timed copies of the level's
+scan shift rate stay those of the 120 MHz part. The grade was reviewed, as
+its first layout stood, with the requirements, the three specifications
+(which did not yet describe it), the grade's constraints, sign-off
+configuration and locked limits, the flow and its settings, the macro
+budget script at both periods and the level's layout with the released flow
+(run A of the runs record r21), by a reader who had no part in them. The reader timed copies of the level's
 routed database (10_eco, sign-off Liberty, the flow's extraction) in both
 modes at both corners, ran the top-level testbench on the grade's patched RTL
 at both clock periods in the simulator, and compared the released levels'
@@ -622,7 +623,8 @@ what was done about each.
        layout passes at +0.079 ns with 22 endpoints below 0.2 ns, on
        inverter pairs that repair put on DOUT. The other side of the
        window is the macro input setup at the slow corner, +0.600 ns at
-       u_bank_1 A_MEN.
+       u_bank_1 A_MEN by the reader's timing (+0.616 ns in the clock
+       tree stage's report).
      - serious
      - For this level alone, two buffers delay the registers' clk tree at
        its root (register_clock_delay), for a lead of 1.00 ns at the slow
@@ -762,7 +764,10 @@ the integration notes in full, and timed the change by estimate only.
 For the clock gating the reader did not place or route a layout, run the
 ECO scripts or a proof, or read the merge beyond its gates, which the runs
 record covers.
+
 For the speed grade the reader did not run the sign-off command, a proof,
 the scan shift simulation or the port skew script, timed the layout only
-with the flow's extraction, did not find the cause of the three failing
-bench runs, and did not measure the time that the grade adds to CI.
+with the flow's extraction, did not work out whether reset_cut's outcome at
+the new clock ratio is one that the Interface Specification allows (the
+model's cases at 7.142 ns settle it), and did not measure the time that the
+grade adds to CI.

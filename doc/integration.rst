@@ -390,7 +390,9 @@ and 10 fF on every output. Setup and hold are given against the rising
 edge at the clk or rd_clk pin, and clock-to-output from that edge, each for
 the worst pin of the group. The margin is what the view leaves beyond the
 budget of Section 8, counted from the mean arrival of Section 11.1 with the
-clock uncertainties of Section 8.
+clock uncertainties of Section 8, and it includes the delay of the driver
+on the clock pins. make port-timing writes the table at a level from its
+hand-off views and fails if a port group misses its budget.
 
 ===============  =======================  =====  ======  =====  ======
 Ports            Figure                   Slow   Margin  Fast   Margin
@@ -438,7 +440,7 @@ clk mean at registers     1.694 ns slow, 0.816 ns fast     1.921 ns slow, 0.900 
 macro clocks ahead        0.75 ns slow, 0.36 ns fast       1.00 ns slow, 0.46 ns fast
 scan flip-flops           5,274                            5,284
 chains 0 to 6, 7          744 or 745 each, 62              746 each, 62
-spare islands             58                               51
+spare islands             57                               51
 constraints               func.sdc, shift.sdc              func_140.sdc, shift_140.sdc
 ========================  ===============================  ===================================
 

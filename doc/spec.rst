@@ -144,7 +144,7 @@ tdc\_ input to port register         8.333 - 5.4 - 0.25 = 2.68    7.142 - 5.4 - 
 register to tdc\_ output             2.68 ns                      1.49 ns                      gate register beside its pin
 cmd\_ ports                          8.333 - 3.7 - 0.25 = 4.38    7.142 - 3.7 - 0.25 = 3.19    one register stage at the pins
 res\_ ports                          10.0 - 4.0 - 0.25 = 5.75     5.75 ns                      rd_clk register at the pins
-bank clock to DOUT capture          6.56 x 1.05 = 6.89 of 8.08   6.89 of 6.89                 capture beside DOUT, bank early
+bank clock to DOUT capture          6.56 x 1.05 = 6.89 of 8.08   6.89 of 6.89, with a lead    capture beside DOUT, bank early
 lane loop                           select and 16-bit +1         about 3 ns of 6.89           about 3 ns, one cycle
 list memory clock to DOUT           5.15 ns                      5.15 ns                      one capture stage
 clock gate enable                   about 7.2 ns                 about 6.0 ns                 from registered state
@@ -152,10 +152,11 @@ clock gate enable                   about 7.2 ns                 about 6.0 ns   
 
 The bank and list inputs need 0.85 ns (address and enables) to 1.20 ns (data)
 of hold at the slow corner and 0.34 to 0.40 ns at the fast corner, while
-their setup requirement is negative. The ten macros are therefore clocked
-about 0.6 ns ahead of the registers that drive them, which also gives the
-read data capture 0.6 ns more, and delay cells make up the rest in the
-channels.
+their setup requirement is negative. At 8.333 ns the ten macros are
+therefore clocked about 0.6 ns ahead of the registers that drive them, which
+also gives the read data capture 0.6 ns more, and delay cells make up the
+rest in the channels. At 7.142 ns the capture itself needs the macros ahead,
+by the lead of Section 3.1.
 
 3.1 Macro Clock Lead at 140 MHz
 -------------------------------
@@ -163,8 +164,9 @@ channels.
 At 7.142 ns the bank's clock-to-DOUT time fills the whole period, so the
 macro clock lead becomes a setup budget of the read capture as well as a
 hold budget of the macro inputs. The macros' Liberty gives the figures below
-at a clock slew of 0.11 ns, a data slew of 0.19 ns and 10 fF on DOUT, as
-printed by scripts/macro_budget.py.
+at a clock slew of 0.11 ns, a data slew of 0.19 ns and 10 fF on DOUT, at
+the nearest points of their tables, as make macro-budget prints them. Each
+input figure is the larger of the bank's and the list's.
 
 =======================================  ============  ============
 Figure                                   slow, ns      fast, ns
@@ -172,7 +174,7 @@ Figure                                   slow, ns      fast, ns
 bank clock to DOUT, latest and earliest  6.62, 6.51    2.42, 2.39
 list clock to DOUT, latest and earliest  5.22, 5.10    1.92, 1.88
 address setup, hold                      -0.52, 0.77   -0.11, 0.26
-data and mask setup, hold                -0.72, 0.90   -0.13, 0.27
+data and mask setup, hold                -0.69, 0.92   -0.13, 0.27
 MEN setup, hold                          0.53, 0.29    0.28, 0.10
 WEN setup, hold                          0.52, 0.29    0.28, 0.10
 REN setup, hold                          0.20, 0.33    0.15, 0.11
@@ -190,18 +192,19 @@ bound follows from one path:
 * Macro input setup (slow): a path of delay D from its register meets MEN's
   setup while 1.05 D is at most 7.142 - 0.25 - 0.53 - L = 6.36 - L.
 * Macro input hold: an input needs no delay cell once L is at least its
-  hold plus 0.05 ns, 0.95 ns at the slow corner and 0.32 ns at the fast one.
+  hold plus 0.05 ns, 0.97 ns at the slow corner and 0.32 ns at the fast one.
 
-The macro tree of the 120 MHz flow gives a lead of 0.72 ns at the slow corner
-and 0.34 ns at the fast one, which leaves the read capture 0.16 ns before
-repair. The speed grade therefore delays the registers' clk tree at its root
-by two buffers, about 0.28 ns at the slow corner and 0.12 ns at the fast
-one, for a lead of 1.00 ns and 0.46 ns. That is 0.44 ns inside the read
-capture's bound and 1.17 ns inside the capture hold bound, and it leaves
-the macro inputs 5.36 ns for D at the slow corner and covers their hold at
-both corners. The
-port registers move with every other register, and the port budgets count
-from the registers' mean arrival, so the ports keep their budgets.
+With the 120 MHz flow the macro tree gives the grade's netlist a lead of
+0.73 ns at the slow corner and 0.34 ns at the fast one (hpu_final's own is
+0.75 and 0.36 ns), which leaves the read capture 0.17 ns before repair. The
+speed grade therefore delays the registers' clk tree at its root by two
+buffers, about 0.28 ns at the slow corner and 0.12 ns at the fast one, for a
+lead of 1.00 ns and 0.46 ns. That is 0.44 ns above the read capture's bound
+at the slow corner and 1.71 ns inside its hold bound at the fast one. It
+leaves the macro inputs 5.36 ns for D at the slow corner, and covers their
+hold at both corners, with 0.03 ns to spare at the slow one. The port
+registers move with every other register, and the port budgets count from
+the registers' mean arrival, so the ports keep their budgets.
 
 4. Clocks, Resets and Test
 ==========================
@@ -786,5 +789,6 @@ energy a clk cycle               534.7 pJ          535.8 pJ          536.7 pJ
 The energy of a cycle stays within 0.2% of hpu_final_eco2's: the macros
 draw 364.9 pJ a cycle at both clocks, and the registers and logic the same
 to within 1 pJ. The clock tree takes 2 pJ more, from its two delay buffers
-and its longer insertion. The grade needed no upsizing to close: its cell
-area lies 0.05% above hpu_final_eco2's.
+and its longer insertion. Its repair added about as much area as
+hpu_final's: 63,008 um2 from the synthesized netlist with scan flops to the
+routed layout, against 61,014 um2.

@@ -158,6 +158,8 @@ fd8f60a  15 min 13 s  fail    landing run that stopped in the simulator's build 
 3195659  14 min 5 s   pass
 f8b39eb  16 min 1 s   pass
 67a61e0  14 min 49 s  pass
+4d2d05a  14 min 6 s   pass
+16da23d  19 min 12 s  pass    with the speed grade, beside the grade's sign-off run
 =======  ===========  ======  ====================================================
 
 After the failure at fd8f60a, .ci/run stops first when less than 8 GB are

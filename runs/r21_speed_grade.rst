@@ -68,8 +68,9 @@ Run A. The macro tree led the registers by 0.727 ns at the slow corner and
 0.56 ns (Design Specification, Section 3.1). After the tree 256 capture ends
 were under 0.3 ns, the worst at -0.024 ns on u_bank_5.read_data[11]. The
 routed layout passed at +0.079 ns, and sign-off passed setup, hold, DRC and
-LVS at +0.093 and +0.081 ns, but failed the bench: three runs whose cases
-the model had written at 8.333 ns (review case I1).
+LVS at +0.093 and +0.081 ns, but failed the bench, coverage, mutants and
+gate-level runs, all on three runs whose cases the model had written at
+8.333 ns (review case I1), and the record, which had no row yet.
 
 Run B. The lead was moved to the middle of its window by two sg13g2_buf_4
 ahead of the registers' clk tree root (register_clock_delay), 0.28 ns at the
@@ -122,6 +123,9 @@ list read capture                   +1.065      +1.264
 readout                             +1.267      +0.122
 clock gate enables                  +1.456      +0.320
 result FIFO                         +1.693      +0.132
+scan and reset ports                            +0.142
+bank and list registers                         +0.144
+other                                           +0.181
 ==================================  ==========  ==========
 
 The lead costs the macro inputs setup and pays their hold: their worst setup
@@ -134,7 +138,7 @@ against 244 in hpu_final, with 6 sg13g2_dlygate4sd3_1 against 96.
 make correlation timed run D with the flow's parasitics and with those of
 the sign-off run, with the sign-off Liberty, on the ten worst setup ends of
 func at the slow corner and the ten worst hold ends of each mode at the
-fast corner. The setup ends are listed below. The twenty hold ends agree
+fast corner, by either set of parasitics. The setup ends are listed below. The twenty hold ends agree
 within 0.001 ns (worst u_lane_1.port_time[7], +0.092 against +0.093 ns).
 
 ==================================  =======  ========  =======
@@ -152,7 +156,9 @@ u_lane_1.count_data[2]              +0.410   +0.522    -0.112
 tdc_gate[2]                         +0.417   +0.420    -0.003
 ==================================  =======  ========  =======
 
-The flow reads no end better than sign-off's parasitics (largest +0.001 ns).
+The flow reads no end better than sign-off's parasitics by more than
+0.005 ns (u_lane_3.port_zone[2], +0.430 against +0.425 ns, among sign-off's
+ten worst).
 It reads the lane 1 count path 0.112 ns worse, from the long net of run C,
 to which the flow's extraction gives a few percent more capacitance. By
 sign-off's parasitics that path has 0.17 ns more than the worst end. The
@@ -193,13 +199,13 @@ Energy is power times the clk period. The grade spends 0.9 pJ a cycle more
 than hpu_final_eco2, whose function it has: its clock tree 1.7 pJ more, from
 the two delay buffers and a tree of 1,255 buffers against 935 in hpu_final,
 its logic 0.2 pJ more and its registers 1.0 pJ less. Its cell area is 0.05% above
-hpu_final_eco2's, so it closed without upsizing. The gating report of the
+hpu_final_eco2's, and its repair added about as much area as hpu_final's
+(63,008 um2 from the synthesized netlist with scan flops to the routed
+layout, against 61,014 um2). The gating report of the
 grade finds all 63 clock gates with 3,052 registers behind them, as in
 hpu_final.
 
 .. image:: hpu_final_140_route.png
-
-The routed layout is shown above (runs/hpu_final_140_route.png).
 
 6. Other Levels and Checks
 ==========================
@@ -212,7 +218,9 @@ its eight chains (5,284 flops), port skew (0.054 ns at most from the mean,
 limit 0.300 ns), TopMetal2, floorplan against hpu_final's pins and macros
 (38 passed), four-state reset, the five directed runs at 7.142 ns with its
 ID (a wrong ID fails the id run), the equivalence of its placed netlist to
-its RTL, the hand-off views and their check, and the gating report, whose
+its RTL, the hand-off views and their check, the port timing of those
+views against the budgets (make port-timing, least margin 0.095 ns on
+tdc_gate's early clock-to-output at the fast corner), and the gating report, whose
 clock frequencies now come from the level's design file (it fails on a
 design file without rd_clk and on activity at another clock).
 
