@@ -110,7 +110,7 @@ $(eval $(call inputs,finish,$(BUILD)/10_eco.odb $(SETTINGS) flow/finish.tcl))
 $(eval $(call inputs,groute,$(BUILD)/6_place.odb $(SETTINGS) flow/groute.tcl))
 $(eval $(call inputs,picture,$(BUILD)/6_place.def $(SETTINGS) scripts/picture.tcl))
 $(eval $(call inputs,utilization,$(BUILD)/5_stitch.odb $(SETTINGS) scripts/utilization.tcl))
-$(eval $(call inputs,handoff,$(BUILD)/final.odb $(BUILD)/final.gds $(FILE_LIST) $(RTL_FILES) $(SETTINGS) flow/handoff.tcl $(SDC) $(SHIFT_SDC)))
+$(eval $(call inputs,handoff,$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds $(FILE_LIST) $(RTL_FILES) $(SETTINGS) flow/handoff.tcl $(SDC) $(SHIFT_SDC)))
 
 FORCE:
 

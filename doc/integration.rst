@@ -316,6 +316,7 @@ shift.
 File                                Content
 ==================================  =========================================================
 stonechat_hpu.gds                   layout with the kit's cells and macros merged
+stonechat_hpu.def                   routed, filled layout of the level
 stonechat_hpu.lef                   abstract, supply pins on TopMetal1, Metal1 to Metal5 blocked
 stonechat_hpu.v                     netlist without the filler cells
 stonechat_hpu_physical.v            netlist with every cell and the supply connections
@@ -327,8 +328,9 @@ stonechat_hpu_pin_order.csv         pin order by edge, with layer and position
 ==================================  =========================================================
 
 The hand-off step checks the views against the RTL and each other before it
-ends. It checks that the GDS is the level's final layout, that the abstract,
-netlist and timing views carry every port of the RTL with its direction,
+ends. It checks that the GDS and DEF are the level's final layout, that the
+abstract, netlist and timing views carry every port of the RTL with its
+direction,
 that the parasitics annotate every loaded net, that both constraint files
 read without a warning, that every output has a clock-to-output arc in
 every view, that clock-to-output rises from the fast to the slow corner, and

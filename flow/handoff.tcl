@@ -52,6 +52,7 @@ if {$view eq "physical"} {
 
     # Copies
     file copy -force $build_dir/final.gds $handoff_dir/$design.gds
+    file copy -force $build_dir/final.def $handoff_dir/$design.def
     file copy -force $build_dir/pin_order.csv $handoff_dir/${design}_pin_order.csv
 
     # Netlists
@@ -370,12 +371,14 @@ if {$view eq "check"} {
     }
     close $source
 
-    # GDS
-    set faults {}
-    if {[catch {exec cmp -s $build_dir/final.gds $handoff_dir/$design.gds}]} {
-        lappend faults "$design.gds differs from the level's final.gds"
+    # GDS and DEF
+    foreach kind {gds def} {
+        set faults {}
+        if {[catch {exec cmp -s $build_dir/final.$kind $handoff_dir/$design.$kind}]} {
+            lappend faults "$design.$kind differs from the level's final.$kind"
+        }
+        verdict "[string toupper $kind] copy" $faults
     }
-    verdict "GDS copy" $faults
 
     # Abstract
     set source [open $handoff_dir/$design.lef]
