@@ -70,6 +70,13 @@ r21_speed_grade A              445caf5    sign-off     +0.093   0         +0.081
 r21_speed_grade B              none       routed       +0.194   0         +0.102   858        n/a    n/a        n/a
 r21_speed_grade C              7c840b5    routed       +0.262   0         +0.093   645        n/a    n/a        n/a
 r21_speed_grade D              6cbcf79    sign-off     +0.354   0         +0.075   645        0      601,768    33,289
+r22_release base               1449135    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
+r22_release final              1449135    sign-off     +0.854   0         +0.088   263        0      599,761    32,702
+r22_release base_eco1          1449135    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
+r22_release final_eco1         1449135    sign-off     +0.849   0         +0.089   72         0      601,452    32,827
+r22_release base_eco2          1449135    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
+r22_release final_eco2         1449135    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
+r22_release final_140          1449135    sign-off     +0.354   0         +0.075   645        0      601,768    33,289
 =============================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures
@@ -125,18 +132,22 @@ Release  Commit   Run          Content
 1.1      bdac5ca  r14_release  ECO 1 levels added
 1.2      09d0f72  r17_release  spare islands and ECO 2 levels added
 1.3      8f42a31  r19_release  final revision clock-gated and its ECO levels made again
+1.4      1449135  r22_release  140 MHz speed grade hpu_final_140 added
 =======  =======  ===========  ========================================================
 
-The sign-off runs of all levels from a clean checkout, made for release 1.3
-and after it, are listed below with the time that make took.
+The sign-off runs of all levels from a clean checkout, made for releases 1.3
+and 1.4, are listed below with the time that make took.
 
-=======  ===========  ======  ==============================================================
-Commit   Run          Time    Result
-=======  ===========  ======  ==============================================================
-97dd50a  r19 (first)  52 min  SIGNOFF FAIL at hpu_final_eco2 on its synth_cells record alone
-8f42a31  r19          52 min  SIGNOFF PASS at all six levels, records compared (release 1.3)
-e142ade  r20          50 min  SIGNOFF PASS at all six levels, records compared
-=======  ===========  ======  ==============================================================
+=======  ============  =======  ==============================================================
+Commit   Run           Time     Result
+=======  ============  =======  ==============================================================
+97dd50a  r19 (first)   52 min   SIGNOFF FAIL at hpu_final_eco2 on its synth_cells record alone
+8f42a31  r19           52 min   SIGNOFF PASS at all six levels, records compared (release 1.3)
+e142ade  r20           50 min   SIGNOFF PASS at all six levels, records compared
+58fc556  r22 (first)   stopped  SIGNOFF PASS at four levels, stopped for review mends
+b515c53  r22 (second)  stopped  SIGNOFF PASS at three levels, stopped for the DEF hand-off
+1449135  r22           65 min   SIGNOFF PASS at all seven levels, records compared (release 1.4)
+=======  ============  =======  ==============================================================
 
 The synth_cells record that failed at 97dd50a had been taken from a stale
 netlist and was renewed from the level's own netlist (commit 485416a)
@@ -160,6 +171,7 @@ f8b39eb  16 min 1 s   pass
 67a61e0  14 min 49 s  pass
 4d2d05a  14 min 6 s   pass
 16da23d  19 min 12 s  pass    with the speed grade, beside the grade's sign-off run
+b515c53  18 min 10 s  pass    beside a clean sign-off run
 =======  ===========  ======  ====================================================
 
 After the failure at fd8f60a, .ci/run stops first when less than 8 GB are

@@ -13,42 +13,53 @@ level. Both carry islands of spare cells for fixes in metal alone. ECO 1
 fixes the overrun bound of both at 552 cycles, as a script on each released
 layout (levels hpu_base_eco1 and hpu_final_eco1), and ECO 2 sets a fix field
 in ID with one spare gate per revision, in metal alone on the ECO 1 layouts
-(levels hpu_base_eco2 and hpu_final_eco2).
+(levels hpu_base_eco2 and hpu_final_eco2). A 140 MHz speed grade of the
+final revision (level hpu_final_140) has hpu_final_eco2's function and is
+laid out again in the same outline, for a sensor whose TDC array runs a
+560 MHz coarse counter.
 
 ![Routed layout of hpu_base](runs/hpu_base_route.png)
 
 ## Targets and results
 
-Release 1.3 is commit 8f42a31. The figures below come from its release run
-r19, in which `make -k signoff RELEASE=1` in a clean checkout built every
-level to GDS, ran the sign-off command with the release bars and ended in
-SIGNOFF PASS at all six levels, with records compared and the project's
-checks and the hand-off checks passing. Run r20 at commit e142ade rebuilt
-the same netlists and DEFs byte for byte, so the figures hold there too. The
-release adds clock gating to the final revision (Design Specification,
-Section 4.4) and makes ECO 1 and ECO 2 again on its new layout, while the
-base levels rebuild to release 1.2's DEF. Both revisions are signed off at
-all six levels with nothing pending, and the points still open are listed
-under Status. Earlier releases, CI runs and the changes made since the
-release are listed in Section 2 of the runs record (runs/).
+Release 1.4 is commit 1449135. The figures below come from its release
+run r22, in which `make -k signoff RELEASE=1` in a clean checkout built
+every level to GDS, ran the sign-off command with the release bars and ended
+in SIGNOFF PASS at all seven levels, with records compared and the project's
+checks and the hand-off checks passing. The release adds the 140 MHz speed
+grade hpu_final_140 (Design Specification, Section 12, run r21), while the
+six levels of release 1.3 rebuild to its synthesized netlists and DEFs byte
+for byte. All seven levels are signed off with nothing pending, and the
+points still open are listed under Status. Earlier releases, CI runs and the
+changes made since a release are listed in the runs record, Section 2.
 
-| Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 | hpu_base_eco2 | hpu_final_eco2 |
-|---|---|---|---|---|---|---|---|
-| Increments per cycle | 4, same-bin repeats included | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 |
-| Event-to-write latency | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +0.995 ns | +0.854 ns | +0.870 ns | +0.849 ns | +0.870 ns | +0.849 ns |
-| Hold, every corner and mode, 50 ps | slack >= 0 | +0.099 ns | +0.088 ns | +0.097 ns | +0.089 ns | +0.097 ns | +0.089 ns |
-| TDC 5.4 ns, command 3.7 ns, result 4.0 ns | met at the mean clock arrival | met | met | met | met | met | met |
-| Scan shift, 25 MHz | both clocks | 8 chains | 8 chains | 8 chains | 8 chains | 8 chains | 8 chains |
-| Static IR drop | within 3% per rail | 0.33% | 0.28% | 0.33% | 0.28% | 0.33% | 0.28% |
-| DRC and LVS | no error, no waiver | pass | pass | pass | pass | pass | pass |
-| Power at the sign-off workload | final: at most 68.0 mW (release 1.3) | 75.84 mW | 64.17 mW | 75.94 mW | 64.29 mW | 75.94 mW | 64.29 mW |
-| Starting utilization | 50% (base), about 54% (final) | 50.16% | 58.96% | as released | as released | as released | as released |
-| Clock gates | final: registers that hold in most cycles | 16 | 63 (3,052 registers) | 16 | 63 | 16 | 63 |
-| Spare islands | about 1 to 2% of the cell area, every cell within about 150 um | 52, 9,128 um2, 153 um | 57, 9,999 um2, 153 um | unused | unused | one NAND2 used | one NAND2 used |
-| Outline | about 1.6:1, long edge south | 1,993.44 x 1,217.16 um | frozen | frozen | frozen | frozen | frozen |
-| Cells | about 28,000 | 26,578 placed | 32,702 placed | 26,701 placed | 32,827 placed | 26,701 placed | 32,827 placed |
-| ECO changes | released cells unmoved; metal only at ECO 2 | n/a | n/a | 969 added, 846 removed | 1,039 added, 914 removed | no cell changed, 4 nets, 5 masks | no cell changed, 4 nets, 5 masks |
+| Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 | hpu_base_eco2 | hpu_final_eco2 | hpu_final_140 |
+|---|---|---|---|---|---|---|---|---|
+| Increments per cycle | 4, same-bin repeats included | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 |
+| Event-to-write latency | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
+| clk setup, slow corner, 5% OCV, 250 ps | slack >= 0 | +0.995 ns | +0.854 ns | +0.870 ns | +0.849 ns | +0.870 ns | +0.849 ns | +0.354 ns at 7.142 ns |
+| Hold, every corner and mode, 50 ps | slack >= 0 | +0.099 ns | +0.088 ns | +0.097 ns | +0.089 ns | +0.097 ns | +0.089 ns | +0.075 ns |
+| TDC 5.4 ns, command 3.7 ns, result 4.0 ns | met at the mean clock arrival | met | met | met | met | met | met | met |
+| Scan shift, 25 MHz | both clocks | 8 chains | 8 chains | 8 chains | 8 chains | 8 chains | 8 chains | 8 chains |
+| Static IR drop | within 3% per rail | 0.33% | 0.28% | 0.33% | 0.28% | 0.33% | 0.28% | 0.37% |
+| DRC and LVS | no error, no waiver | pass | pass | pass | pass | pass | pass | pass |
+| Power at the sign-off workload | final: at most 68.0 mW (release 1.3) | 75.84 mW | 64.17 mW | 75.94 mW | 64.29 mW | 75.94 mW | 64.29 mW | 75.14 mW at 140 MHz, 536.7 pJ a cycle (at most 566.7) |
+| Starting utilization | 50% (base), about 54% (final) | 50.16% | 58.96% | as released | as released | as released | as released | 58.92% |
+| Clock gates | final: registers that hold in most cycles | 16 | 63 (3,052 registers) | 16 | 63 | 16 | 63 | 63 (3,052 registers) |
+| Spare islands | about 1 to 2% of the cell area, every cell within about 150 um | 52, 9,128 um2, 153 um | 57, 9,999 um2, 153 um | unused | unused | one NAND2 used | one NAND2 used | 51, 8,954 um2, 151 um |
+| Outline | about 1.6:1, long edge south | 1,993.44 x 1,217.16 um | frozen | frozen | frozen | frozen | frozen | frozen |
+| Cells | about 28,000 | 26,578 placed | 32,702 placed | 26,701 placed | 32,827 placed | 26,701 placed | 32,827 placed | 33,289 placed |
+| ECO changes | released cells unmoved; metal only at ECO 2 | n/a | n/a | 969 added, 846 removed | 1,039 added, 914 removed | no cell changed, 4 nets, 5 masks | no cell changed, 4 nets, 5 masks | n/a |
+
+The speed grade closes at 7.142 ns with the macros clocked 1.00 ns ahead of
+its registers (two buffers at the root of the registers' tree), hold repair
+that keeps the setup margin and a routed repair round that mends setup up to
+0.3 ns, each a setting of the grade alone (run r21). Its energy per cycle,
+536.7 pJ, lies within 0.2% of hpu_final_eco2's, and its cell area 0.05%
+above. Its worst setup endpoints are the bank read capture, and the flow's
+timing of its ten worst setup and hold endpoints agrees with sign-off's
+parasitics within 0.008 ns but one lane path that the flow reads 0.112 ns
+worse (`make correlation`).
 
 The final revision draws 64.17 mW at the sign-off workload, 14.98 mW (18.9%)
 below release 1.2's 79.15 mW: 47 new clock gates hold 2,524 registers of the
@@ -88,7 +99,8 @@ Closed:
 
 - Specification, interface, unit interfaces, pin order, review record with
   the final revision's review (F1 to F10), ECO 1's (E1 to E8), ECO 2's (G1
-  to G8) and the clock gating's (H1 to H8), and integration notes (doc/).
+  to G8), the clock gating's (H1 to H8) and the speed grade's (I1 to I9),
+  and integration notes (doc/).
 - Protocol models of bank ownership and of the lane pipeline (`make model`).
 - Both revisions' RTL, the reference model with a revision and an overrun
   rule switch, the top-level testbench (eleven runs on both revisions, two
@@ -118,7 +130,15 @@ Closed:
 - The flow times each routed result with the Liberty that sign-off reads and
   the LEF's via resistances, within about 0.1 ns of sign-off on the ten worst
   paths (run r18).
-- Hand-off views of all six levels from `make handoff`: GDS, abstract LEF,
+- The 140 MHz speed grade hpu_final_140 (run r21): constraints written from
+  the 120 MHz ones (`make grade-sdc`, checked in `make test`), cases written
+  by the model at 7.142 ns, the macro clock lead derived from the macros'
+  Liberty (Design Specification, Section 3.1), the layout in hpu_final's
+  outline and pins signed off with every target at 7.142 ns, its project
+  checks, directed runs at its period and ID, timing correlation, hand-off
+  and integration notes (Section 11). Failing endpoints are sorted by path
+  class at any stage by `make slack-classes`.
+- Hand-off views of all seven levels from `make handoff`: GDS, DEF, abstract LEF,
   Liberty for each corner and mode, netlists, SPEF for each corner, SDC for
   each mode and the pin order.
 
@@ -156,7 +176,20 @@ Open:
   against 1.57 ns). Paths into them keep at least +1.51 ns of setup and
   +0.175 ns of hold (run r20).
 - The flow's result timing reads long paths up to 0.087 ns worse than
-  sign-off, from 1 to 4% more extracted capacitance a net (run r18).
+  sign-off, from 1 to 4% more extracted capacitance a net (run r18). At the
+  speed grade it reads one lane 1 count path 0.112 ns worse than the
+  sign-off run's parasitics, beyond the 0.1 ns aimed at; the other nine of
+  its ten worst setup endpoints agree within 0.008 ns and its hold endpoints
+  within 0.001 ns, and the flow reads no endpoint better than sign-off's
+  parasitics (run r21).
+- The speed grade's macro clock lead is set by two buffers and reported by
+  the clock tree stage at both corners; no flow stage fails on a lead
+  outside its window, which the sign-off timing of the read capture and the
+  macro inputs covers (review case I2). The grade's command read
+  multiplexer still crosses the bank row twice (review case I5); it ends
+  routed at +0.425 ns. The four-state bench runs at its own clock of
+  8.333 ns at every level, the grade included, and the directed mutants run
+  at hpu_final only.
 - reply_value keeps the free clock: with it gated the final's placement
   overflowed the south strip's edge in global route (run r18).
 - The final levels leave the directed ID run out of sign-off, which allows
@@ -173,8 +206,10 @@ four-state reset check, the flow through detailed
 placement, the floorplan check, the early sign-off check on the placed DEF and
 the equivalence proof. For each ECO level it runs the same function checks on
 the patched copy, builds the layouts that it starts from and the ECO on them, and runs the
-early check on the ECO's layout. `.ci/run` installs what it needs and calls
-it.
+early check on the ECO's layout. The speed grade gets the released levels'
+checks on its patched copy, its directed runs at its own period and ID, and
+the check that its constraints are those written from the 120 MHz ones.
+`.ci/run` installs what it needs and calls it.
 
 | Target | Does |
 |---|---|
@@ -188,14 +223,19 @@ it.
 | `make directed` | the directed runs beside the sign-off list, and each mutant patch of tests/cases/mutants against them |
 | `make layout` | the flow on to the routed, filled layout and its GDS, or at an ECO level the ECO on its start: the released layout for ECO 1, ECO 1's for ECO 2 |
 | `make eco-compare`, `eco-except` | an ECO level's changes against its patch list, and the frozen table's exceptions from that list |
-| `make handoff` | GDS, LEF, Liberty per corner and mode, SPEF per corner, netlists, SDC per mode, pin order |
+| `make handoff` | GDS, DEF, LEF, Liberty per corner and mode, SPEF per corner, netlists, SDC per mode, pin order |
+| `make port-timing` | each port group's figure and slack against its budget, from the level's hand-off views |
+| `make macro-budget` | the macros' Liberty figures and the window of the macro clock lead at both clocks |
 | `make pin-table` | doc/pin_order.rst from the floorplan's pin list |
+| `make slack-classes STAGE=7_cts` | failing endpoints of a layout stage by path class (SLACK_BELOW sets the bound) |
+| `make correlation` | the routed result timed with the flow's and the sign-off run's parasitics, ten worst setup and hold endpoints |
+| `make grade-sdc`, `grade-sdc-check` | the speed grade's constraints written from the 120 MHz ones, and the check that the committed copies are those |
 | `make -k signoff` | every level: layout, the whole sign-off command and the project's own checks |
 | `make model` | the protocol models (needs Debian's rumur, installs it) |
 
 LEVEL selects the level (hpu_base by default, hpu_final, hpu_base_eco1,
-hpu_final_eco1, hpu_base_eco2 or hpu_final_eco2) for every target but `ci`
-and `signoff`, which run all six.
+hpu_final_eco1, hpu_base_eco2, hpu_final_eco2 or hpu_final_140) for every
+target but `ci` and `signoff`, which run all seven.
 The sign-off command `signoff` is a tool the project needs; its checks are
 configured in signoff/. The design tools and their versions, and which one
 runs each step, are listed in tools/README.rst. The flow needs the IHP SG13G2
