@@ -116,6 +116,10 @@ timing with the sign-off Liberty. Of A's sign-off run only its figures line
 was kept, which gives the cell area to five digits (6.0127e+05 um2) and no
 cell count. hpu_final_140_route.png shows D.
 
+Run r22, release 1.4, rebuilt every level from a clean checkout, the six
+120 MHz levels to r19's netlists and DEFs and the grade to r21's layout D,
+so its rows repeat their figures.
+
 
 2. Releases and CI
 ==================
