@@ -190,6 +190,12 @@ Open:
   routed at +0.425 ns. The four-state bench runs at its own clock of
   8.333 ns at every level, the grade included, and the directed mutants run
   at hpu_final only.
+- A review of the grade's changes left these unmended: both delay buffers
+  of the grade's clock tree get one name from the script (the tool numbers
+  them), the speed grade's constraint generator counts the literal 8.333 ns
+  only, so a bound derived from the period in another form would keep its
+  120 MHz value, and the gating report's nominal frequency comes from the
+  same design file that sets the workload's period.
 - reply_value keeps the free clock: with it gated the final's placement
   overflowed the south strip's edge in global route (run r18).
 - The final levels leave the directed ID run out of sign-off, which allows
