@@ -60,10 +60,10 @@ def table_value(block, kind, row_value, column_value):
     return values[row * len(index_2) + column]
 
 
-def pin_blocks(text):
-    """(name, body) of every pin or bus group of the macro cell."""
-    blocks = []
-    for match in re.finditer(r"^\s*(pin|bus)\s*\(\s*\"?([A-Za-z_]+)(?:\[[^\]]*\])?\"?\s*\)\s*\{", text, re.M):
+def braced_groups(pattern, text, flags=0):
+    """(match, body) of every group whose opening PATTERN ends at its brace."""
+    groups = []
+    for match in re.finditer(pattern, text, flags):
         depth = 0
         for position in range(match.end() - 1, len(text)):
             if text[position] == "{":
@@ -71,24 +71,19 @@ def pin_blocks(text):
             elif text[position] == "}":
                 depth -= 1
                 if depth == 0:
-                    blocks.append((match.group(2), text[match.end():position]))
+                    groups.append((match, text[match.end():position]))
                     break
-    return blocks
+    return groups
+
+
+def pin_blocks(text):
+    """(name, body) of every pin or bus group of the macro cell."""
+    pattern = r"^\s*(pin|bus)\s*\(\s*\"?([A-Za-z_]+)(?:\[[^\]]*\])?\"?\s*\)\s*\{"
+    return [(match.group(2), body) for match, body in braced_groups(pattern, text, re.M)]
 
 
 def timing_groups(body):
-    groups = []
-    for match in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
-        depth = 0
-        for position in range(match.end() - 1, len(body)):
-            if body[position] == "{":
-                depth += 1
-            elif body[position] == "}":
-                depth -= 1
-                if depth == 0:
-                    groups.append(body[match.end():position])
-                    break
-    return groups
+    return [group for match, group in braced_groups(r"timing\s*\(\s*\)\s*\{", body)]
 
 
 def read_macro(path):

@@ -31,10 +31,9 @@ foreach corner {slow fast} {
 read_db $build_dir/final.odb
 time_stage 1 signoff_lib_files
 
-proc read_parasitics {source} {
-    upvar #0 $source files
+proc read_signoff_parasitics {} {
     foreach scene $::scenes {
-        read_spef -corner $scene $files([lindex [split $scene _] 1])
+        read_spef -corner $scene $::signoff_spef([lindex [split $scene _] 1])
     }
 }
 
@@ -68,10 +67,10 @@ proc endpoint_slack {delay scene pin} {
 }
 
 set checks {max func_slow min func_fast min shift_fast}
-read_parasitics signoff_spef
+read_signoff_parasitics
 set signoff_endpoints [worst_endpoints $checks]
 
-read_parasitics flow_spef
+read_corner_parasitics 10_eco
 set endpoints [worst_endpoints $checks]
 foreach entry $signoff_endpoints {
     lassign $entry delay scene pin
@@ -82,7 +81,7 @@ foreach entry $signoff_endpoints {
 }
 set flow_slacks [lmap entry $endpoints {endpoint_slack {*}$entry}]
 
-read_parasitics signoff_spef
+read_signoff_parasitics
 set worst 0.0
 set optimistic 0.0
 set lines {}
