@@ -177,6 +177,7 @@ f8b39eb  16 min 1 s   pass
 16da23d  19 min 12 s  pass    with the speed grade, beside the grade's sign-off run
 b515c53  18 min 10 s  pass    beside a clean sign-off run
 b9edde8  17 min 10 s  pass    alone, with the speed grade, after release 1.4
+318daba  21 min 8 s   pass    alone, over the 20 min aim
 =======  ===========  ======  ====================================================
 
 After the failure at fd8f60a, .ci/run stops first when less than 8 GB are
