@@ -33,6 +33,8 @@ ECO_CASES  := $(if $(filter final,$(REV)),workload marker_timing snapshot reset_
 # A speed grade's cases are written at its clk period, since their timing
 # follows it: every case of its runs and of its directed runs.
 GRADE_PERIOD := 7.142
+# clk's period of the level, from its design file
+CLK_PERIOD   := $(shell sed -n '0,/"period_ns"/s/.*"period_ns": *\([0-9.]*\).*/\1/p' designs/$(LEVEL).json)
 # ambient_saturation, the longest at about a minute, is written beside the
 # others.
 GRADE_CASES  := $(ECO_CASES) ambient_saturation overrun_reset frame_end list_ties
@@ -102,7 +104,7 @@ $(eval $(call inputs,gpl,$(BUILD)/3_pdn.odb $(SETTINGS) flow/place.tcl $(SDC)))
 $(eval $(call inputs,stitch,$(BUILD)/4_gpl.odb $(SETTINGS) flow/scan_stitch.tcl))
 $(eval $(call inputs,spares,$(BUILD)/5_stitch.odb $(SETTINGS) flow/spares.tcl flow/spare_sites.py))
 $(eval $(call inputs,place,$(BUILD)/5_spares.odb $(SETTINGS) flow/place.tcl $(SDC)))
-$(eval $(call inputs,cts,$(BUILD)/6_place.odb $(SETTINGS) flow/cts.tcl $(SDC) $(SHIFT_SDC)))
+$(eval $(call inputs,cts,$(BUILD)/6_place.odb $(SETTINGS) flow/cts.tcl scripts/macro_budget.py $(SDC) $(SHIFT_SDC),CLK_PERIOD=$(CLK_PERIOD)))
 $(eval $(call inputs,global_route,$(BUILD)/7_cts.odb $(SETTINGS) flow/route.tcl $(SDC) $(SHIFT_SDC)))
 $(eval $(call inputs,detail_route,$(BUILD)/8_groute.odb $(SETTINGS) flow/route.tcl $(SDC) $(SHIFT_SDC)))
 $(eval $(call inputs,eco,$(BUILD)/9_route.odb $(BUILD)/9_route_slow.spef $(BUILD)/9_route_fast.spef $(SETTINGS) flow/eco.tcl flow/result_timing.tcl $(SDC) $(SHIFT_SDC)))
@@ -165,6 +167,7 @@ $(BUILD)/6_place.odb $(BUILD)/6_place.def &: $(SUMS)/place
 	$(call layout,flow/place.tcl,$(BUILD)/6_place.log)
 
 $(BUILD)/7_cts.odb: $(SUMS)/cts
+	python3 scripts/macro_budget.py --window $(CLK_PERIOD) > $(BUILD)/7_cts_lead_window.txt
 	$(call layout,flow/cts.tcl,$(BUILD)/7_cts.log)
 
 $(BUILD)/8_groute.odb: export ROUTE_STEP := global
@@ -396,7 +399,6 @@ port-skew: $(BUILD)/final.def
 
 # Port timing of the hand-off views as the chip sees them, each port group
 # against its budget from the mean register arrival of the port skew run
-CLK_PERIOD := $(shell sed -n '0,/"period_ns"/s/.*"period_ns": *\([0-9.]*\).*/\1/p' designs/$(LEVEL).json)
 
 port-timing: handoff port-skew
 	rm -f $(BUILD)/handoff_work/port_timing.rpt

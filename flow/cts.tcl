@@ -205,10 +205,28 @@ foreach corner {slow fast} {
 close $report
 
 # Macro pins at both corners
+# Each macro's lead over the registers' mean arrival must lie in the window
+# of its master at the level's clk period, which the make rule writes from
+# the macros' Liberty. Outside it the read capture or its hold fails.
+set window_file $build_dir/7_cts_lead_window.txt
+set window_source [open $window_file]
+foreach line [split [read $window_source] \n] {
+    if {[regexp {^(\S+)\s+(slow|fast)\s+(-?[\d.]+)\s+(-?[\d.]+)$} $line -> master corner least most]} {
+        set lead_window($master,$corner) [list $least $most]
+    } elseif {![regexp {^(#.*)?$} $line]} {
+        error "cts: unread line in $window_file: $line"
+    }
+}
+close $window_source
+
+set lead_faults {}
+set checked 0
 set report [open $build_dir/7_cts_macros.rpt w]
-puts $report [format "%-20s %-6s %9s %9s %9s %9s" macro corner "clock ns" "ahead ns" "hold ns" "setup ns"]
+puts $report [format "%-20s %-6s %9s %9s %9s %9s %9s %9s" macro corner "clock ns" "ahead ns" "hold ns" "setup ns" \
+    "least ns" "most ns"]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    incr checked
     set name   [$inst getName]
     set cell   [get_cells $name]
     set inputs [get_pins -of_objects $cell -filter "direction == input"]
@@ -226,10 +244,31 @@ foreach inst [$block getInsts] {
         set ahead [expr {$clock_mean($clock,$corner) - $arrival}]
         set hold  [get_property [lindex [find_timing_paths -path_delay min -to $inputs -scenes func_$corner -sort_by_slack] 0] slack]
         set setup [get_property [lindex [find_timing_paths -path_delay max -to $inputs -scenes func_$corner -sort_by_slack] 0] slack]
-        puts $report [format "%-20s %-6s %9.3f %9.3f %9.3f %9.3f" $name $corner $arrival $ahead $hold $setup]
+        set master [[$inst getMaster] getName]
+        if {![info exists lead_window($master,$corner)]} {
+            error "cts: $window_file gives no lead window for $master at the $corner corner"
+        }
+        lassign $lead_window($master,$corner) least most
+        puts $report [format "%-20s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $name $corner $arrival $ahead $hold $setup \
+            $least $most]
+        if {$ahead < $least || $ahead > $most} {
+            lappend lead_faults [format "%s leads by %.3f ns at the %s corner, outside %.3f to %.3f ns" \
+                $name $ahead $corner $least $most]
+        }
     }
 }
 close $report
+if {!$checked} {
+    error "cts: no macro found for the lead check"
+}
+if {[llength $lead_faults]} {
+    puts "cts: macro clock lead check FAILED"
+    foreach fault $lead_faults {
+        puts "cts:   $fault"
+    }
+    error "cts: [llength $lead_faults] macro clock leads outside their window"
+}
+puts "cts: macro clock lead check passed, $checked macros at two corners each in their window"
 
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     > $build_dir/7_cts_setup.rpt

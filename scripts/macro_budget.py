@@ -7,9 +7,12 @@
 # clock-to-DOUT delay, at the slews and load given below. From those and a
 # clk period it derives the window of the macro clock lead: how far ahead of
 # the registers the macros may be clocked. The Design Specification's timing
-# budgets (Section 3.1) quote this script's output.
+# budgets (Section 3.1) quote this script's output. With --window it prints
+# only the window at one period, which the clock tree stage holds each
+# macro's lead to.
 #
 #   macro_budget.py PERIOD_NS [PERIOD_NS ...]
+#   macro_budget.py --window PERIOD_NS
 
 import os
 import re
@@ -112,10 +115,33 @@ def read_macro(path):
     return found
 
 
+def lead_window(tables, kind, corner, period):
+    """Least and greatest lead of a macro kind's clock at one corner.
+
+    The read capture's setup sets the least lead and its hold the greatest.
+    The capture register's setup and hold and the wire to it are the figures
+    of the corner that binds (setup slow, hold fast) and are used at both.
+    """
+    timing = tables[kind, corner]
+    outputs = [name for name, what in timing if what == "delay_max"]
+    dout_late = max(timing[name, "delay_max"] for name in outputs)
+    dout_early = min(timing[name, "delay_min"] for name in outputs)
+    least = dout_late * DERATE_LATE + DOUT_WIRE + CAPTURE_SETUP + SETUP_UNCERTAINTY - period
+    greatest = dout_early * DERATE_EARLY - CAPTURE_HOLD - HOLD_UNCERTAINTY
+    return least, greatest
+
+
 def main():
-    if len(sys.argv) < 2:
-        raise SystemExit("usage: macro_budget.py PERIOD_NS [PERIOD_NS ...]")
-    periods = [float(argument) for argument in sys.argv[1:]]
+    arguments = sys.argv[1:]
+    window_only = arguments[:1] == ["--window"]
+    if window_only:
+        arguments = arguments[1:]
+    if not arguments or (window_only and len(arguments) != 1):
+        raise SystemExit("usage: macro_budget.py PERIOD_NS [PERIOD_NS ...] | --window PERIOD_NS")
+    try:
+        periods = [float(argument) for argument in arguments]
+    except ValueError:
+        raise SystemExit(f"macro_budget: a period of '{' '.join(arguments)}' is not a number of ns")
     tables = {}
     for kind, macro in MACROS.items():
         for corner, suffix in CORNERS.items():
@@ -123,6 +149,17 @@ def main():
             if not os.path.exists(path):
                 raise SystemExit(f"macro_budget: cannot read {path}")
             tables[kind, corner] = read_macro(path)
+
+    # Window of each macro master at each corner, read by the clock tree stage
+    if window_only:
+        period = periods[0]
+        print(f"# macro clock lead window at clk {period:.3f} ns, written by scripts/macro_budget.py")
+        print(f"# {'master':33} {'corner':6} {'least ns':>8} {'most ns':>8}")
+        for kind, macro in MACROS.items():
+            for corner in CORNERS:
+                least, greatest = lead_window(tables, kind, corner, period)
+                print(f"{macro:35} {corner:6} {least:8.3f} {greatest:8.3f}")
+        return
 
     print(f"# clock slew {CLOCK_SLEW} ns, data slew {DATA_SLEW} ns, DOUT load {DOUT_LOAD * 1000:.0f} fF")
     print(f"{'macro':5} {'pin':9} {'setup slow':>10} {'hold slow':>10} {'setup fast':>10} {'hold fast':>10}")
@@ -154,11 +191,8 @@ def main():
     for period in periods:
         for kind in MACROS:
             slow, fast = tables[kind, "slow"], tables[kind, "fast"]
-            outputs = [name for name, what in slow if what == "delay_max"]
-            dout_slow = max(slow[name, "delay_max"] for name in outputs)
-            dout_fast = min(fast[name, "delay_min"] for name in outputs)
-            lead_min = dout_slow * DERATE_LATE + DOUT_WIRE + CAPTURE_SETUP + SETUP_UNCERTAINTY - period
-            lead_max = dout_fast * DERATE_EARLY - CAPTURE_HOLD - HOLD_UNCERTAINTY
+            lead_min = lead_window(tables, kind, "slow", period)[0]
+            lead_max = lead_window(tables, kind, "fast", period)[1]
             setups = [value for (name, what), value in slow.items() if what == "setup"]
             room = period - SETUP_UNCERTAINTY - max(setups)
             hold_slow = max(value for (name, what), value in slow.items() if what == "hold") + HOLD_UNCERTAINTY
