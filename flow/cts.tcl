@@ -88,13 +88,23 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root -sink_clusteri
 # Register clock delay
 # The speed grade's cells go between each port that clocks macros and the
 # root of its register tree, beside that root.
+# The tool numbers the names it is given, so each cell and the net that it
+# drives are renamed to PORT_register_delay_N, N counted from the root.
 foreach port [expr {[llength $register_clock_delay] ? [dict keys $macro_pins] : {}}] {
+    set index 0
     foreach cell $register_clock_delay {
         set net   [[$block findBTerm $port] getNet]
+        set first [lindex [$net getITerms] 0]
         set loads [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-        lassign [centre [[lindex [$net getITerms] 0] getInst]] x y
+        lassign [centre [$first getInst]] x y
         insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name ${port}_register_delay -net_name ${port}_register_delay
+        set delay_net [$first getNet]
+        set delay     [[$delay_net getFirstOutput] getInst]
+        set name      ${port}_register_delay_[incr index]
+        if {![$delay rename $name] || ![$delay_net rename $name]} {
+            error "cts: cannot name the delay cell [$delay getName] and net [$delay_net getName] $name"
+        }
     }
     puts "cts: [llength $register_clock_delay] delay cells ahead of the $port register tree"
 }
