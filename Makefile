@@ -420,12 +420,25 @@ grade-sdc:
 	    mv $${entry#*:}.new $${entry#*:} || { rm -f $${entry#*:}.new; exit 1; }; \
 	done
 
-grade-sdc-check:
+# Both modes' constraints as the timer reads them, written back on the
+# grade's netlist and compared value by value
+SDC_COMPARE := $(BUILD)/sdc_compare
+
+grade-sdc-check: $(BUILD)/synth.v
 	@test "$(CLK_PERIOD)" = "$(GRADE_PERIOD)" || \
 	    { echo "grade-sdc-check: designs/$(LEVEL).json gives clk $(CLK_PERIOD) ns, the grade's period is $(GRADE_PERIOD) ns"; exit 1; }
 	for entry in $(GRADE_SDC); do \
 	    python3 scripts/speed_grade_sdc.py $${entry%%:*} $(GRADE_PERIOD) 140 --check $${entry#*:} || exit 1; \
 	done
+	rm -rf $(SDC_COMPARE); status=0; \
+	for entry in $(GRADE_SDC); do \
+	    mode=$${entry%%:*}; grade=$${entry#*:}; \
+	    for sdc in constraints/$$mode.sdc $$grade; do \
+	        SDC_READ=$$sdc SDC_WRITTEN=$(SDC_COMPARE)/$${sdc##*/} $(STA) -no_splash -exit scripts/sdc_compare.tcl || status=1; \
+	    done; \
+	    python3 scripts/sdc_compare.py $$mode $(SDC_COMPARE)/$$mode.sdc $(SDC_COMPARE)/$${grade##*/} \
+	        --period $(GRADE_PERIOD) --base-design designs/$(REVISION).json || status=1; \
+	done; exit $$status
 
 # The macros' Liberty figures and the window of the macro clock lead at both
 # clocks (Design Specification, Section 3.1)
