@@ -348,13 +348,18 @@ xprop: $(if $(PATCHED),$(SOURCE)/files.f)
 # with its reason there and fails nothing.
 # A speed grade runs them on its copy at its period and with its ID; the
 # mutants are patches of the checkout's RTL and stay with its revision.
-GRADE_ID := $(if $(GRADE),$(shell sed -n 's/.*+test=commands +id=\([0-9A-Fa-f]*\).*/\1/p' designs/$(LEVEL).json))
+# A final ECO level runs the id run alone on its copy, with its ID. A base
+# ECO level's sign-off list holds its id run.
+FINAL_ECO := $(if $(ECO),$(filter final,$(REV)))
+LEVEL_ID  := $(if $(GRADE)$(FINAL_ECO),$(shell sed -n 's/.*+test=commands +id=\([0-9A-Fa-f]*\).*/\1/p' designs/$(LEVEL).json))
+DIRECTED  := $(if $(ECO),$(if $(FINAL_ECO),directed),directed)
 
-directed: $(if $(GRADE),$(SOURCE)/files.f)
-	$(if $(GRADE),@test -n "$(GRADE_ID)" || { echo "directed: no +id in designs/$(LEVEL).json"; exit 1; })
+directed: $(if $(PATCHED),$(SOURCE)/files.f)
+	$(if $(GRADE)$(FINAL_ECO),@test -n "$(LEVEL_ID)" || { echo "directed: no +id in designs/$(LEVEL).json"; exit 1; })
 	DIRECTED_BUILD=$(BUILD)/directed $(if $(GRADE),DIRECTED_SOURCE=$(SOURCE) DIRECTED_PERIOD=$(GRADE_PERIOD) \
-	    DIRECTED_ID=$(GRADE_ID)) scripts/directed_runs.sh $(REV)
-	@$(if $(GRADE),echo "directed: the mutants run at $(REVISION) and not at the grade"; exit 0;) \
+	    DIRECTED_ID=$(LEVEL_ID)) $(if $(FINAL_ECO),DIRECTED_SOURCE=$(SOURCE) DIRECTED_ID=$(LEVEL_ID) DIRECTED_ONLY=id) \
+	    scripts/directed_runs.sh $(REV)
+	@$(if $(PATCHED),echo "directed: the mutants run at $(REVISION) and not at $(LEVEL)"; exit 0;) \
 	status=0; \
 	for patch in tests/cases/mutants/$(REV)_*.patch; do \
 	    name=$$(basename $$patch .patch); \
@@ -380,7 +385,7 @@ prove-mutants:
 	MUTANT_SECONDS=9000 scripts/prove_mutant.sh tests/cases/mutants/final_readout_entry_count.patch \
 	    hpu_readout --when fifo_data=fifo_write --constant scan_en=0
 
-test: lane-test xprop $(if $(PATCHED),$(SOURCE)/files.f) $(if $(ECO),,directed) $(if $(GRADE),grade-sdc-check)
+test: lane-test xprop $(if $(PATCHED),$(SOURCE)/files.f) $(DIRECTED) $(if $(GRADE),grade-sdc-check)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
 
 # Scan shift through every chain of the last layout
@@ -492,7 +497,7 @@ gating-report: sign-off-run
 	    --power build/signoff/$(LEVEL)/power/instances.tsv --out $(BUILD)/gating.rpt
 
 signoff-level: sign-off-run gating-report scan-shift port-skew tm2-check check lane-test xprop handoff \
-    $(if $(ECO),,directed) \
+    $(DIRECTED) \
     $(if $(ECO),eco-compare prove) $(if $(GRADE),prove correlation port-timing grade-sdc-check) \
     $(if $(filter hpu_final,$(LEVEL)),prove-release)
 

@@ -9,9 +9,17 @@ cases="overrun_reset frame_end list_ties"
 build=${DIRECTED_BUILD:-build/directed}
 
 # A speed grade runs on its level's copy of rtl, tb and tests, whose cases
-# were written at its clk period, with that period and its ID.
+# were written at its clk period, with that period and its ID. A final ECO
+# level runs the id run alone on its copy (DIRECTED_ONLY=id), since its
+# copy holds the other runs' cases as the unpatched model wrote them.
 source_root=${DIRECTED_SOURCE:-.}
-grade_args=${DIRECTED_SOURCE:+ +cases=$source_root/tests/cases}${DIRECTED_PERIOD:+ +period_ns=$DIRECTED_PERIOD}
+copy_args=${DIRECTED_SOURCE:+ +cases=$source_root/tests/cases}${DIRECTED_PERIOD:+ +period_ns=$DIRECTED_PERIOD}
+only=${DIRECTED_ONLY:-}
+case $only in
+  ""|id) ;;
+  *) echo "directed_runs: FAIL, DIRECTED_ONLY may be id, not '$only'"; exit 1 ;;
+esac
+[ "$only" = id ] && cases=
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
 fail() {
@@ -143,15 +151,17 @@ run() {
 }
 
 for name in $cases; do
-  run "$name" hpu_tb "$work/files.f" "+revision=$revision +test=$name$grade_args"
+  run "$name" hpu_tb "$work/files.f" "+revision=$revision +test=$name$copy_args"
 done
-run merge_ties hpu_merge_tb "$work/merge.f" ""
+[ "$only" = id ] || run merge_ties hpu_merge_tb "$work/merge.f" ""
 
 # The final revision's sign-off list is full without the run id, so it runs
 # here with the level's ID from the bench's own run list.
 if [ "$revision" = final ] && [ -n "${DIRECTED_ID:-}" ]; then
   echo "$DIRECTED_ID" | grep -q -x '[0-9A-Fa-f]\{8\}' || fail "DIRECTED_ID '$DIRECTED_ID' is not 8 hex digits"
-  run id hpu_tb "$work/files.f" "+revision=final +test=id +id=$DIRECTED_ID$grade_args"
+  run id hpu_tb "$work/files.f" "+revision=final +test=id +id=$DIRECTED_ID$copy_args"
+elif [ "$revision" = final ] && [ "$only" = id ]; then
+  fail "DIRECTED_ONLY=id needs DIRECTED_ID"
 elif [ "$revision" = final ]; then
   id_args=$(grep -x -- '+revision=final +test=id +id=[0-9A-Fa-f]\{8\}' tb/bench_runs.txt)
   [ "$(echo "$id_args" | wc -l)" -eq 1 ] && [ -n "$id_args" ] || \
@@ -162,6 +172,7 @@ fi
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
+[ $runs -gt 0 ] || fail "no run was made"
 if [ -z "$patch" ]; then
   [ $passed -eq "$runs" ] || fail "$caught of $runs runs failed on the $revision RTL"
   echo "directed_runs: PASS, $runs runs on the $revision RTL"
