@@ -60,7 +60,7 @@ SETTINGS  := flow/settings.tcl tools/extraction.tcl
 SUMS      := $(BUILD)/sums
 RTL_FILES := $(if $(PATCHED),$(SUMS)/source,$(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null))
 
-.PHONY: macro-budget port-timing correlation grade-sdc grade-sdc-check slack-classes directed prove-mutants eco-compare eco-except ci-eco-level synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
+.PHONY: macro-budget port-timing correlation grade-sdc grade-sdc-check slack-classes directed prove-mutants eco-compare eco-except ci-eco-level ci-flow ci-eco-flow ci-jobs synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -301,8 +301,10 @@ check: $(CHECK_DEF) $(UTIL_REPORT) $(BASE_PLACED)
 	    status=$$?; grep '^check_floorplan:' $(BUILD)/check_floorplan.log; \
 	    [ $$status -eq 0 ] && grep -q ' 0 failed$$' $(BUILD)/check_floorplan.log
 
+# The early check has a report folder of its own, since CI runs it beside
+# the level's function checks.
 early: $(BUILD)/6_place.def
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/6_place.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/6_place.def --out build/signoff/$(LEVEL)_early
 
 # ---------------------------------------------------------------------------
 # Models, equivalence and CI
@@ -337,7 +339,7 @@ prove-release: $(PROVE_DB)
 # Tests
 # ---------------------------------------------------------------------------
 lane-test:
-	scripts/check_latency.sh
+	LANE_BUILD=$(BUILD)/lanetb scripts/check_latency.sh
 
 xprop: $(if $(PATCHED),$(SOURCE)/files.f)
 	XPROP_BUILD=$(BUILD)/xprop XPROP_BENCH=$(if $(PATCHED),$(SOURCE)/tb/hpu_xprop_tb.sv,tb/hpu_xprop_tb.sv) \
@@ -514,22 +516,71 @@ tools-present:
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
 
-ci-level: test place check early prove
+ci-level: test ci-flow
+
+ci-flow: place check early prove
 
 # An ECO level's function checks, and its constraints on the layout that
 # the ECO places. Its synthesized netlist has no scan chains, so the scan
 # outputs' exceptions would match no path there.
-ci-eco-level: test $(BUILD)/final.def
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/final.def
+ci-eco-level: test ci-eco-flow
+
+ci-eco-flow: $(BUILD)/final.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/final.def --out build/signoff/$(LEVEL)_early
+
+# ---------------------------------------------------------------------------
+# CI jobs
+# ---------------------------------------------------------------------------
+# make ci runs each level's function checks (test) and its flow checks as
+# jobs, CI_JOBS at a time, each with a log of its own in build/ci. Two
+# jobs never share a build folder: a patched level's flow waits for its
+# test, which writes its copy, the final revision's floorplan check places
+# the base and the grade's places the final revision, and an ECO level lays
+# out the level that it starts from, so those wait for the jobs of that
+# level. Each job runs its make serially.
+CI_JOBS := 4
+CI_LOGS := build/ci
+CI_TESTS := $(addprefix ci-test-,hpu_final_140 hpu_final_eco2 hpu_final_eco1 hpu_final hpu_base_eco1 hpu_base hpu_base_eco2)
+CI_FLOWS := $(addprefix ci-flow-,$(LEVELS) $(GRADES) $(ECO_LEVELS))
+
+ci-flow-hpu_final:      ci-flow-hpu_base
+ci-flow-hpu_final_140:  ci-flow-hpu_final ci-test-hpu_final_140
+ci-flow-hpu_base_eco1:  ci-flow-hpu_final ci-test-hpu_base_eco1
+ci-flow-hpu_final_eco1: ci-flow-hpu_final_140 ci-test-hpu_final_eco1
+ci-flow-hpu_base_eco2:  ci-flow-hpu_base_eco1 ci-test-hpu_base_eco2
+ci-flow-hpu_final_eco2: ci-flow-hpu_final_eco1 ci-test-hpu_final_eco2
+
+# $(call ci_job,JOB,COMMAND): the command's output goes to the job's log,
+# and its start, length and status to the job's line of the step table.
+ci_job = start=$$(date +%s); $(2) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; end=$$(date +%s); \
+    echo "$(1) $$((start - $$(cat $(CI_LOGS)/start))) $$((end - start)) $$status" > $(CI_LOGS)/$(1).time; \
+    if [ $$status -eq 0 ]; then echo "ci: $(1) passed in $$((end - start)) s"; else \
+    echo "ci: $(1) FAILED in $$((end - start)) s, last lines of $(CI_LOGS)/$(1).log:"; \
+    tail -n 40 $(CI_LOGS)/$(1).log; fi; exit $$status
+
+$(CI_TESTS): ci-test-%:
+	@$(call ci_job,$@,$(MAKE) -j1 LEVEL=$* test)
+
+$(CI_FLOWS): ci-flow-%:
+	@$(call ci_job,$@,$(MAKE) -j1 LEVEL=$* $(if $(filter $(ECO_LEVELS),$*),ci-eco-flow,ci-flow))
+
+.PHONY: $(CI_TESTS) $(CI_FLOWS)
+ci-jobs: $(CI_TESTS) $(CI_FLOWS)
 
 ci:
-	status=0; \
-	for level in $(LEVELS) $(GRADES); do \
-	    $(MAKE) LEVEL=$$level ci-level || status=1; \
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	date +%s > $(CI_LOGS)/start
+	@status=0; $(MAKE) -k -j $(CI_JOBS) --no-print-directory ci-jobs || status=1; \
+	echo "ci: step table, seconds from the start"; \
+	printf '%-24s %6s %6s %s\n' job start length status; \
+	sort -n -k2 $(CI_LOGS)/*.time | while read job start length result; do \
+	    printf '%-24s %6d %6d %s\n' $$job $$start $$length $$result; \
 	done; \
-	for level in $(ECO_LEVELS); do \
-	    $(MAKE) LEVEL=$$level ci-eco-level || status=1; \
+	for job in $(CI_TESTS) $(CI_FLOWS); do \
+	    [ -f $(CI_LOGS)/$$job.time ] || { echo "ci: $$job did not run"; status=1; }; \
 	done; \
+	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s in all"; \
 	exit $$status
 
 clean:

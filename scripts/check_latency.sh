@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 limit=6
-build=build/lanetb
+build=${LANE_BUILD:-build/lanetb}
 
 fail() {
   echo "check_latency: FAIL, $1"
