@@ -540,7 +540,7 @@ ci-eco-flow: $(BUILD)/final.def
 # level. Each job runs its make serially.
 CI_JOBS := 4
 CI_LOGS := build/ci
-CI_TESTS := $(addprefix ci-test-,hpu_final_140 hpu_final_eco2 hpu_final_eco1 hpu_final hpu_base_eco1 hpu_base hpu_base_eco2)
+CI_TESTS := $(addprefix ci-test-,$(LEVELS) $(GRADES) $(ECO_LEVELS))
 CI_FLOWS := $(addprefix ci-flow-,$(LEVELS) $(GRADES) $(ECO_LEVELS))
 
 ci-flow-hpu_final:      ci-flow-hpu_base
@@ -564,8 +564,12 @@ $(CI_TESTS): ci-test-%:
 $(CI_FLOWS): ci-flow-%:
 	@$(call ci_job,$@,$(MAKE) -j1 LEVEL=$* $(if $(filter $(ECO_LEVELS),$*),ci-eco-flow,ci-flow))
 
+# Jobs start in this order as slots free, the longest chain (the final
+# revision's flows behind the grade's test) first.
 .PHONY: $(CI_TESTS) $(CI_FLOWS)
-ci-jobs: $(CI_TESTS) $(CI_FLOWS)
+ci-jobs: ci-flow-hpu_base ci-test-hpu_final_140 ci-flow-hpu_final ci-test-hpu_final_eco1 ci-test-hpu_final_eco2 \
+    ci-flow-hpu_final_140 ci-flow-hpu_final_eco1 ci-flow-hpu_final_eco2 ci-test-hpu_final \
+    ci-test-hpu_base_eco1 ci-flow-hpu_base_eco1 ci-test-hpu_base_eco2 ci-flow-hpu_base_eco2 ci-test-hpu_base
 
 ci:
 	rm -rf $(CI_LOGS)
