@@ -88,8 +88,9 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root -sink_clusteri
 # Register clock delay
 # The speed grade's cells go between each port that clocks macros and the
 # root of its register tree, beside that root.
-# The tool numbers the names it is given, so each cell and the net that it
-# drives are renamed to PORT_register_delay_N, N counted from the root.
+# The tool numbers the names it is given, so each cell is renamed to
+# PORT_register_delay_N, N counted from the root, and the net that it drives
+# to PORT_register_delay_N_net, since a net may not share a cell's name.
 foreach port [expr {[llength $register_clock_delay] ? [dict keys $macro_pins] : {}}] {
     set index 0
     foreach cell $register_clock_delay {
@@ -102,8 +103,8 @@ foreach port [expr {[llength $register_clock_delay] ? [dict keys $macro_pins] : 
         set delay_net [$first getNet]
         set delay     [[$delay_net getFirstOutput] getInst]
         set name      ${port}_register_delay_[incr index]
-        if {![$delay rename $name] || ![$delay_net rename $name]} {
-            error "cts: cannot name the delay cell [$delay getName] and net [$delay_net getName] $name"
+        if {![$delay rename $name] || ![$delay_net rename ${name}_net]} {
+            error "cts: cannot name the delay cell [$delay getName] $name and its net [$delay_net getName] ${name}_net"
         }
     }
     puts "cts: [llength $register_clock_delay] delay cells ahead of the $port register tree"
