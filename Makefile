@@ -532,23 +532,35 @@ ci-eco-flow: $(BUILD)/final.def
 # CI jobs
 # ---------------------------------------------------------------------------
 # make ci runs each level's function checks (test) and its flow checks as
-# jobs, CI_JOBS at a time, each with a log of its own in build/ci. Two
-# jobs never share a build folder: a patched level's flow waits for its
-# test, which writes its copy, the final revision's floorplan check places
-# the base and the grade's places the final revision, and an ECO level lays
-# out the level that it starts from, so those wait for the jobs of that
-# level. Each job runs its make serially.
-CI_JOBS := 4
-CI_LOGS := build/ci
+# jobs in four lanes, each job with a log of its own in build/ci. Two jobs
+# never share a build folder: a patched level's flow waits for its test,
+# which writes its copy, the final revision's floorplan check places the
+# base and the grade's places the final revision, and an ECO level lays out
+# the level that it starts from, so those wait for the jobs of that level.
+# Two lanes hold the function checks, so that at most two runs of the
+# sign-off command go side by side: with four, one of its mutant runs failed
+# to start a bench script that it had just written ('Text file busy'). A job
+# records its status and lets the lane go on, and make ci fails if any job
+# failed or did not run. Each job runs its make serially.
+CI_JOBS  := 4
+CI_LOGS  := build/ci
 CI_TESTS := $(addprefix ci-test-,$(LEVELS) $(GRADES) $(ECO_LEVELS))
 CI_FLOWS := $(addprefix ci-flow-,$(LEVELS) $(GRADES) $(ECO_LEVELS))
 
+# Function check lanes
+ci-test-hpu_base_eco1:  | ci-test-hpu_final_140
+ci-test-hpu_final:      | ci-test-hpu_base_eco1
+ci-test-hpu_base:       | ci-test-hpu_final
+ci-test-hpu_base_eco2:  | ci-test-hpu_final_eco1
+ci-test-hpu_final_eco2: | ci-test-hpu_base_eco2
+
+# Flow lanes
 ci-flow-hpu_final:      ci-flow-hpu_base
 ci-flow-hpu_final_140:  ci-flow-hpu_final ci-test-hpu_final_140
-ci-flow-hpu_base_eco1:  ci-flow-hpu_final ci-test-hpu_base_eco1
 ci-flow-hpu_final_eco1: ci-flow-hpu_final_140 ci-test-hpu_final_eco1
-ci-flow-hpu_base_eco2:  ci-flow-hpu_base_eco1 ci-test-hpu_base_eco2
 ci-flow-hpu_final_eco2: ci-flow-hpu_final_eco1 ci-test-hpu_final_eco2
+ci-flow-hpu_base_eco1:  ci-flow-hpu_final ci-test-hpu_base_eco1
+ci-flow-hpu_base_eco2:  ci-flow-hpu_base_eco1 ci-test-hpu_base_eco2
 
 # $(call ci_job,JOB,COMMAND): the command's output goes to the job's log,
 # and its start, length and status to the job's line of the step table.
@@ -556,7 +568,7 @@ ci_job = start=$$(date +%s); $(2) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; end=$$
     echo "$(1) $$((start - $$(cat $(CI_LOGS)/start))) $$((end - start)) $$status" > $(CI_LOGS)/$(1).time; \
     if [ $$status -eq 0 ]; then echo "ci: $(1) passed in $$((end - start)) s"; else \
     echo "ci: $(1) FAILED in $$((end - start)) s, last lines of $(CI_LOGS)/$(1).log:"; \
-    tail -n 40 $(CI_LOGS)/$(1).log; fi; exit $$status
+    tail -n 40 $(CI_LOGS)/$(1).log; fi
 
 $(CI_TESTS): ci-test-%:
 	@$(call ci_job,$@,$(MAKE) -j1 LEVEL=$* test)
@@ -564,12 +576,8 @@ $(CI_TESTS): ci-test-%:
 $(CI_FLOWS): ci-flow-%:
 	@$(call ci_job,$@,$(MAKE) -j1 LEVEL=$* $(if $(filter $(ECO_LEVELS),$*),ci-eco-flow,ci-flow))
 
-# Jobs start in this order as slots free, the longest chain (the final
-# revision's flows behind the grade's test) first.
 .PHONY: $(CI_TESTS) $(CI_FLOWS)
-ci-jobs: ci-flow-hpu_base ci-test-hpu_final_140 ci-flow-hpu_final ci-test-hpu_final_eco1 ci-test-hpu_final_eco2 \
-    ci-flow-hpu_final_140 ci-flow-hpu_final_eco1 ci-flow-hpu_final_eco2 ci-test-hpu_final \
-    ci-test-hpu_base_eco1 ci-flow-hpu_base_eco1 ci-test-hpu_base_eco2 ci-flow-hpu_base_eco2 ci-test-hpu_base
+ci-jobs: $(CI_TESTS) $(CI_FLOWS)
 
 ci:
 	rm -rf $(CI_LOGS)
@@ -582,7 +590,8 @@ ci:
 	    printf '%-24s %6d %6d %s\n' $$job $$start $$length $$result; \
 	done; \
 	for job in $(CI_TESTS) $(CI_FLOWS); do \
-	    [ -f $(CI_LOGS)/$$job.time ] || { echo "ci: $$job did not run"; status=1; }; \
+	    if [ ! -f $(CI_LOGS)/$$job.time ]; then echo "ci: $$job did not run"; status=1; \
+	    elif [ "$$(cut -d' ' -f4 $(CI_LOGS)/$$job.time)" != 0 ]; then echo "ci: $$job failed"; status=1; fi; \
 	done; \
 	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s in all"; \
 	exit $$status
