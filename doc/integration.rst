@@ -108,8 +108,8 @@ Metal1 to Metal5 over the whole outline, so the chip cannot route across the
 block below TopMetal1.
 
 Both revisions hold islands of spare cells for later fixes in metal alone,
-52 in the base and 58 in the final revision, about 2% of the cell area
-(Design Specification, Section 5.4). Their cells are named spare_ISLAND_CELL
+52 in the base revision, 57 in the final revision and 51 in the 140 MHz
+grade, about 2% of the cell area (Design Specification, Section 5.4). Their cells are named spare_ISLAND_CELL
 and their tie nets spare_ISLAND_tieVALUE_N_net. A chip-level ECO may use
 them only through the block's own layout, since the abstract covers them.
 ECO 2 uses one spare NAND2 in each revision.
@@ -354,9 +354,12 @@ therefore those of the 120 MHz levels. The level is built with
 11.1 Clocking
 -------------
 
-The flow delays the registers' clk tree at its root by two buffers, so that
-the ten macros are clocked about 1.00 ns (slow corner) and 0.46 ns (fast
-corner) ahead of the registers. At 7.142 ns the banks' read data needs this
+The flow delays the registers' clk tree at its root by two buffers
+(clk_register_delay_1 beside the root and clk_register_delay_2 ahead of it,
+driving the nets clk_register_delay_1_net and clk_register_delay_2_net), so
+that the ten macros are clocked
+about 1.00 ns (slow corner) and 0.46 ns (fast corner) ahead of the
+registers. At 7.142 ns the banks' read data needs this
 lead to reach its capture registers within the period (Design
 Specification, Section 3.1). The lead is inside the block and asks nothing
 of the chip. The chip sees it as a later arrival of clk at the registers,
@@ -498,7 +501,9 @@ The final revision starts at 58.96% utilization in the frozen outline
 (60.80% before its clock gates, release 1.2), and the 140 MHz grade at
 58.92%, above the 54% that the requirements expected, because the ambient
 correction adds 21% to the cell area (Design Specification, Section 9).
-Both fit the outline.
+Both fit the outline. The requirements give 54% as an expectation from an
+estimate of 8% more logic, not as a limit, so nothing is pending at
+sign-off for it.
 
 LVS compares the ten SRAM macros as black boxes, so their insides are not
 checked. They are the kit's own macros.
@@ -511,7 +516,90 @@ Only the functional and shift modes are constrained. The timing views leave
 out exceptions given with -to or -through, such as the bound on scan_out in
 functional mode, so they can be tighter than the block's constraints there.
 
+The gating report takes its nominal clock frequencies from the level's
+design file, which also sets the period of the workload run. The report
+therefore cannot find a period that is set wrongly in that file. A review
+of the speed grade's changes found this, and it was not mended.
+
 The design review did not work through the switch between scan shift and
 capture, port hold with minimum delays, or the grid's strap pitches and drop
-figures in detail (Design Review Record, Section 3). These are covered by
+figures in detail (Design Review Record, Section 7). These are covered by
 the designers' own checks where the runs record says so.
+
+13. Build and Checks
+====================
+
+Every level is built from the checkout with the installed tools into
+build/<level>. LEVEL selects the level (hpu_base by default, hpu_final,
+hpu_base_eco1, hpu_final_eco1, hpu_base_eco2, hpu_final_eco2 or
+hpu_final_140) for every target but ci and signoff, which run all seven
+levels in turn. The make targets are listed below.
+
+==========================================  ==============================================================
+Target                                      Function
+==========================================  ==============================================================
+``make synth``, ``floorplan``, ``place``    the flow up to that stage
+``make groute``                             a trial global route, with usage and overflow by region
+``make check``, ``early``, ``prove``        floorplan check, early sign-off check, equivalence
+``make prove-mutants``                      proofs that the readout under either listed mutant equals the
+                                            RTL at its ports (SymbiYosys, about 1 h 40 min for the final
+                                            revision)
+``make prove-release``                      at hpu_final, equivalence with release 1.2's RTL, register by
+                                            register, with the clock gates read as enables
+``make gating-report``                      clock gates with their fan-out and enable duty, and register
+                                            and tree power by unit, after the sign-off run
+``make test``                               benches and the sign-off command's function checks, and the
+                                            directed runs (at a final ECO level the id run alone, none at
+                                            a base ECO level)
+``make directed``                           the directed runs beside the sign-off list, and each mutant
+                                            patch of tests/cases/mutants against them
+``make layout``                             the flow on to the routed, filled layout and its GDS, or at an
+                                            ECO level the ECO on its start (the released layout for ECO 1,
+                                            ECO 1's layout for ECO 2)
+``make eco-compare``, ``eco-except``        an ECO level's changes against its patch list, and the frozen
+                                            table's exceptions from that list
+``make handoff``                            the hand-off files of Section 10
+``make port-timing``                        each port group's figure and slack against its budget, from
+                                            the level's hand-off views
+``make macro-budget``                       the macros' Liberty figures and the window of the macro clock
+                                            lead at both clocks, which the clock tree stage checks
+``make pin-table``                          the Pin Order document from the floorplan's pin list
+``make slack-classes STAGE=7_cts``          failing endpoints of a layout stage by path class, below the
+                                            bound that SLACK_BELOW sets
+``make correlation``                        the routed result timed with the flow's and the sign-off
+                                            run's parasitics, ten worst setup and hold endpoints
+``make grade-sdc``, ``grade-sdc-check``     the speed grade's constraints written from the 120 MHz ones,
+                                            and the check that the committed copies are those and that
+                                            the timer reads no value changed but those of clk's period
+``make ci``                                 the test command, run at every level as given below
+``make -k signoff``                         every level: layout, the whole sign-off command and the
+                                            project's own checks
+``make model``                              the protocol models (needs Debian's rumur, which it installs)
+==========================================  ==============================================================
+
+CI calls ``make ci`` through .ci/run, which first installs what it needs.
+At every level the target runs the sign-off command's lock, design, bench,
+coverage and mutant checks, the lane bench with its latency check and the
+four-state reset check. At hpu_base and hpu_final it also runs the directed
+runs and their mutant patches, the flow through detailed placement, the
+floorplan check, the early sign-off check on the placed DEF and the
+equivalence proof. Each ECO level runs its function checks on the patched
+copy, builds the layouts that it starts from and the ECO on them, and runs
+the early check on the ECO's layout. The final ECO levels run the directed
+id run with their own ID. The speed grade gets the released levels' checks
+on its patched copy, its directed runs at its own period and ID, and the
+checks of its constraints (the copies are those written from the 120 MHz
+files, and every value that the timer reads differs from the 120 MHz one
+only where it follows clk's period).
+
+The checks of a level run as two jobs, its function checks and its flow,
+each with its log in build/ci. The jobs run in four lanes: two of function
+checks, so that at most two runs of the sign-off command go side by side,
+and two of flows. A flow that uses another level's build folder waits for
+that level's jobs, so no two jobs write one folder. A failed job lets its
+lane go on. The target prints each job's verdict and a table of the jobs'
+start and length, and fails if any job failed or did not run.
+
+``make -k signoff`` rebuilds every level to GDS, the ECO levels and the
+grade included, and runs the sign-off command and the project's own checks
+at each. The block is flat, so no timing across a hierarchy is checked.
