@@ -630,11 +630,13 @@ what was done about each.
        its root (register_clock_delay), for a lead of 1.00 ns at the slow
        corner and 0.46 ns at the fast one, near the middle of the window of
        the Design Specification, Section 3.1. The read capture then left the
-       clock tree stage at +0.24 ns and the macro inputs at +0.35 ns. No
-       stage check fails on a lead outside the window; the clock tree
-       stage reports the lead of every macro at both corners.
+       clock tree stage at +0.24 ns and the macro inputs at +0.35 ns. The
+       clock tree stage of every level fails on a macro whose lead at
+       either corner lies outside the window of its master at the level's
+       clk period, written from the macros' Liberty.
      - sign-off setup at func_slow, whose worst endpoints are the bank read
-       capture (run r21), 7_cts_clocks.rpt and 7_cts_macros.rpt
+       capture (run r21), and the clock tree stage's lead check, seen to
+       fail with the delay cells moved ahead of the macro tree (run r23)
    * - I3
      - At the fast corner the macro lead is 0.327 to 0.356 ns on the mean
        and 0.27 ns locally (u_lane_3.count_data[14] clocked at 0.70 ns,

@@ -206,6 +206,32 @@ hold at both corners, with 0.03 ns to spare at the slow one. The port
 registers move with every other register, and the port budgets count from
 the registers' mean arrival, so the ports keep their budgets.
 
+The clock tree stage holds every macro's lead at both corners to the window
+of its master at the level's clk period, and fails outside it. The window
+is written from the macros' Liberty for each build (make macro-budget
+prints it at both periods). At each corner the least lead is the read
+capture's setup bound and the greatest its hold bound, with the capture
+register's setup and hold and the wire to it taken from the binding corner
+(setup slow, hold fast) at both. The windows are given below.
+
+==========  ======  ====================  ====================
+Macro       Corner  8.333 ns, ns          7.142 ns, ns
+==========  ======  ====================  ====================
+bank        slow    -0.632 to 6.080       0.559 to 6.080
+bank        fast    -5.038 to 2.168       -3.847 to 2.168
+list        slow    -2.105 to 4.747       -0.914 to 4.747
+list        fast    -5.567 to 1.689       -4.376 to 1.689
+==========  ======  ====================  ====================
+
+The macros of hpu_base lead by 0.57 to 0.60 ns at the slow corner and 0.27
+to 0.29 ns at the fast one, those of hpu_final by 0.74 to 0.76 ns and 0.35
+to 0.38 ns, and those of the grade by 0.99 to 1.01 ns and 0.44 to 0.47 ns.
+Built without its delay cells the grade would lead by 0.72 to 0.74 ns at
+the slow corner, which lies inside the window. The delay cells give the read
+capture its margin, while the check catches a tree that no longer meets the
+bounds. Each ECO level keeps the tree of the layout that it
+starts from and has no clock tree stage, so its lead is judged at sign-off.
+
 4. Clocks, Resets and Test
 ==========================
 
@@ -504,13 +530,15 @@ cells, and moved by k-medians with the first ones held. Islands are then
 added where a logic cell would otherwise lie more than 150 um from every
 island. Each centre is moved onto the nearest logic cell, so that no island
 stands in a macro, a halo or an empty channel. The counts are given below
-for the base revision as released and the final revision of release 1.3.
+for the base revision as released, the final revision of release 1.3 and
+the 140 MHz grade.
 
 =========  =======  ==========  =====  =====  ============  ==============
 Revision   Islands  Where late  Dense  Reach  Spare area    Logic cells
 =========  =======  ==========  =====  =====  ============  ==============
 Base       52       17          13     22     9,128 um2     449,679 um2
 Final      57       17          20     20     9,999 um2     528,618 um2
+140 MHz    51       21          16     14     8,954 um2     528,225 um2
 =========  =======  ==========  =====  =====  ============  ==============
 
 The spare area is 2.03% of the base's logic cell area and 1.89% of the
@@ -580,7 +608,9 @@ revision's expected results. The first eleven runs run on both revisions and
 the last two on the final revision. The sign-off command takes at most 12
 runs of a level, so the final levels leave the run id out and check ID
 through the run commands, which reads it four times and takes the level's
-+id value too. The directed runs below run id at hpu_final.
++id value too. The directed runs below run id at hpu_final and at the
+speed grade, and the final ECO levels run id alone on their patched copy
+with their own ID.
 
 Three directed runs lie outside the sign-off list and run on both
 revisions through ``make directed`` at the released levels. They are listed
@@ -759,8 +789,9 @@ settings apply to the grade alone and leave the 120 MHz levels as released:
 ==========================  ==========================================================
 Setting                     Effect in the grade
 ==========================  ==========================================================
-register_clock_delay        two buffers delay the registers' clk tree at its root, for
-                            a macro clock lead of 1.00 ns at the slow corner (3.1)
+register_clock_delay        two buffers (clk_register_delay_1 and _2) delay the
+                            registers' clk tree at its root, for a macro clock lead of
+                            1.00 ns at the slow corner (3.1)
 hold_repair_args            hold repair keeps the setup repair's 0.3 ns margin
 routed_setup_margin         the routed repair round mends setup up to 0.3 ns
 ==========================  ==========================================================
