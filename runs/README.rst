@@ -77,6 +77,13 @@ r22_release final_eco1         1449135    sign-off     +0.849   0         +0.089
 r22_release base_eco2          1449135    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
 r22_release final_eco2         1449135    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
 r22_release final_140          1449135    sign-off     +0.354   0         +0.075   645        0      601,768    33,289
+r23_release base               1f64cbf    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
+r23_release final              1f64cbf    sign-off     +0.854   0         +0.088   263        0      599,761    32,702
+r23_release base_eco1          1f64cbf    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
+r23_release final_eco1         1f64cbf    sign-off     +0.849   0         +0.089   72         0      601,452    32,827
+r23_release base_eco2          1f64cbf    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
+r23_release final_eco2         1f64cbf    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
+r23_release final_140          1f64cbf    sign-off     +0.354   0         +0.075   645        0      601,768    33,289
 =============================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures
@@ -120,6 +127,10 @@ Run r22, release 1.4, rebuilt every level from a clean checkout, the six
 120 MHz levels to r19's netlists and DEFs and the grade to r21's layout D,
 so its rows repeat their figures.
 
+Run r23, release 1.5, rebuilt every level from a clean checkout to release
+1.4's netlists and DEFs, the grade's DEF but for its two delay cells'
+names, so its rows repeat r22's figures.
+
 
 2. Releases and CI
 ==================
@@ -137,10 +148,12 @@ Release  Commit   Run          Content
 1.2      09d0f72  r17_release  spare islands and ECO 2 levels added
 1.3      8f42a31  r19_release  final revision clock-gated and its ECO levels made again
 1.4      1449135  r22_release  140 MHz speed grade hpu_final_140 added
+1.5      1f64cbf  r23_release  macro clock lead check, grade's constraint values compared,
+                               CI jobs side by side, no layout changed
 =======  =======  ===========  ========================================================
 
 The sign-off runs of all levels from a clean checkout, made for releases 1.3
-and 1.4, are listed below with the time that make took.
+to 1.5, are listed below with the time that make took.
 
 =======  ============  =======  ==============================================================
 Commit   Run           Time     Result
@@ -151,6 +164,9 @@ e142ade  r20           50 min   SIGNOFF PASS at all six levels, records compared
 58fc556  r22 (first)   stopped  SIGNOFF PASS at four levels, stopped for review mends
 b515c53  r22 (second)  stopped  SIGNOFF PASS at three levels, stopped for the DEF hand-off
 1449135  r22           65 min   SIGNOFF PASS at all seven levels, records compared (release 1.4)
+2c89650  r23 (first)   63 min   SIGNOFF PASS at six levels, FAIL at hpu_final_140 on a netlist
+                                in which two cells and their nets shared names
+1f64cbf  r23           64 min   SIGNOFF PASS at all seven levels, records compared (release 1.5)
 =======  ============  =======  ==============================================================
 
 The synth_cells record that failed at 97dd50a had been taken from a stale
@@ -178,6 +194,13 @@ f8b39eb  16 min 1 s   pass
 b515c53  18 min 10 s  pass    beside a clean sign-off run
 b9edde8  17 min 10 s  pass    alone, with the speed grade, after release 1.4
 318daba  21 min 8 s   pass    alone, over the 20 min aim
+7777baf  19 min 9 s   pass    landing run of release 1.4
+7777baf  19 min 13 s  pass    alone, each step timed (run r23, Section 5)
+c580138  6 min 45 s   pass    alone, levels as jobs side by side
+1f64cbf  6 min 22 s   fail    alone, four sign-off runs side by side; a mutant run
+                              failed to start its bench ('Text file busy', run r23)
+2a81546  7 min 44 s   pass    alone, at most two sign-off runs side by side
+2a81546  6 min 47 s   pass    alone
 =======  ===========  ======  ====================================================
 
 After the failure at fd8f60a, .ci/run stops first when less than 8 GB are
