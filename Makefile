@@ -387,8 +387,11 @@ prove-mutants:
 	MUTANT_SECONDS=9000 scripts/prove_mutant.sh tests/cases/mutants/final_readout_entry_count.patch \
 	    hpu_readout --when fifo_data=fifo_write --constant scan_en=0
 
+# Cores of the sign-off command's function checks; CI's two lanes take 4 each
+TEST_CORES ?= 8
+
 test: lane-test xprop $(if $(PATCHED),$(SOURCE)/files.f) $(DIRECTED) $(if $(GRADE),grade-sdc-check)
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(TEST_CORES)
 
 # Scan shift through every chain of the last layout
 scan-shift: $(BUILD)/final.def
@@ -537,11 +540,13 @@ ci-eco-flow: $(BUILD)/final.def
 # which writes its copy, the final revision's floorplan check places the
 # base and the grade's places the final revision, and an ECO level lays out
 # the level that it starts from, so those wait for the jobs of that level.
-# Two lanes hold the function checks, so that at most two runs of the
-# sign-off command go side by side: with four, one of its mutant runs failed
-# to start a bench script that it had just written ('Text file busy'). A job
-# records its status and lets the lane go on, and make ci fails if any job
-# failed or did not run. Each job runs its make serially.
+# Two lanes hold the function checks, at four cores each, so that at most
+# two runs of the sign-off command go side by side and the lanes with the
+# flows' four threads stay within the machine's cores: with four runs at
+# eight cores, one of its mutant runs failed to start a bench script that it
+# had just written ('Text file busy'). A job records its status and lets the
+# lane go on, and make ci fails if any job failed or did not run. Each job
+# runs its make serially.
 CI_JOBS  := 4
 CI_LOGS  := build/ci
 CI_TESTS := $(addprefix ci-test-,$(LEVELS) $(GRADES) $(ECO_LEVELS))
@@ -571,7 +576,7 @@ ci_job = start=$$(date +%s); $(2) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; end=$$
     tail -n 40 $(CI_LOGS)/$(1).log; fi
 
 $(CI_TESTS): ci-test-%:
-	@$(call ci_job,$@,$(MAKE) -j1 LEVEL=$* test)
+	@$(call ci_job,$@,$(MAKE) -j1 LEVEL=$* TEST_CORES=4 test)
 
 $(CI_FLOWS): ci-flow-%:
 	@$(call ci_job,$@,$(MAKE) -j1 LEVEL=$* $(if $(filter $(ECO_LEVELS),$*),ci-eco-flow,ci-flow))
