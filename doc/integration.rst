@@ -594,8 +594,9 @@ only where it follows clk's period).
 
 The checks of a level run as two jobs, its function checks and its flow,
 each with its log in build/ci. The jobs run in four lanes: two of function
-checks, so that at most two runs of the sign-off command go side by side,
-and two of flows. A flow that uses another level's build folder waits for
+checks, with the sign-off command at four cores each (TEST_CORES, eight
+elsewhere), so that at most two of its runs go side by side, and two of
+flows at four threads. A flow that uses another level's build folder waits for
 that level's jobs, so no two jobs write one folder. A failed job lets its
 lane go on. The target prints each job's verdict and a table of the jobs'
 start and length, and fails if any job failed or did not run.

@@ -201,6 +201,8 @@ c580138  6 min 45 s   pass    alone, levels as jobs side by side
                               failed to start its bench ('Text file busy', run r23)
 2a81546  7 min 44 s   pass    alone, at most two sign-off runs side by side
 2a81546  6 min 47 s   pass    alone
+9e8f5ea  9 min 45 s   pass    alone, sign-off function checks at 4 cores each
+9e8f5ea  8 min 52 s   pass    alone
 =======  ===========  ======  ====================================================
 
 After the failure at fd8f60a, .ci/run stops first when less than 8 GB are

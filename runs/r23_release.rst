@@ -196,9 +196,11 @@ it starts other programs can meet. It had not been seen in any serial CI
 run or sign-off run, where at most one sign-off run goes at a time. Since
 the command cannot be changed, make ci now holds the function checks in two
 lanes, so that at most two sign-off runs go side by side, and the flows in
-two more (commit 2a81546). A failed job lets its lane go on, and make ci
-fails if any job failed or did not run, which a run with the placer
-replaced by false showed:
+two more (commit 2a81546). The sign-off runs of those lanes then take four
+cores each, so that with the flows' two four-thread lanes the jobs ask for
+about as many threads as the machine has cores (commit 9e8f5ea). A failed
+job lets its lane go on, and make ci fails if any job failed or did not
+run, which a run with the placer replaced by false showed:
 
 ::
 
@@ -208,29 +210,31 @@ replaced by false showed:
 
 Two CI runs of .ci/run, each alone in a clean clone at commit 2a81546 with
 an empty HOME, passed in 7 min 44 s and 6 min 47 s, against 19 min 13 s
-for the serial run at 7777baf. The second run's steps:
+for the serial run at 7777baf. At commit 9e8f5ea, with the sign-off runs at
+four cores, two more such runs passed in 9 min 45 s and 8 min 52 s. The
+second of these:
 
 ::
 
     job                       start length status
-    ci-flow-hpu_base              0     46 0
-    ci-test-hpu_final_140         0    159 0
-    ci-test-hpu_final_eco1        0    116 0
-    ci-flow-hpu_final            46     51 0
-    ci-test-hpu_base_eco2       116     82 0
-    ci-flow-hpu_final_140       159     41 0
-    ci-test-hpu_base_eco1       159     82 0
-    ci-test-hpu_final_eco2      198    101 0
-    ci-flow-hpu_final_eco1      200    121 0
-    ci-flow-hpu_base_eco1       241     94 0
-    ci-test-hpu_final           241     94 0
-    ci-flow-hpu_final_eco2      321     32 0
-    ci-flow-hpu_base_eco2       335     29 0
-    ci-test-hpu_base            335     72 0
-    ci: 407 s in all
+    ci-flow-hpu_base              0     40 0
+    ci-test-hpu_final_140         0    201 0
+    ci-test-hpu_final_eco1        0    155 0
+    ci-flow-hpu_final            40     45 0
+    ci-test-hpu_base_eco2       155     90 0
+    ci-flow-hpu_final_140       201     41 0
+    ci-test-hpu_base_eco1       201     92 0
+    ci-flow-hpu_final_eco1      242    132 0
+    ci-test-hpu_final_eco2      245    149 0
+    ci-flow-hpu_base_eco1       293     99 0
+    ci-test-hpu_final           293    149 0
+    ci-flow-hpu_base_eco2       392     37 0
+    ci-flow-hpu_final_eco2      394     39 0
+    ci-test-hpu_base            442     90 0
+    ci: 532 s in all
 
-The grade's function checks (159 s, of which 48 s write its cases) and the
-final revision's flows behind them now set the time.
+The function check lane that starts with the grade (201 s, of which about
+48 s write its cases) now sets the time.
 
 6. Release Run
 ==============

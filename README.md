@@ -66,7 +66,7 @@ Closed:
   them, and its delay cells are named (run r23, Sections 2 and 3).
 - The final ECO levels run the directed id run with their ID (Design
   Specification, Section 7).
-- CI runs its levels as jobs side by side, in 7 min 44 s and 6 min 47 s
+- CI runs its levels as jobs side by side, in 9 min 45 s and 8 min 52 s
   alone (runs record, Section 2, run r23, Section 5).
 
 Open:
