@@ -60,7 +60,7 @@ SETTINGS  := flow/settings.tcl tools/extraction.tcl
 SUMS      := $(BUILD)/sums
 RTL_FILES := $(if $(PATCHED),$(SUMS)/source,$(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null))
 
-.PHONY: macro-budget port-timing correlation grade-sdc grade-sdc-check slack-classes directed prove-mutants eco-compare eco-except ci-eco-level ci-flow ci-eco-flow ci-jobs synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table tools-present ci-level ci clean FORCE
+.PHONY: macro-budget port-timing correlation grade-sdc grade-sdc-check slack-classes directed prove-mutants eco-compare eco-except ci-eco-level ci-flow ci-eco-flow ci-jobs synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table test-scope tools-present ci-level ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -465,6 +465,18 @@ slack-classes: $(BUILD)/$(STAGE).odb
 # Pin order table of the documents, from the floorplan's pin list
 pin-table: $(BUILD)/1_floorplan.odb
 	python3 scripts/pin_table.py $(BUILD)/pin_order.csv doc/pin_order.rst
+
+# Test scope of the level's hand-off netlist for the chip's DFT: capture
+# clocks, chains, scan enable and reset sources, macro pins (Integration
+# Notes, Section 7.1). The listing is committed under runs/test_scope.
+KIT_LIB    := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+SCOPE_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+              $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+              $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+test-scope: $(BUILD)/handoff_work/check.rpt
+	mkdir -p runs/test_scope
+	python3 scripts/test_scope.py $(LEVEL) $(BUILD)/handoff/stonechat_hpu.v $(SCOPE_LIBS) > $(BUILD)/test_scope.rpt
+	cp $(BUILD)/test_scope.rpt runs/test_scope/$(LEVEL).rpt
 
 # TopMetal2 wide-line spacing of the streamed layout
 tm2-check: $(BUILD)/final.gds
