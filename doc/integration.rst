@@ -245,6 +245,194 @@ y = 61.32 um, below the scan inputs. The scan outputs are driven by the chain
 ends in functional mode too, and the functional constraints hold scan_en and
 scan_in at 0.
 
+7.1 Test Scope
+--------------
+
+This section says what the chains reach and what they leave untested, for
+the chip's DFT. Register, net and pin names are those of the hand-off netlist
+(build/<level>/handoff/stonechat_hpu.v), where each register's instance
+carries a suffix from synthesis, such as u_reset_sync.first_stage$_DFF_PN0_.
+The counts come from
+scripts/test_scope.py, which traces that netlist with the kit's Liberty
+views; its listings for all seven levels are in runs/test_scope, written by
+``make LEVEL=<level> test-scope`` (run r24). The crossings come from the
+sign-off command's crossing report of each level (run r24), and the tie
+values from the RTL (rtl/hpu_bank.v, rtl/hpu_list_ram.v), which the listings
+confirm in the netlist.
+
+**Registers and chains.** Every flip-flop of the netlist is a muxed scan flop
+(sg13g2_sdfrbpq_1 or _2), and the netlist holds no other flip-flop or latch
+but those inside the clock gates. The registers of each level are listed
+below.
+
+================  =========  ========  ========  ==========  ========  ==============  ======
+Level             Registers  On a      On no     Chains 0    Chain 7   Behind a clock  Clock
+                             chain     chain     to 6 (clk)  (rd_clk)  gate (clk)      gates
+================  =========  ========  ========  ==========  ========  ==============  ======
+hpu_base          4,873      4,820     53        4,758       62        528             16
+hpu_final         5,332      5,274     58        5,212       62        3,052           63
+base ECO 1, 2     4,883      4,830     53        4,768       62        528             16
+final ECO 1, 2    5,342      5,284     58        5,222       62        3,052           63
+hpu_final_140     5,336      5,284     52        5,222       62        3,052           63
+================  =========  ========  ========  ==========  ========  ==============  ======
+
+The grade's chains 0 to 6 hold 746 registers each. The registers on no chain
+are the spare flops and nothing else: one in each spare island (52, 57 and 51
+islands) and a second, on rd_clk, in the island at the rd_clk registers
+(Design Specification, Section 5.4). The islands are made after the chains
+are stitched, and a spare flop carries no function, so none is on a chain. A
+metal fix that takes a spare flop into use leaves it off the chains unless
+the fix also wires it into one. A spare flop's D, SCD and SCE are tied low
+and its RESET_B high, so it loads 0 in every capture. The clock gates'
+latches are on no chain either (see Clock gates below).
+
+Chain 7 holds the 62 rd_clk registers: the result FIFO's read side
+(u_result_fifo.read_binary, read_gray, read_flush, read_flush_last,
+abort_due, out_valid, packet_open, res_data, res_last), the two stages of
+u_result_fifo.u_write_pointer_sync and u_result_fifo.u_write_state_sync, and
+u_rd_reset_sync. Chains 0 to 6 hold every other register, all on clk. The
+shift path of a chain passes some buffers that invert (0 to 18 inversions
+per chain, listed for each level), which a chip ATPG tool finds when it
+traces the chain. The hand-off files (Section 10) hold no chain order file
+or test protocol. The chain order is that of the netlist, from scan_in[n]
+through the SCD pins to scan_out[n] with scan_en high.
+
+**Scan enable.** Every SCE pin of a chain register and of a clock gate is
+driven from the scan_en port through buffers, none inverting. The spare
+flops' SCE pins are tied low.
+
+**Resets.** Only four registers have an asynchronous clear:
+u_reset_sync.first_stage and reset_out_n from rst_n, and
+u_rd_reset_sync.first_stage and reset_out_n from rd_rst_n (rtl/hpu_reset_sync.v).
+Every other RESET_B is tied high, and every other reset in the design is
+synchronous, taken from u_reset_sync.reset_out_n or u_rd_reset_sync.reset_out_n.
+Both are on chains, so scan sets every functional reset in capture. The
+scan shift constraints take rst_n and rd_rst_n as high while the chains
+shift (they bound both pins and hold neither), and the scan shift bench
+holds them high. A low rst_n would hold its two registers at
+0 and break the shift through their chain, and a low rd_rst_n likewise in
+chain 7. The chip's ATPG should hold both pins high in shift and in capture.
+The clear of those four registers is then left untested by scan. Nothing in
+the block's constraints or benches covers a pulse of either reset pin in a
+capture cycle.
+
+**The ten macros.** The block gives no memory test access at its pins: no
+BIST, bypass or shadow logic, and no port among its 188 port bits reaches a
+macro other than through the function. Each macro's BIST port, which in the
+kit's behavioural model switches the macro's address, data, mask, enables
+and clock to the BIST inputs when BIST_EN is high, is tied off inside the
+block. In that model the BIST inputs are only a second set of inputs, and
+nothing in the macro runs a test of its own. The pins of the banks
+(RM_IHPSG13_2P_512x32_c2_bm_bist) and of the list memories
+(RM_IHPSG13_1P_256x64_c2_bm_bist) are tied or driven as below, where x
+stands for A or B and logic means driven by the block's logic.
+
+=========================  ==================================  ==================================
+Pin                        Banks, u_bank_0 to u_bank_7.u_sram  Lists, u_list_0 and u_list_1.u_sram
+=========================  ==================================  ==================================
+A_CLK, B_CLK               clk                                 clk (A only)
+A_MEN, A_ADDR              read enable and address, logic      enable and address, logic
+A_WEN, A_REN               0, 1 (port A only reads)            write enable, logic; 1
+A_DIN                      0                                   write data, logic
+B_MEN, B_ADDR, B_DIN       write enable, address, data, logic  no port B
+B_WEN, B_REN               1, 0 (port B only writes)           no port B
+A_BM, B_BM                 all 1                               all 1 (A only)
+A_DLY, B_DLY               1                                   1 (A only)
+A_BIST_EN, B_BIST_EN       0                                   0 (A only)
+x_BIST_CLK, x_BIST_MEN,    0                                   0
+x_BIST_WEN, x_BIST_REN
+x_BIST_ADDR, x_BIST_DIN,   all 0                               all 0
+x_BIST_BM
+A_DOUT                     u_bank_N.read_data D pins           u_list_N.read_data D pins
+B_DOUT                     open                                no port B
+=========================  ==================================  ==================================
+
+A memory test through the macros' BIST ports would need pins that the frozen
+pin set does not have (at least a BIST enable, a test clock and each port's
+address, data and controls, or a test controller inside the block with its
+own pins). It would take a new revision. From the pins, the macros can be
+reached only through the function: the lanes read and update counts in the
+banks and the scanners read and clear them, the merges read and write the
+lists and the readout reads them, and what was stored shows only as peaks
+and lists in the result stream. No functional memory test has been written or run.
+
+In capture a chip ATPG meets the macros as follows.
+
+- Read side: the 384 read capture registers (u_bank_0 to u_bank_7.read_data,
+  32 bits each, and u_list_0 and u_list_1.read_data, 64 bits each) load DOUT
+  at every clk edge, with nothing between DOUT and their D pins but buffers.
+  Scan does not control DOUT, so with the macros as black boxes these
+  captures are unknown and must be masked, unless the ATPG tool models the
+  macros as memories. The registers themselves are on chains, so the logic
+  that they drive is tested from them.
+- Write side and addresses: no register or port sees the banks' A_MEN,
+  A_ADDR, B_MEN, B_ADDR and B_DIN, or the lists' A_MEN, A_ADDR, A_DIN and
+  A_WEN (at hpu_base one list's A_WEN net also reaches a register). The
+  logic cells that reach only macro input pins are listed below. Their
+  faults show only through a write and a later read of a macro, so a scan
+  ATPG with the macros as black boxes cannot detect them.
+
+================  ==========================  =========================  =====
+Level             Logic cells off the clock   Seen only at macro input   Share
+                  tree                        pins
+================  ==========================  =========================  =====
+hpu_base          18,822                      2,052                      10.9%
+hpu_final         24,143                      2,064                      8.5%
+base ECO 1, 2     18,931                      2,052                      10.8%
+final ECO 1, 2    24,254                      2,065                      8.5%
+hpu_final_140     24,474                      2,067                      8.4%
+================  ==========================  =========================  =====
+
+**Capture across clk and rd_clk.** Every register but the 62 of chain 7
+(and the rd_clk spare) and all ten macros capture on clk. The sign-off
+crossing report lists the same crossings at all seven levels, in functional
+mode, which is the capture mode (scan_en low).
+
+==================  =============================================  ==============================================
+Crossing            From                                           To
+==================  =============================================  ==============================================
+clk to rd_clk       u_result_fifo.write_gray[4:0]                  u_result_fifo.u_write_pointer_sync.first_stage[4:0]
+clk to rd_clk       u_result_fifo.fifo_flush                       u_result_fifo.u_write_state_sync.first_stage
+clk to rd_clk       u_result_fifo.g_word[0:15].word[32:0]          u_result_fifo.res_data[31:0], res_last
+                    (FIFO storage, 528 registers)                  (through the read multiplexer)
+rd_clk to clk       u_result_fifo.read_gray[4:0]                   u_result_fifo.u_read_pointer_sync.first_stage[4:0]
+rd_clk to clk       u_result_fifo.read_flush                       u_result_fifo.u_read_state_sync.first_stage[0]
+rd_clk to clk       u_rd_reset_sync.reset_out_n                    u_result_fifo.u_read_state_sync.first_stage[1]
+rst_n               port, asynchronous clear                       u_reset_sync.first_stage, reset_out_n
+rd_rst_n            port, asynchronous clear                       u_rd_reset_sync.first_stage, reset_out_n
+==================  =============================================  ==============================================
+
+The two clocks have no fixed phase, on the tester as in the function, and
+the constraints give the crossings only a maximum delay. A chip ATPG should
+therefore pulse one of clk and rd_clk in a capture cycle, not both. Each
+crossing is then an ordinary path from a register that holds its shifted
+value to a register of the pulsed clock. If both clocks pulse in one capture
+cycle, the captures of the 46 receiving registers in the table (39 on
+rd_clk: the write pointer's and write state's first stages, res_data and
+res_last; 7 on clk: the read pointer's and read state's first stages) depend
+on the order of the edges and must be masked. No path between the clocks is
+timed for an at-speed launch and capture.
+
+**Clock gates.** scan_en is the test enable of every clock gate
+(sg13g2_slgcp_1), so every gate is open while the chains shift. In capture,
+with scan_en low, each gate follows its functional enable through its latch:
+16 gates in the base revision, all on the result FIFO's storage, and 63 in
+the final revision and the grade, 13 of them with the enable taken straight
+from a register. The gates' latches are on no chain. An ATPG tool models the
+gate from the kit's library, and a fault on an enable shows only in the
+capture of the registers behind the gate.
+
+**What was run.** No ATPG tool is installed here, so no ATPG was run, no
+fault model or coverage figure is claimed and no patterns are delivered. No
+capture cycle has been simulated, and no memory test has been run. What was
+run is the scan shift simulation of every chain of every level's routed
+netlist (scripts/scan_shift.sh: scan_en, rst_n and rd_rst_n high, both clocks
+at 25 MHz, registers from random values), passing at release 1.4 and release
+1.5 (runs r22 and r23), the sign-off timing of the shift mode at the slow
+and fast corners of every level (run r23), the sign-off crossing check in
+functional mode (runs r23 and r24; it does not search the shift mode), and
+the listings of run r24.
+
 8. Port Budgets
 ===============
 
@@ -564,6 +752,8 @@ Target                                      Function
 ``make macro-budget``                       the macros' Liberty figures and the window of the macro clock
                                             lead at both clocks, which the clock tree stage checks
 ``make pin-table``                          the Pin Order document from the floorplan's pin list
+``make test-scope``                         the test scope listing of the level's hand-off netlist
+                                            (Section 7.1), into runs/test_scope
 ``make slack-classes STAGE=7_cts``          failing endpoints of a layout stage by path class, below the
                                             bound that SLACK_BELOW sets
 ``make correlation``                        the routed result timed with the flow's and the sign-off

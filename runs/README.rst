@@ -131,6 +131,10 @@ Run r23, release 1.5, rebuilt every level from a clean checkout to release
 1.4's netlists and DEFs, the grade's DEF but for its two delay cells'
 names, so its rows repeat r22's figures.
 
+Run r24 built no layout. It read the hand-off netlists of release 1.5's
+layouts for the test scope of the Integration Notes, Section 7.1, and has
+no row.
+
 
 2. Releases and CI
 ==================

@@ -100,6 +100,9 @@ Open:
 - The sign-off command's mutation run once failed to start a bench script
   that it had just written ('Text file busy') with four of its runs side by
   side, so CI runs at most two at a time (run r23, Section 5).
+- Test scope stops at the chains: no ATPG was run, the macros have no test
+  access at the pins, and the hand-off holds no chain file (Integration
+  Notes, Section 7.1, run r24).
 
 ## Use
 
