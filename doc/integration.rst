@@ -360,17 +360,18 @@ In capture a chip ATPG meets the macros as follows.
 
 - Read side: the 384 read capture registers (u_bank_0 to u_bank_7.read_data,
   32 bits each, and u_list_0 and u_list_1.read_data, 64 bits each) load DOUT
-  at every clk edge, with nothing between DOUT and their D pins but buffers.
-  Scan does not control DOUT, so with the macros as black boxes these
-  captures are unknown and must be masked, unless the ATPG tool models the
-  macros as memories. The registers themselves are on chains, so the logic
+  at every clk edge, with nothing between DOUT and their D pins but buffers
+  (and, for 8 bits of the grade, two inverters in series). Scan does not
+  control DOUT, so with the macros as black boxes these captures are
+  unknown and must be masked, unless the ATPG tool models the macros as
+  memories. The registers themselves are on chains, so the logic
   that they drive is tested from them.
 - Write side and addresses: no register or port sees the banks' A_MEN,
   A_ADDR, B_MEN, B_ADDR and B_DIN, or the lists' A_MEN, A_ADDR, A_DIN and
-  A_WEN (at hpu_base one list's A_WEN net also reaches a register). The
-  logic cells that reach only macro input pins are listed below. Their
-  faults show only through a write and a later read of a macro, so a scan
-  ATPG with the macros as black boxes cannot detect them.
+  A_WEN (at the base revision's levels one list's A_WEN net also reaches a
+  register). The logic cells that reach only macro input pins are counted
+  below. Their faults show only through a write and a later read of a
+  macro, so a scan ATPG with the macros as black boxes cannot detect them.
 
 ================  ==========================  =========================  =====
 Level             Logic cells off the clock   Seen only at macro input   Share
