@@ -252,10 +252,9 @@ This section says what the chains reach and what they leave untested, for
 the chip's DFT. Register, net and pin names are those of the hand-off netlist
 (build/<level>/handoff/stonechat_hpu.v), where each register's instance
 carries a suffix from synthesis, such as u_reset_sync.first_stage$_DFF_PN0_.
-The counts come from
-scripts/test_scope.py, which traces that netlist with the kit's Liberty
-views; its listings for all seven levels are in runs/test_scope, written by
-``make LEVEL=<level> test-scope`` (run r24). The crossings come from the
+The counts come from scripts/test_scope.py, which traces that netlist with
+the kit's Liberty views; its listings for all seven levels are in
+runs/test_scope, written by ``make LEVEL=<level> test-scope`` (run r24). The crossings come from the
 sign-off command's crossing report of each level (run r24), and the tie
 values from the RTL (rtl/hpu_bank.v, rtl/hpu_list_ram.v), which the listings
 confirm in the netlist.
@@ -309,9 +308,8 @@ synchronous, taken from u_reset_sync.reset_out_n or u_rd_reset_sync.reset_out_n.
 Both are on chains, so scan sets every functional reset in capture. The
 scan shift constraints take rst_n and rd_rst_n as high while the chains
 shift (they bound both pins and hold neither), and the scan shift bench
-holds them high. A low rst_n would hold its two registers at
-0 and break the shift through their chain, and a low rd_rst_n likewise in
-chain 7. The chip's ATPG should hold both pins high in shift and in capture.
+holds them high. A low rst_n would hold its two registers at 0 and break the
+shift through their chain, and a low rd_rst_n likewise in chain 7. The chip's ATPG should hold both pins high in shift and in capture.
 The clear of those four registers is then left untested by scan. Nothing in
 the block's constraints or benches covers a pulse of either reset pin in a
 capture cycle.
