@@ -524,12 +524,12 @@ def main():
     for name in registers + gates:
         net = design.pins[name].get("SCE")
         if net is None:
-            sce[("no SCE pin", "register" if name in registers else "clock gate", "")] += 1
+            sce[("no SCE pin", "register" if name in registers else "clock gate")] += 1
             continue
         kind, root, inversions, _ = design.source(net)
         where = "clock gate" if name in gates else ("chain" if name in on_chain else "no chain")
-        sce[(f"{kind} {root}" + (" inverted" if inversions % 2 else ""), where, "")] += 1
-    for (source, where, _), count in sorted(sce.items()):
+        sce[(f"{kind} {root}" + (" inverted" if inversions % 2 else ""), where)] += 1
+    for (source, where), count in sorted(sce.items()):
         say(f"  {where:10} {source:24} {count}")
     say()
     say("[asynchronous reset] source of each RESET_B pin, through buffers")
@@ -580,10 +580,17 @@ def main():
         for pin in design.inputs(name):
             queue.append(design.pins[name][pin])
 
-    masters = sorted(set(design.master[m] for m in macros))
+    by_master = defaultdict(list)
+    for m in macros:
+        by_master[design.master[m]].append(m)
+
+    def nets_of(members, pin):
+        """The net on every bit of pin, over the macros in members."""
+        return [net for m in members for pin_bit, net in design.pins[m].items()
+                if pin_bit.split("[")[0] == pin]
+
     say("[macro inputs] each input pin of every macro of a master, by its source through buffers")
-    for master in masters:
-        members = [m for m in macros if design.master[m] == master]
+    for master, members in sorted(by_master.items()):
         say(f"  {master}: {len(members)} instances, " + ", ".join(members))
         pin_names = sorted(set(p.split("[")[0] for m in members for p in design.pins[m]
                                if design.direction(m, p) == "input"))
@@ -594,58 +601,48 @@ def main():
         for pin in pin_names:
             sources = Counter()
             unseen = 0
-            bits = 0
-            for m in members:
-                for pin_bit, net in design.pins[m].items():
-                    if pin_bit.split("[")[0] != pin:
-                        continue
-                    bits += 1
-                    kind, root, inversions, _ = design.source(net)
-                    if kind == "tie":
-                        value = int(root) ^ (inversions % 2)
-                        sources[f"tied {value}"] += 1
-                    elif kind == "port":
-                        sources[f"port {root}"] += 1
-                    else:
-                        sources[kind] += 1
-                    if kind != "tie" and not pin.endswith("CLK") and net not in observed:
-                        unseen += 1
+            nets = nets_of(members, pin)
+            for net in nets:
+                kind, root, inversions, _ = design.source(net)
+                if kind == "tie":
+                    value = int(root) ^ (inversions % 2)
+                    sources[f"tied {value}"] += 1
+                elif kind == "port":
+                    sources[f"port {root}"] += 1
+                else:
+                    sources[kind] += 1
+                if kind != "tie" and not pin.endswith("CLK") and net not in observed:
+                    unseen += 1
             text = ", ".join(f"{source} {count}" for source, count in sorted(sources.items()))
-            note = f"; {unseen} of {bits} bits seen by no register or port" if unseen else ""
+            note = f"; {unseen} of {len(nets)} bits seen by no register or port" if unseen else ""
             say(f"    {pin:12} {text}{note}")
     say()
     say("[macro outputs] loads of each output pin, through buffers")
-    for master in masters:
-        members = [m for m in macros if design.master[m] == master]
+    capture = set()
+    for master, members in sorted(by_master.items()):
         outputs = sorted(set(p.split("[")[0] for p, info in design.cells[master]["pins"].items()
                              if info["direction"] == "output"))
         for pin in outputs:
             loads = Counter()
-            bits = 0
-            for m in members:
-                for pin_bit, net in design.pins[m].items():
-                    if pin_bit.split("[")[0] != pin:
-                        continue
-                    bits += 1
-                    reached = design.reach(net)
-                    if not reached:
-                        loads["no load"] += 1
-                    for name, load_pin, _ in reached:
-                        if name is None:
-                            loads[f"port {load_pin}"] += 1
-                        elif design.state(name) in ("ff", "latch"):
-                            loads[f"register {load_pin}"] += 1
-                        elif not design.outputs(name):
-                            loads[f"{design.master[name]}"] += 1
-                        else:
-                            loads[f"{'macro' if design.is_macro(name) else 'logic'}"] += 1
+            nets = nets_of(members, pin)
+            for net in nets:
+                reached = design.reach(net)
+                if not reached:
+                    loads["no load"] += 1
+                for name, load_pin, _ in reached:
+                    if name is not None and load_pin == "D":
+                        capture.add(register_name(name).rsplit("[", 1)[0])
+                    if name is None:
+                        loads[f"port {load_pin}"] += 1
+                    elif design.state(name) in ("ff", "latch"):
+                        loads[f"register {load_pin}"] += 1
+                    elif not design.outputs(name):
+                        loads[f"{design.master[name]}"] += 1
+                    else:
+                        loads[f"{'macro' if design.is_macro(name) else 'logic'}"] += 1
             text = ", ".join(f"{kind} {count}" for kind, count in sorted(loads.items()))
-            say(f"  {master} {pin}: {bits} bits; {text}")
-    capture = sorted(set(register_name(name) .rsplit("[", 1)[0]
-                         for m in macros for p, net in design.pins[m].items()
-                         if design.direction(m, p) == "output"
-                         for name, pin, _ in design.reach(net) if name is not None and pin == "D"))
-    say("  registers whose D takes DOUT: " + ", ".join(capture))
+            say(f"  {master} {pin}: {len(nets)} bits; {text}")
+    say("  registers whose D takes DOUT: " + ", ".join(sorted(capture)))
     # Logic cells seen by no register, clock gate or output port: their
     # outputs reach macro input pins or nothing.
     logic = [name for name in design.master
