@@ -252,7 +252,7 @@ entered once.
        defined frame, and the result packet does not show which multiple a
        frame used.
      - moderate
-     - A command acts one to five cycles after its last word, and that
+     - A COMMIT acts one to nine cycles after its last word, and that
        window is stated as free. The frame header is kept the same in both
        revisions, so the multiple is read back with READ.
      - snapshot

@@ -201,14 +201,15 @@ edges of rd_clk, with both clocks running, and at least 8 rising edges of
 each clock must pass between the end of one reset and the start of the next
 (Interface Specification, Section 3.1). While rst_n is low, cmd_ready and
 tdc_gate are low, and while rd_rst_n is low, res_valid is low. After rst_n
-ends, the block clears its histogram banks for 520 cycles of clk before a
-START can take effect (Interface Specification, Section 3.2). In both modes
+ends, the block clears its histogram banks for 517 cycles of clk (4.31 us at
+120 MHz) before a START can take effect (Interface Specification, Section
+3.2). In both modes
 the constraints bound each reset pin to one functional period of its domain
 (8.333 ns and 10.0 ns), without a hold check.
 
 At hpu_final_140 the same counts of clock edges apply. The reset lengths and
-the clearing pass therefore take less time at 140 MHz, and the 520 cycles of
-the pass last 3.71 us instead of 4.33 us. The constraints bound rst_n to
+the clearing pass therefore take less time at 140 MHz, and the 517 cycles of
+the pass last 3.69 us instead of 4.31 us. The constraints bound rst_n to
 7.142 ns there, and rd_rst_n keeps its bound of 10.0 ns.
 
 7. Scan
@@ -666,7 +667,7 @@ within the bounds given, and the chip's software must accept any of them.
 Case                                                Outcome                                      Section
 ==================================================  ===========================================  =======
 marker 518 to 551 cycles after the closing marker   normal or overrun, overrun under ECO 1       5.3
-COMMIT in the five cycles before a snapshot         in that snapshot or the next                 7.1
+COMMIT in the nine cycles before a snapshot         in that snapshot or the next                 7.1
 READ a few cycles before a FIFO flush               answered or dropped                          3.3
 packet taken up to 3 rd_clk cycles before a flush   STATUS.flush_loss set or not                 3.3
 rst_n asserted during a packet                      up to four more words before the abort word  3.2

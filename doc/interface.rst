@@ -96,8 +96,8 @@ ended. A marker at edge 0 or 1 is neither acted on nor counted, and a marker
 from edge 2 on falls in the clearing pass and is counted in IGNORED_MARKERS
 (Section 5.4).
 
-After rst_n is released, the unit clears all eight histogram banks, which
-takes 520 cycles of clk. STATUS.clearing is high during this pass. Commands
+After rst_n is released, the unit clears all eight histogram banks.
+STATUS.clearing is high during this pass, which ends at edge 517. Commands
 are accepted during it. A START received during the pass takes effect when
 it ends.
 
@@ -125,6 +125,8 @@ seen on the rd_clk side first. On the clk side the readout discards the rest
 of the packet that it was writing into the FIFO. A frame packet discarded in
 this way counts as a dropped frame. A register reply that was held or being
 written when the flush began is discarded, and the command decoder goes on.
+A READ that waits for the discarded reply (Section 7.2) is answered after
+the flush.
 The flush lasts until both sides have seen both resets end, a few cycles
 after the later reset. A READ accepted during it, for example in the first
 cycle after a reset ends, keeps its reply until the flush has ended and then
@@ -197,11 +199,12 @@ marker opens.
 
 The unit stops after FRAMES frames have been closed, or at the end of the
 frame in which a STOP command is received, whichever comes first. FRAMES is
-read when START takes effect, and 0 runs until STOP. A STOP received while
-the unit waits for its first marker stops it at once, and a STOP during the
-clearing pass cancels a START that waits for it. The first marker after a
-START always opens subframe 0, even while the scan of a previous run's last
-subframe is still in progress, since it closes no subframe.
+read from the active configuration when START takes effect, and 0 runs until
+STOP. A STOP received while the unit waits for its first marker stops it at
+once, and a STOP during the clearing pass cancels a START that waits for it.
+The first marker after a START always opens subframe 0, even while the scan
+of a previous run's last subframe is still in progress, since it closes no
+subframe.
 
 5.2 Window Gates
 ----------------
@@ -408,9 +411,11 @@ Code    Name      Words   Action
 ======  ========  ======  ================================================
 
 Commands act in the order in which they arrive. A command acts one to five
-cycles after the edge at which its last word is accepted, so a COMMIT
-accepted in the five cycles before a snapshot marker may be in that snapshot
-or the next. A WRITE, COMMIT, START,
+cycles after the edge at which its last word is accepted, or after the held
+reply is taken if it waits for one (Section 7.2). A COMMIT, whose check takes
+seven cycles, acts one to nine cycles after that edge, so a COMMIT accepted
+in the nine cycles before a snapshot marker may be in that snapshot or the
+next. A WRITE, COMMIT, START,
 STOP or CLEAR returns no packet. A READ returns a register reply, and a
 faulty packet returns an error packet (Section 7.5).
 
@@ -418,7 +423,9 @@ faulty packet returns an error packet (Section 7.5).
 ----------------
 
 cmd_ready is low during reset and at the edges after it given in Section
-3.2. The decoder holds one reply until the readout
+3.2. cmd_ready is low at the edge after each accepted word and at the nine
+edges after a COMMIT, so the stream takes at most one word every second
+cycle. The decoder holds one reply until the readout
 takes it. A READ or a faulty packet that needs a reply while one is held
 waits, with cmd_ready low, until the held reply has been taken. Other
 commands do not wait for a held reply.
@@ -483,17 +490,17 @@ The STATUS bits are listed below. Sticky flags stay set until CLEAR or reset.
 A flag that is set in the same cycle as a CLEAR stays set, while a counter
 increment in the cycle of a CLEAR is lost.
 
-=====  ============  ===================================================
+=====  ============  ==========================================================
 Bit    Name          Meaning
-=====  ============  ===================================================
+=====  ============  ==========================================================
 0      clearing      the clearing pass after reset is running
-1      running       started and not yet stopped
+1      running       a START has taken effect and the unit has not yet stopped
 2      frame_open    a subframe is open
 3      error         sticky, a command packet was faulty
 4      overrun       sticky, an overrun marker was seen
 5      dropped       sticky, a frame's lists were dropped
 6      flush_loss    sticky, a FIFO flush removed a complete packet
-=====  ============  ===================================================
+=====  ============  ==========================================================
 
 7.4 Configuration Check
 -----------------------
@@ -507,7 +514,8 @@ error packet with code 4 is returned.
 ----------
 
 A faulty packet returns an error packet and sets STATUS.error, and its action
-is not carried out. Its codes are listed below. A packet with an unknown
+is not carried out. The error packet is made when the word that shows the
+fault is accepted. Its codes are listed below. A packet with an unknown
 opcode or a wrong length is discarded up to and including its word with
 cmd_last. Where a packet has several faults, the code reported is the first
 of 1, 3, 2 and 5 that applies.
@@ -581,8 +589,8 @@ list memories. Otherwise the frame's lists are dropped, DROPPED_FRAMES and
 STATUS.dropped count it, and the next frame reuses the dropped frame's half.
 A frame packet is pending from the cycle in which its frame is accepted
 until the push of its status word, including any time that its header waits
-for room in the FIFO or for a reply to finish. A frame packet takes 515 cycles of rd_clk when res_ready
-stays high.
+for room in the FIFO or for a reply to finish. A frame packet takes at most
+516 cycles of rd_clk when res_ready stays high.
 
 9. Requests That Meet
 =====================

@@ -125,7 +125,10 @@ ERROR_READ_ONLY = 5
 STATUS_WORD = 0xF0000000
 ABORT_WORD = 0xF0000001
 FRAME_WORDS = 515
-CLEAR_PASS = 520
+# Edge at which the clearing pass after rst_n has ended, counted from the
+# first edge at which rst_n is sampled high (Interface Specification,
+# Section 3.2)
+CLEAR_END = 517
 COUNT_MAX = 0xFFFF
 CANDIDATES = 3
 LIST_ENTRIES = 4
@@ -324,8 +327,10 @@ class Corner:
         fast = core_fast
         self.accept_extra = 0 if fast else 2
         self.effect = 1 if fast else 5
+        # A COMMIT acts one to nine cycles after its last word, and no word
+        # is accepted before it has acted.
+        self.commit_effect = 1 if fast else 9
         self.reply = 1 if fast else 3
-        self.clear_lag = 0 if fast else 4
         self.work = 518 if fast else 552
         self.own_release = 1 if fast else 3
         fast = readout_fast
@@ -498,6 +503,8 @@ class Model:
         self.replies_open = 0
         self.unblock_edge = -1
         self.head_ready = None
+        self.commit_done = 0
+        self.status_clearing = False
         self.held_reply = None
         self.parked_reply = None
         self.unsettled = set()
@@ -627,8 +634,10 @@ class Model:
             return
         if self.in_reset:
             self.in_reset = False
-            self.clear_until = k + self.corner.clear_lag + CLEAR_PASS
+            self.clear_until = k - self.corner.own_release + CLEAR_END
 
+        # STATUS.clearing, as a READ sees it, is one edge behind the pass.
+        self.status_clearing = self.clear_until is not None
         if self.clear_until is not None and k >= self.clear_until:
             self.clear_until = None
             if self.start_pending:
@@ -773,7 +782,7 @@ class Model:
         if command.cycle > k:
             return
         if self.head_ready is None:
-            self.head_ready = k + self.corner.accept_extra
+            self.head_ready = max(k + self.corner.accept_extra, self.commit_done)
         if k < self.head_ready:
             return
         needs_reply = False
@@ -795,7 +804,11 @@ class Model:
             self.outcome.accepts[command.index] = k
         if needs_reply:
             self.replies_open += 1
-        self._schedule(k + self.corner.effect, self._execute, command, action)
+        effect = self.corner.effect
+        if action == ("act", OP_COMMIT):
+            effect = self.corner.commit_effect
+            self.commit_done = k + effect
+        self._schedule(k + effect, self._execute, command, action)
 
     def _decode(self, words):
         header = words[0][0]
@@ -887,7 +900,7 @@ class Model:
             return self.ident, 0
         if address == REG_STATUS:
             value = self.sticky
-            if self.clear_until is not None:
+            if self.status_clearing:
                 value |= STATUS_CLEARING
             if self.mode in ("wait", "run"):
                 value |= STATUS_RUNNING
