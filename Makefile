@@ -60,7 +60,7 @@ SETTINGS  := flow/settings.tcl tools/extraction.tcl
 SUMS      := $(BUILD)/sums
 RTL_FILES := $(if $(PATCHED),$(SUMS)/source,$(shell sed -e 's/[\#].*//' -e 's/\/\/.*//' $(FILE_LIST) 2>/dev/null))
 
-.PHONY: macro-budget port-timing correlation grade-sdc grade-sdc-check slack-classes directed prove-mutants eco-compare eco-except ci-eco-level ci-flow ci-eco-flow ci-jobs synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table test-scope tools-present ci-level ci clean FORCE
+.PHONY: macro-budget port-timing corner-timing correlation grade-sdc grade-sdc-check slack-classes directed prove-mutants eco-compare eco-except ci-eco-level ci-flow ci-eco-flow ci-jobs synth floorplan place cts route eco layout groute picture utilization check early model prove prove-release gating-report test lane-test xprop scan-shift port-skew tm2-check sign-off-run signoff-level signoff handoff pin-table test-scope tools-present ci-level ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:       $(BUILD)/synth.v
@@ -409,7 +409,6 @@ port-skew: $(BUILD)/final.def
 
 # Port timing of the hand-off views as the chip sees them, each port group
 # against its budget from the mean register arrival of the port skew run
-
 port-timing: handoff port-skew
 	rm -f $(BUILD)/handoff_work/port_timing.rpt
 	for corner in slow fast; do \
@@ -419,6 +418,12 @@ port-timing: handoff port-skew
 	    { grep 'port_timing' $(BUILD)/handoff_work/port_timing_$$corner.log; exit 1; }; \
 	done
 	cat $(BUILD)/handoff_work/port_timing.rpt
+
+# Setup and hold of the routed layout on the hand-off parasitics, which
+# carry the kit's corner resistance where sign-off's keep it nominal
+corner-timing: handoff
+	$(call layout,scripts/corner_timing.tcl,$(BUILD)/handoff_work/corner_timing.log)
+	cat $(BUILD)/handoff_work/corner_timing.rpt
 
 # The speed grade's constraints, written from the 120 MHz ones, and the
 # check that the committed copies are those
@@ -514,8 +519,8 @@ gating-report: sign-off-run
 	    --power build/signoff/$(LEVEL)/power/instances.tsv --out $(BUILD)/gating.rpt
 
 signoff-level: sign-off-run gating-report scan-shift port-skew tm2-check check lane-test xprop handoff \
-    $(DIRECTED) \
-    $(if $(ECO),eco-compare prove) $(if $(GRADE),prove correlation port-timing grade-sdc-check) \
+    port-timing corner-timing $(DIRECTED) \
+    $(if $(ECO),eco-compare prove) $(if $(GRADE),prove correlation grade-sdc-check) \
     $(if $(filter hpu_final,$(LEVEL)),prove-release)
 
 # Every level, one after the other, the released ones first

@@ -472,19 +472,37 @@ timing is given in Section 11.2.
 A timing view is written for every corner and mode. The corners are listed
 below.
 
-======  ==================  ==================  ===============  =================
-Corner  Standard cells      SRAM macros         SPEF scale       Timed at sign-off
-======  ==================  ==================  ===============  =================
-slow    slow_1p08V_125C     slow_1p08V_125C     1.12             yes
-typ     typ_1p20V_25C       typ_1p20V_25C       1                no
-fast    fast_1p32V_m40C     fast_1p32V_m55C     0.88             yes
-======  ==================  ==================  ===============  =================
+======  ==================  ==================  ==================  ===========  =================
+Corner  Standard cells      SRAM macros         Wire resistance     Capacitance  Timed at sign-off
+======  ==================  ==================  ==================  ===========  =================
+slow    slow_1p08V_125C     slow_1p08V_125C     kit's maximum set   x 1.12       yes
+typ     typ_1p20V_25C       typ_1p20V_25C       nominal             x 1          no
+fast    fast_1p32V_m40C     fast_1p32V_m55C     kit's minimum set   x 0.88       yes
+======  ==================  ==================  ==================  ===========  =================
 
 The SRAM views have no -40 C corner, so the fast corner takes their -55 C
-view. The parasitics come from one extraction with the kit's nominal rules.
-The kit's other rule sets lie about 12% either side of the nominal one in
-capacitance, so the slow and fast files carry the nominal values with their
-capacitance unit scaled by 1.12 and 0.88.
+view. Each corner's SPEF file is extracted from the routed layout in a pass
+of its own, with the kit's nominal OpenRCX rules and the via resistance of
+the technology LEF. For the slow and fast files, the wire resistance of each
+metal level in those rules is scaled by the ratio of the kit's maximum or
+minimum rule set to its nominal set, and the capacitance unit is set to
+1.12 or 0.88, since those rule sets lie about 12% either side of the
+nominal one in capacitance. The resistance factors are listed below. Vias
+keep the LEF's resistance at every corner, because the rule sets give none.
+
+================  ======  ======
+Layer             slow    fast
+================  ======  ======
+Metal1            1.227   0.773
+Metal2 to Metal5  1.170   0.830
+TopMetal1         1.167   0.833
+TopMetal2         1.364   0.636
+================  ======  ======
+
+The sign-off command extracts its own slow and fast parasitics with nominal
+resistance and the same capacitance factors, so the hand-off views, the
+port timing of Section 11.2 and make corner-timing count the resistance
+spread that sign-off leaves out.
 
 The two modes are functional (func, scan_en low) and scan shift (shift,
 scan_en high). The shift views have setup and hold at every scan_in and
@@ -519,7 +537,8 @@ The hand-off step checks the views against the RTL and each other before it
 ends. It checks that the GDS and DEF are the level's final layout, that the
 abstract, netlist and timing views carry every port of the RTL with its
 direction,
-that the parasitics annotate every loaded net, that both constraint files
+that the parasitics annotate every loaded net, that their resistance rises
+from the fast to the slow file, that both constraint files
 read without a warning, that every output has a clock-to-output arc in
 every view, that clock-to-output rises from the fast to the slow corner, and
 that each chain in the shift views is timed on one clock. Its report is
@@ -697,8 +716,10 @@ LVS compares the ten SRAM macros as black boxes, so their insides are not
 checked. They are the kit's own macros.
 
 Sign-off times only the slow and fast corners. The typical views are not
-signed off. The slow and fast parasitics scale the nominal capacitance only,
-and the wire resistance stays nominal at every corner.
+signed off. Sign-off's slow and fast parasitics scale the nominal
+capacitance only, and keep the wire resistance nominal at every corner. The
+hand-off parasitics also carry the kit's corner resistance (Section 9), and
+make corner-timing times the routed layout on them.
 
 Only the functional and shift modes are constrained. The timing views leave
 out exceptions given with -to or -through, such as the bound on scan_out in
@@ -749,6 +770,8 @@ Target                                      Function
 ``make handoff``                            the hand-off files of Section 10
 ``make port-timing``                        each port group's figure and slack against its budget, from
                                             the level's hand-off views
+``make corner-timing``                      worst setup and hold of every mode and corner on the
+                                            hand-off parasitics (Section 9)
 ``make macro-budget``                       the macros' Liberty figures and the window of the macro clock
                                             lead at both clocks, which the clock tree stage checks
 ``make pin-table``                          the Pin Order document from the floorplan's pin list

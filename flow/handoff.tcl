@@ -22,13 +22,82 @@ file mkdir $handoff_dir $work_dir
 set supply_layer    TopMetal1
 set mode_names      {func shift}
 
-# The rules hold one nominal model. The kit's other rule sets lie about 12%
-# either side of it in capacitance, so the slow and fast corners take the
-# nominal extraction with its capacitance unit scaled, as the route stage does.
+# Corner parasitics
+# Each corner is extracted with a copy of the kit's nominal rules whose wire
+# resistance is scaled, metal level by metal level, by the kit's maximum
+# (slow) or minimum (fast) rule set against its nominal set, and written
+# with its capacitance unit scaled, since those sets lie about 12% either
+# side of the nominal one in capacitance. Vias keep the LEF's resistance,
+# which the rule sets do not give.
+set rc_rules   $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set kit_rules  $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2
 array set rc_scale {
     slow  1.12
     typ   1
     fast  0.88
+}
+array set rule_set {
+    slow  max
+    fast  min
+}
+
+# Resistance of each metal level, from the first entry of its first RESOVER
+# table
+proc rule_resistances {file_name} {
+    set source [open $file_name]
+    set lines [split [read $source] \n]
+    close $source
+    set found {}
+    set level ""
+    foreach line $lines {
+        if {[regexp {^Metal } $line]} {
+            if {![regexp {^Metal (\d+) RESOVER 0\s*$} $line -> level]} {
+                set level ""
+            }
+            continue
+        }
+        if {$level ne "" && [llength $line] == 4 && [string is double -strict [lindex $line end]]} {
+            dict set found $level [lindex $line end]
+            set level ""
+        }
+    }
+    if {![dict size $found]} {
+        error "handoff: no resistance table in $file_name"
+    }
+    return $found
+}
+
+# The nominal rules with the resistance of each metal level, the last value
+# of every row, scaled by the kit's SET rule set against its nominal one
+proc write_corner_rules {set file_name} {
+    set nominal [rule_resistances $::kit_rules.nom.magic.rules]
+    set corner [rule_resistances $::kit_rules.$set.magic.rules]
+    set source [open $::rc_rules]
+    set lines [split [read $source] \n]
+    close $source
+    set level ""
+    set scaled 0
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^Metal (\d+) } $line -> level]} {
+            if {![dict exists $nominal $level] || ![dict exists $corner $level]} {
+                error "handoff: the kit's rule sets give no resistance for metal level $level"
+            }
+            set scale [expr {[dict get $corner $level] / [dict get $nominal $level]}]
+        } elseif {$level ne "" && [regexp {^[-0-9.]} $line] && [llength $line] >= 4} {
+            set line [join [lreplace $line end end [expr {[lindex $line end] * $scale}]]]
+            incr scaled
+        }
+        lappend kept $line
+    }
+    if {!$scaled} {
+        error "handoff: no resistance scaled in $::rc_rules"
+    }
+    set target [open $file_name w]
+    puts -nonewline $target [join $kept \n]
+    close $target
+    set scales [lmap {level ohms} $nominal {format %.3f [expr {[dict get $corner $level] / $ohms}]}]
+    puts "handoff: the kit's $set rules scale resistance by [join $scales {, }] on metal levels 1 to [dict size $nominal]"
 }
 
 proc spef_file {corner} {
@@ -173,15 +242,29 @@ if {$view eq "physical"} {
     close $target
 
     # Parasitics
-    set rc_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef [spef_file typ]
-    set source [open [spef_file typ]]
-    set text [read $source]
-    close $source
-    foreach corner {slow fast} {
+    # The saved database holds the vias at a tenth of the kit's resistance
+    # for the flow's wire estimates, so the LEF's values are set back first.
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} [lef_cut_resistances] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    source [file join $root tools extraction.tcl]
+    foreach corner $corner_names {
+        set rules $rc_rules
+        if {[info exists rule_set($corner)]} {
+            set rules $work_dir/rules_$corner.txt
+            write_corner_rules $rule_set($corner) $rules
+        }
+        extract_parasitics -ext_model_file $rules
+        write_spef [spef_file $corner]
+        if {$rc_scale($corner) == 1} {
+            continue
+        }
+        set source [open [spef_file $corner]]
+        set text [read $source]
+        close $source
         if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $rc_scale($corner) PF" scaled]} {
-            error "handoff: no capacitance unit of 1 PF in [spef_file typ]"
+            error "handoff: no capacitance unit of 1 PF in [spef_file $corner]"
         }
         set target [open [spef_file $corner] w]
         puts -nonewline $target $scaled
@@ -553,6 +636,27 @@ if {$view eq "check"} {
         puts "handoff: [file tail [spef_file $corner]] leaves out $unloaded drivers without a load"
         verdict "parasitics $corner" $faults
     }
+
+    # Resistance in sum, in the order of the corners
+    set faults {}
+    foreach corner $corner_names {
+        set source [open [spef_file $corner]]
+        set section ""
+        set ohms($corner) 0.0
+        while {[gets $source line] >= 0} {
+            if {[string index $line 0] eq "*"} {
+                set section [lindex $line 0]
+            } elseif {$section eq "*RES" && [llength $line] == 4} {
+                set ohms($corner) [expr {$ohms($corner) + [lindex $line 3]}]
+            }
+        }
+        close $source
+    }
+    puts [format "handoff: resistance in sum, fast %.4g, typ %.4g, slow %.4g ohm" $ohms(fast) $ohms(typ) $ohms(slow)]
+    if {!($ohms(fast) < $ohms(typ) && $ohms(typ) < $ohms(slow))} {
+        lappend faults "resistance does not rise from fast to typ to slow"
+    }
+    verdict "parasitics resistance order" $faults
 
     # Constraints
     set clock_ports {}

@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------------
+# corner_timing.tcl  Routed timing on the hand-off corner parasitics
+# ---------------------------------------------------------------------------
+# Times the routed layout of the level in BUILD_DIR with the Liberty that
+# sign-off reads and the hand-off's slow and fast parasitics, which carry the
+# kit's corner resistance as well as its capacitance. Sign-off's own corner
+# parasitics keep nominal resistance. Fails on a negative worst setup or hold
+# slack in any scene, or on a missing file.
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+
+foreach corner {slow fast} {
+    set spef($corner) $build_dir/handoff/${design}_$cell_corner($corner).spef
+    if {![file readable $spef($corner)]} {
+        error "corner_timing: cannot read $spef($corner)"
+    }
+}
+
+read_db $build_dir/final.odb
+time_stage 1 signoff_lib_files
+foreach scene $scenes {
+    read_spef -corner $scene $spef([lindex [split $scene _] 1])
+}
+
+# Worst slack of each scene
+set lines {}
+set missed {}
+foreach scene $scenes {
+    foreach delay {max min} kind {setup hold} {
+        set slack [worst_slack $delay $scene]
+        if {![string is double -strict $slack]} {
+            error "corner_timing: no $kind path in $scene"
+        }
+        lappend lines [format "%-10s %-5s worst slack %8.3f ns" $scene $kind $slack]
+        if {$slack < 0} {
+            lappend missed "$kind in $scene"
+        }
+    }
+}
+set report [open $build_dir/handoff_work/corner_timing.rpt w]
+puts $report "Parasitics: [file tail $spef(slow)] and [file tail $spef(fast)]"
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+if {[llength $missed]} {
+    error "corner_timing: negative slack, [join $missed {, }]"
+}
