@@ -135,11 +135,25 @@ TopMetal1 obstruction.
 
 The chip must feed every strap at both ends, 15 um inside the south and north
 die edges (y = 15.0 um and y = 1,202.16 um), because sign-off measured the
-block's static drop with the supply applied at these 112 points. The drop was
-0.34% on VDD and 0.33% on VSS for the base revision and 0.33% on both for the
-final revision (run r11), against a limit of 3% per rail. The drops of the chip's grid and of the block add, so the
-chip's budget for its own grid is what its limit leaves after the block's
-share.
+block's static drop with the supply applied at these 112 points. The drop of
+each level at release 1.6 (run r25) is listed below, against a limit of 3%
+per rail.
+
+==============  =====  =====
+Level           VDD    VSS
+==============  =====  =====
+hpu_base        0.31%  0.33%
+hpu_final       0.25%  0.28%
+hpu_base_eco1   0.31%  0.33%
+hpu_final_eco1  0.25%  0.28%
+hpu_base_eco2   0.31%  0.33%
+hpu_final_eco2  0.25%  0.28%
+hpu_final_140   0.36%  0.37%
+==============  =====  =====
+
+The drops of the chip's grid and of the block add, so the chip's budget for
+its own grid is what its limit leaves after the block's share, which is
+largest at hpu_final_140.
 
 4.3 TopMetal2
 -------------
@@ -585,7 +599,7 @@ clk at the registers, min, mean, max       1.857, 1.944, 2.026  0.823, 0.859, 0.
 rd_clk at the registers, min, mean, max    0.494, 0.498, 0.504  0.209, 0.212, 0.215
 port registers from their clock's mean     within 0.054         within 0.031
 macro clocks ahead of the clk mean         0.99 to 1.01         0.44 to 0.47
-clk minimum period in the timing view      6.91                 2.88
+clk minimum period in the timing view      6.85                 2.92
 =========================================  ===================  ===================
 
 The spread of the port registers is held to 0.300 ns. rd_clk stays at
@@ -609,27 +623,27 @@ hand-off views and fails if a port group misses its budget.
 ===============  =======================  =====  ======  =====  ======
 Ports            Figure                   Slow   Margin  Fast   Margin
 ===============  =======================  =====  ======  =====  ======
-tdc\_ inputs     setup                    -0.78  0.41    -0.32  0.99
-tdc\_ inputs     hold                     1.38   0.42    0.57   0.20
-tdc_gate         clock-to-output, late    2.80   0.54    1.14   1.17
-tdc_gate         clock-to-output, early   2.43   0.53    0.97   0.09
-tdc_gate_start   clock-to-output, late    2.60   0.74    1.06   1.25
-tdc_gate_start   clock-to-output, early   2.46   0.56    1.00   0.12
-cmd\_ inputs     setup                    0.28   1.05    0.17   2.19
-cmd\_ inputs     hold                     1.17   0.63    0.51   0.27
-cmd_ready        clock-to-output, late    4.04   1.00    1.55   2.46
-cmd_ready        clock-to-output, early   3.55   1.65    1.39   0.52
-res_ready        setup                    2.10   3.22    0.84   4.73
-res_ready        hold                     -0.23  0.59    -0.08  0.21
-res\_ outputs    clock-to-output, late    1.53   4.63    0.60   5.33
-res\_ outputs    clock-to-output, early   0.90   0.43    0.37   0.14
+tdc\_ inputs     setup                    -0.88  0.50    -0.40  1.07
+tdc\_ inputs     hold                     1.48   0.33    0.66   0.11
+tdc_gate         clock-to-output, late    2.90   0.44    1.23   1.08
+tdc_gate         clock-to-output, early   2.53   0.62    1.05   0.18
+tdc_gate_start   clock-to-output, late    2.69   0.66    1.14   1.18
+tdc_gate_start   clock-to-output, early   2.54   0.64    1.07   0.20
+cmd\_ inputs     setup                    0.28   1.05    0.12   2.24
+cmd\_ inputs     hold                     1.28   0.53    0.59   0.18
+cmd_ready        clock-to-output, late    4.19   0.85    1.68   2.33
+cmd_ready        clock-to-output, early   3.66   1.76    1.49   0.62
+res_ready        setup                    2.08   3.24    0.83   4.74
+res_ready        hold                     -0.21  0.58    -0.07  0.20
+res\_ outputs    clock-to-output, late    1.54   4.62    0.61   5.31
+res\_ outputs    clock-to-output, early   0.91   0.44    0.38   0.15
 ===============  =======================  =====  ======  =====  ======
 
 All figures are in ns. A negative setup means that data may arrive after
 the edge at the pin, because the registers take clk about 1.9 ns after it
 at the slow corner. Every port meets its budget at both corners. The least
-margin is 0.095 ns, on the early clock-to-output of tdc_gate at the fast
-corner.
+margin is 0.114 ns, on the hold of the tdc\_ inputs at the fast corner
+(run r25).
 
 11.3 Differences from hpu_final
 -------------------------------

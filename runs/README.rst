@@ -84,6 +84,13 @@ r23_release final_eco1         1f64cbf    sign-off     +0.849   0         +0.089
 r23_release base_eco2          1f64cbf    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
 r23_release final_eco2         1f64cbf    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
 r23_release final_140          1f64cbf    sign-off     +0.354   0         +0.075   645        0      601,768    33,289
+r25_release base               718f643    sign-off     +0.995   0         +0.099   112        0      508,631    26,578
+r25_release final              718f643    sign-off     +0.854   0         +0.088   263        0      599,761    32,702
+r25_release base_eco1          718f643    sign-off     +0.870   0         +0.097   25         0      510,006    26,701
+r25_release final_eco1         718f643    sign-off     +0.849   0         +0.089   72         0      601,452    32,827
+r25_release base_eco2          718f643    sign-off     +0.870   0         +0.097   0          0      510,006    26,701
+r25_release final_eco2         718f643    sign-off     +0.849   0         +0.089   0          0      601,452    32,827
+r25_release final_140          718f643    sign-off     +0.354   0         +0.075   645        0      601,768    33,289
 =============================  =========  ===========  =======  ========  =======  =========  =====  =========  ========
 
 Runs r01 to r03 were made on RTL before it was committed, so their figures
@@ -135,6 +142,10 @@ Run r24 built no layout. It read the hand-off netlists of release 1.5's
 layouts for the test scope of the Integration Notes, Section 7.1, and has
 no row.
 
+Run r25, release 1.6, rebuilt every level from a clean checkout to release
+1.5's netlists and DEFs, so its rows repeat r23's figures. It changed the
+hand-off parasitics and the timing views written from them.
+
 
 2. Releases and CI
 ==================
@@ -154,10 +165,12 @@ Release  Commit   Run          Content
 1.4      1449135  r22_release  140 MHz speed grade hpu_final_140 added
 1.5      1f64cbf  r23_release  macro clock lead check, grade's constraint values compared,
                                CI jobs side by side, no layout changed
+1.6      718f643  r25_release  hand-off parasitics with the kit's corner resistance, port
+                               timing and corner timing at every level, no layout changed
 =======  =======  ===========  ========================================================
 
 The sign-off runs of all levels from a clean checkout, made for releases 1.3
-to 1.5, are listed below with the time that make took.
+to 1.6, are listed below with the time that make took.
 
 =======  ============  =======  ==============================================================
 Commit   Run           Time     Result
@@ -171,6 +184,7 @@ b515c53  r22 (second)  stopped  SIGNOFF PASS at three levels, stopped for the DE
 2c89650  r23 (first)   63 min   SIGNOFF PASS at six levels, FAIL at hpu_final_140 on a netlist
                                 in which two cells and their nets shared names
 1f64cbf  r23           64 min   SIGNOFF PASS at all seven levels, records compared (release 1.5)
+718f643  r25           81 min   SIGNOFF PASS at all seven levels, records compared (release 1.6)
 =======  ============  =======  ==============================================================
 
 The synth_cells record that failed at 97dd50a had been taken from a stale

@@ -15,12 +15,12 @@ levels, and the 140 MHz speed grade hpu_final_140.
 
 ## Targets and results
 
-Release 1.5 is commit 1f64cbf, and the figures below come from its release run r23.
-All seven levels ended there in SIGNOFF PASS, every project and hand-off check
-passing. Release 1.5 changes no layout: every synthesized netlist and final
-DEF is release 1.4's, but for the names of the grade's two delay cells and
-their nets (run r23, Section 6). Earlier releases are listed in the runs record,
-Section 2.
+Release 1.6 is commit 718f643, and the figures below come from its release
+run r25. All seven levels ended there in SIGNOFF PASS, every project and
+hand-off check passing. Release 1.6 changes no layout: every synthesized
+netlist and final DEF is release 1.5's (run r25, Section 6). Its hand-off
+parasitics and timing views now carry the kit's corner resistance as well as
+its capacitance. Earlier releases are listed in the runs record, Section 2.
 
 | Target | Requirement | hpu_base | hpu_final | hpu_base_eco1 | hpu_final_eco1 | hpu_base_eco2 | hpu_final_eco2 | hpu_final_140 |
 |---|---|---|---|---|---|---|---|---|
@@ -58,7 +58,9 @@ Closed:
   ECO 1 and ECO 2 on each (Design Specification, Sections 10, 11, runs r15 to r18).
 - Flow timing with the sign-off Liberty and the LEF's vias (run r18).
 - The 140 MHz speed grade (Integration Notes, Section 11, run r21).
-- Hand-off views of all seven levels (Integration Notes, Section 10).
+- Hand-off views of all seven levels (Integration Notes, Section 10), their
+  slow and fast parasitics with the kit's corner resistance and capacitance,
+  and port timing on them at every level (Section 9, run r25).
 - The clock tree stage of the three levels that build a tree fails on a
   macro clock lead outside its window (Design Specification, Section 3.1,
   run r23, Section 1).
@@ -70,8 +72,14 @@ Closed:
   alone (runs record, Section 2, run r23, Section 5).
 
 Open:
-- Nothing is pending at sign-off. hpu_final starts at 58.96% against an
+- No sign-off check is pending. hpu_final starts at 58.96% against an
   expected 54%, which is not a limit (Integration Notes, Section 12.2).
+- The sign-off command's corners check passes on slow and fast parasitics
+  that keep the wire resistance nominal, while the kit's corner rules move
+  it by 17 to 36% by layer. signoff/pending lists this as a tool fault under
+  a key of the project's own, and make corner-timing stands in: on the
+  hand-off parasitics every level keeps positive setup and hold, within
+  0.007 ns of the flow's timing with nominal resistance (run r25, Section 4).
 - The sign-off mutation figure (86.7% at hpu_final, 90.0% at hpu_base) cannot
   rise with the bench list locked and full. Directed runs catch six of eight
   survivors, and the two readout mutants are proved equal at the readout's
