@@ -195,9 +195,9 @@ array set route_adjustment {
 # Each corner's file is the nominal extraction with its capacitance unit
 # scaled, since the kit's maximum and minimum rule sets lie about 12% either
 # side of the nominal one in capacitance. Resistance stays nominal, so these
-# files scale capacitance alone. Sign-off extracts each corner in a run of
-# its own in the same way. The hand-off files also carry the kit's corner
-# resistance (handoff.tcl).
+# files scale capacitance alone. Sign-off writes its corner files in the same
+# way, from one extraction with the nominal rules. The hand-off files also
+# carry the kit's corner resistance (handoff.tcl).
 set rc_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 array set corner_scale {slow 1.12 fast 0.88}
 
