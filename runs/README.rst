@@ -222,6 +222,8 @@ c580138  6 min 45 s   pass    alone, levels as jobs side by side
 9e8f5ea  9 min 45 s   pass    alone, sign-off function checks at 4 cores each
 9e8f5ea  8 min 52 s   pass    alone
 b5341b0  9 min 57 s   pass    alone, with the test scope documents (run r24)
+6038465  11 min 16 s  pass    release 1.6's documents (run r25), beside a rebuild of
+                              hpu_base
 =======  ===========  ======  ====================================================
 
 After the failure at fd8f60a, .ci/run stops first when less than 8 GB are

@@ -243,6 +243,11 @@ The directed runs at hpu_base and hpu_final caught every mutant patch but
 the two readout entry-count patches, which stay listed as proved equal to
 the RTL. The benches ran on the case files of Section 5 at every level.
 
+Commit 50595a4, after the release, mends a comment of flow/settings.tcl
+that every stage reads, so a build there redoes every stage. hpu_base was
+built again at that commit, all thirteen layout stages, to the same
+synthesized netlist and final DEF. The other levels were not built again.
+
 7. Not Checked
 ==============
 
