@@ -29,13 +29,8 @@ set mode_names      {func shift}
 # with its capacitance unit scaled, since those sets lie about 12% either
 # side of the nominal one in capacitance. Vias keep the LEF's resistance,
 # which the rule sets do not give.
-set rc_rules   $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set kit_rules  $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2
-array set rc_scale {
-    slow  1.12
-    typ   1
-    fast  0.88
-}
+set kit_rules [file join [file dirname $rc_rules] ihp-sg13g2]
+array set rc_scale [list typ 1 {*}[array get corner_scale]]
 array set rule_set {
     slow  max
     fast  min
@@ -242,13 +237,7 @@ if {$view eq "physical"} {
     close $target
 
     # Parasitics
-    # The saved database holds the vias at a tenth of the kit's resistance
-    # for the flow's wire estimates, so the LEF's values are set back first.
-    set tech [ord::get_db_tech]
-    foreach {layer ohms} [lef_cut_resistances] {
-        [$tech findLayer $layer] setResistance $ohms
-    }
-    source [file join $root tools extraction.tcl]
+    prepare_extraction
     foreach corner $corner_names {
         set rules $rc_rules
         if {[info exists rule_set($corner)]} {
@@ -257,18 +246,9 @@ if {$view eq "physical"} {
         }
         extract_parasitics -ext_model_file $rules
         write_spef [spef_file $corner]
-        if {$rc_scale($corner) == 1} {
-            continue
+        if {$rc_scale($corner) != 1} {
+            write_scaled_spef [spef_file $corner] [list [spef_file $corner] $rc_scale($corner)]
         }
-        set source [open [spef_file $corner]]
-        set text [read $source]
-        close $source
-        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $rc_scale($corner) PF" scaled]} {
-            error "handoff: no capacitance unit of 1 PF in [spef_file $corner]"
-        }
-        set target [open [spef_file $corner] w]
-        puts -nonewline $target $scaled
-        close $target
     }
 
     # Constraints of the timing views

@@ -416,30 +416,44 @@ proc lef_cut_resistances {} {
     return $found
 }
 
-# Extraction drops the router's patches, so it follows the saved stage.
 # setRC.tcl sets the vias to a tenth of the kit's resistance for the wire
 # estimates, and the saved databases keep that. The cut layers get the LEF's
 # values back first, as sign-off has them.
-proc write_corner_parasitics {stage} {
+proc prepare_extraction {} {
     set tech [ord::get_db_tech]
     foreach {layer ohms} [lef_cut_resistances] {
         [$tech findLayer $layer] setResistance $ohms
     }
     source [file join $::root tools extraction.tcl]
-    extract_parasitics -ext_model_file $::rc_rules
-    set nominal $::build_dir/$stage.spef
-    write_spef $nominal
-    set source [open $nominal]
+}
+
+# Copies of a SPEF file in pF, given as pairs of file name and capacitance
+# unit
+proc write_scaled_spef {source_file copies} {
+    set source [open $source_file]
     set text [read $source]
     close $source
-    foreach corner {slow fast} {
-        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::corner_scale($corner) PF" scaled]} {
-            error "no capacitance unit of 1 PF in $nominal"
+    foreach {target_file scale} $copies {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "no capacitance unit of 1 PF in $source_file"
         }
-        set target [open $::build_dir/${stage}_$corner.spef w]
+        set target [open $target_file w]
         puts -nonewline $target $scaled
         close $target
     }
+}
+
+# Extraction drops the router's patches, so it follows the saved stage.
+proc write_corner_parasitics {stage} {
+    prepare_extraction
+    extract_parasitics -ext_model_file $::rc_rules
+    set nominal $::build_dir/$stage.spef
+    write_spef $nominal
+    set copies {}
+    foreach corner {slow fast} {
+        lappend copies $::build_dir/${stage}_$corner.spef $::corner_scale($corner)
+    }
+    write_scaled_spef $nominal $copies
     file delete $nominal
 }
 
@@ -456,12 +470,15 @@ proc worst_slack {delay scenes} {
 }
 
 # Worst slack of each scene and delay into the log after PREFIX, and into
-# FILE_NAME if one is given
+# FILE_NAME if one is given, returned as a dictionary by scene and delay
 proc report_scenes {prefix {file_name ""}} {
     set lines {}
+    set slacks {}
     foreach scene $::scenes {
         foreach delay {max min} {
-            set line [format "%-10s %-4s worst slack %8.3f ns" $scene $delay [worst_slack $delay $scene]]
+            set slack [worst_slack $delay $scene]
+            dict set slacks $scene $delay $slack
+            set line [format "%-10s %-4s worst slack %8.3f ns" $scene $delay $slack]
             puts "$prefix $line"
             lappend lines $line
         }
@@ -473,6 +490,7 @@ proc report_scenes {prefix {file_name ""}} {
     }
     report_tns -digits 3
     report_tns -min -digits 3
+    return $slacks
 }
 
 proc write_stage_reports {stage} {

@@ -155,8 +155,8 @@ missing slow file and on a slow file with its capacitance unit at 5:
 ::
 
     Error: corner_timing.tcl, 17 corner_timing: cannot read .../handoff/stonechat_hpu_slow_1p08V_125C.spef
-    func_slow  setup worst slack  -10.659 ns
-    Error: corner_timing.tcl, 47 corner_timing: negative slack, setup in func_slow, setup in shift_slow
+    corner_timing: func_slow  max  worst slack  -10.659 ns
+    Error: corner_timing.tcl, 37 corner_timing: negative slack, max in func_slow, max in shift_slow
 
 5. Interface Specification and Model
 ====================================
@@ -247,6 +247,18 @@ Commit 50595a4, after the release, mends a comment of flow/settings.tcl
 that every stage reads, so a build there redoes every stage. hpu_base was
 built again at that commit, all thirteen layout stages, to the same
 synthesized netlist and final DEF. The other levels were not built again.
+
+A later commit lets the hand-off step and the flow's extraction share one
+procedure for the LEF's via resistance and one for the scaled copies of a
+SPEF file, takes the hand-off's rules and capacitance factors from the flow
+settings, and lets corner timing report through the flow's report of worst
+slack by scene (max for setup, min for hold). hpu_base and hpu_base_eco1
+were built again at that commit through every layout stage, the hand-off,
+port timing and corner timing: netlists, final DEFs, the ECO stage's SPEF
+files and timing report, the hand-off SPEF files and the port timing equal
+the release run's, and corner timing gives the same slacks. Both failing
+inputs of Section 4 and the bad slow file of Section 2 failed again. The
+quotes of Section 4 are from that commit.
 
 7. Not Checked
 ==============

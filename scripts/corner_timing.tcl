@@ -22,26 +22,16 @@ foreach scene $scenes {
     read_spef -corner $scene $spef([lindex [split $scene _] 1])
 }
 
-# Worst slack of each scene
-set lines {}
+# Worst slack of each scene, max for setup and min for hold
+set slacks [report_scenes corner_timing: $build_dir/handoff_work/corner_timing.rpt]
 set missed {}
-foreach scene $scenes {
-    foreach delay {max min} kind {setup hold} {
-        set slack [worst_slack $delay $scene]
-        if {![string is double -strict $slack]} {
-            error "corner_timing: no $kind path in $scene"
-        }
-        lappend lines [format "%-10s %-5s worst slack %8.3f ns" $scene $kind $slack]
+dict for {scene delays} $slacks {
+    dict for {delay slack} $delays {
         if {$slack < 0} {
-            lappend missed "$kind in $scene"
+            lappend missed "$delay in $scene"
         }
     }
 }
-set report [open $build_dir/handoff_work/corner_timing.rpt w]
-puts $report "Parasitics: [file tail $spef(slow)] and [file tail $spef(fast)]"
-puts $report [join $lines \n]
-close $report
-puts [join $lines \n]
 if {[llength $missed]} {
     error "corner_timing: negative slack, [join $missed {, }]"
 }
